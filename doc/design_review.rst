@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. The first
+table holds the findings that could be shown, with the fix that the
+specification now carries. The second holds the cases of a second reading of
+the plan, and the third the review of the amended plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At six taps an output needs six samples from the west. Relaying two of
+       them through the west neighbour costs a pin register out and one in, so
+       they arrive two cycles after the direct ones, and no fixed delay aligns
+       both.
+     - serious
+     - ``halo_east_out`` carries only the partition's own word. A second port,
+       ``halo_west2_in``, takes the newest ``TAPS-3`` samples of the partition
+       two groups west directly, and links from a higher group to a lower one
+       pass one top register.
+     - model test of the halo arithmetic at TAPS 3 to 6; bench comparison
+       with the model at the chosen TAPS
+   * - R2
+     - Keeping only three of the four cross-term pairs of a partition leaves the
+       stationary part of ``Re{conj(x(n)) x(n+1)}`` in the spectral-line sum.
+       A noise-free check gave -0.23 symbol of error at offsets of 0 and 0.125
+       symbol.
+     - serious
+     - All pairs are kept. Each partition takes its west neighbour's newest
+       live sample on ``live_west_in``, and group 0 takes group 3's of the
+       previous cycle through a top register.
+     - model test of the initial phase over offsets and roll-offs; bench
+       comparison of the initial phase with the model
+   * - R3
+     - With the phase held modulo one symbol, an initial phase of 1.99 samples
+       and a loop step of +0.02 wrap to 0.01, and the equalizer receives one
+       symbol twice.
+     - serious
+     - The accumulator covers [0, 3) samples with ``b`` in {0, 1, 2}, the
+       initial phase is placed in [0.5, 2.5), and the accumulator saturates at
+       its ends with the integrator held.
+     - bench run ``acquire_edges``, checked sample by sample; model test of
+       saturation
+   * - R4
+     - A pending initial set applied by strobe was overwritten by sets computed
+       from the previous burst for five more cycles, and Gardner errors of the
+       previous burst's tail reached the filter up to eight cycles later.
+     - moderate
+     - No pending register. The accumulator takes the new phase and the
+       integrator clears so that the set reaches the partitions with the
+       burst's first sample, and errors computed with older sets are held off.
+     - bench run ``back_to_back`` at the shortest guard, checked sample by
+       sample
+   * - R5
+     - AXI masters hold their valids low in reset, so a clock gate enabled by
+       traffic stays shut and its registers never see the synchronous reset.
+     - serious
+     - The clock-gate wrapper ORs its domain's reset into the enable. AXI
+       handshake registers are not gated.
+     - four-state Icarus run with AXI idle through reset; each reset alone in
+       the bench
+   * - R6
+     - With the delay and the gains in ``axi_clk`` registers, an AXI reset alone
+       in mid-burst moves the read pointer, and the equalizer receives repeated
+       samples marked valid.
+     - serious
+     - The replay delay is a design constant. The core keeps ``clk``-domain
+       copies of the settings, reset by ``rst_n`` alone.
+     - bench run with an AXI reset and AXI writes in mid-burst, output
+       checked bit for bit
+   * - R7
+     - A detection in the last cycle of a window holds the single estimator
+       for 127 cycles into an abutting window, whose burst is lost. A
+       descriptor whose start has passed waits for the counter to wrap.
+     - moderate
+     - A window that opens takes the estimator, and a running estimate is
+       abandoned and counted as a miss. Starts are compared by signed
+       difference.
+     - bench run ``late_detect``
+   * - R8
+     - 25,000 cells at 0.11 um2 and two SRAMs already fill 53% of 120 x 52 um
+       before scan, and scan and routing bring it to 64 to 71%.
+     - serious
+     - The 53% is measured on the routed partition. The first outline is the
+       first synthesis's area plus 20% and is corrected until RTL freeze.
+     - the project's utilization check on every placed partition
+   * - R9
+     - The west-end ``clk`` registers carry the trunk to the centre and back
+       plus the partition insertion, about 450 ps, against 60 to 100 ps for a
+       local ``axi_clk`` tree, so cross-domain setup drops to about 650 ps
+       and hold needs about 2,000 buffers at FF.
+     - moderate
+     - ``axi_clk`` is rooted beside ``clk`` and balanced to the west-end
+       ``clk`` registers within 30 ps.
+     - sign-off timing in ``func`` at both corners; flat timing run
+   * - R10
+     - At 1.7 to 2.4 W/mm2, one source point per bump at 50 um gives 2.9 to
+       4.0% of drop, above the top's share.
+     - moderate
+     - The partition takes 0.4% and the top 2.6%. IR runs feed pad-sized
+       source regions at a 50 um pitch per rail, with each partition's power
+       from the sustained workload.
+     - sign-off ``ir`` at both levels
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - On the periodic preamble ``- + + + - - + +``, keeping only the Gardner
+       terms of midpoints ``4g+1`` counts three equal-symbol pairs, whose terms
+       have a negative slope, so the sum has the wrong sign at the correct phase
+       and the loop pushes a correct initial phase towards its limit. A burst
+       one symbol later sees the opposite sign.
+     - serious
+     - Each partition also takes its west neighbour's last two outputs on
+       ``interp_west_in`` and sums the terms of both its midpoints, so every
+       midpoint of the strip counts once. Two more register stages make the
+       loop 18 of 20 cycles.
+     - model test of the summed error on the preamble at both alignments;
+       bench run ``loop_step``
+   * - S2
+     - Settings loaded only while no window is open and no burst is in the
+       delay line never load when bursts follow each other at less than about
+       150 cycles, so a written threshold reads back but is never used.
+     - serious
+     - The threshold is copied when each window opens and the loop gains when
+       the accumulator takes an initial phase.
+     - bench run of register writes under continuous windows
+   * - S3
+     - ``|C|^2 / E^2`` is not bounded by 1 when the energy changes inside the
+       sums. After a loud burst, the cross term of noise and the loud tail
+       reaches a ratio of 0.78, above that of a real preamble at 5 dB SNR.
+     - serious
+     - The detector compares ``|C|^2`` with ``T * E(t) * E(t-1)``, which the
+       Cauchy-Schwarz inequality bounds by 1.
+     - model test of the ratio bound; bench run ``loud_noise``
+   * - S4
+     - A core reset alone restarts the cycle counter while the MAC keeps its
+       time base, so a descriptor on the old time base waits up to 8.4 ms and
+       three more block the queue.
+     - serious
+     - After its reset the core stays disarmed and ``bw_ready`` stays low until
+       software writes ENABLE again, which it does after realigning the
+       scheduler to the new counter.
+     - bench run of the core reset alone

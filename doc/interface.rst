@@ -1,0 +1,327 @@
+Interface
+=========
+
+This note gives what is seen at the ports and registers of both levels. The
+timing of the data path is in the specification.
+
+Top ports (``timing_recovery``)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - register clock, 500 MHz, rising edges aligned with every second ``clk`` edge
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - register file reset, active low
+   * - ``cd_data``
+     - in
+     - 512
+     - ``clk``
+     - samples from CD compensation
+   * - ``cd_valid``
+     - in
+     - 1
+     - ``clk``
+     - ``cd_data`` holds samples
+   * - ``eq_data``
+     - out
+     - 512
+     - ``clk``
+     - interpolated samples to the MIMO equalizer
+   * - ``eq_valid``
+     - out
+     - 1
+     - ``clk``
+     - ``cd_valid`` delayed by ``LATENCY`` cycles
+   * - ``bw_valid``, ``bw_data``, ``bw_ready``
+     - in, in, out
+     - 1, 48, 1
+     - ``clk``
+     - burst window descriptors from the bandwidth-map scheduler
+   * - ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in, in, out
+     - 12, 1, 1
+     - ``axi_clk``
+     - write address channel
+   * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``, ``s_axi_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - ``axi_clk``
+     - write data channel
+   * - ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``axi_clk``
+     - write response channel
+   * - ``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in, in, out
+     - 12, 1, 1
+     - ``axi_clk``
+     - read address channel
+   * - ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``, ``s_axi_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``axi_clk``
+     - read data channel
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable, test mode (reset synchronizer bypass)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 35, 35
+     - ``clk``, ``axi_clk``
+     - scan chains; outputs tied low until insertion
+
+Partition ports (``recovery_slice``)
+------------------------------------
+
+Every port is registered next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``, ``rst``
+     - in
+     - 1, 1
+     - inner
+     - clock; synchronous reset, active high
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - inner
+     - test enable of the clock gates; bypass of the reset pin register
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - inner
+     - scan chains
+   * - ``samples_in``, ``samples_in_valid``
+     - in
+     - 64, 1
+     - inner
+     - the partition's four samples and the word's valid
+   * - ``samples_out``
+     - out
+     - 64
+     - inner
+     - four interpolated samples
+   * - ``ctrl_coef``
+     - in
+     - ``10*TAPS``
+     - inner
+     - tap weights ``{c_(TAPS-1) .. c_0}``
+   * - ``ctrl_offset``
+     - in
+     - 2
+     - inner
+     - integer offset ``b``
+   * - ``ctrl_acquire``
+     - in
+     - 1
+     - inner
+     - enable of the acquisition partials
+   * - ``sums_corr``, ``sums_energy``, ``sums_line``, ``sums_ted``
+     - out
+     - 38, 18, 38, 18
+     - inner
+     - partial sums
+   * - ``halo_west_in``, ``halo_west2_in``, ``live_west_in``, ``interp_west_in``
+     - in
+     - 64, ``16*HALO2_SAMPLES``, 16, 32
+     - west
+     - west neighbour's delayed word, samples from two groups west, west
+       neighbour's newest live sample, west neighbour's last two outputs
+   * - ``halo_east_out``, ``live_east_out``, ``interp_east_out``
+     - out
+     - 64, 16, 32
+     - east
+     - own delayed word, own newest live sample, own last two outputs
+
+The partition carries no output valid. The spine's valid delay is the one copy.
+
+Register map
+------------
+
+The AXI4-Lite port has a 12-bit byte address and 32-bit data. Registers sit on
+word addresses. Any other address reads as zero and ignores writes. Every
+response is OKAY. Writes honour ``s_axi_wstrb`` byte by byte, and writes to
+read-only registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE: the window queue may accept descriptors
+   * - 0x004
+     - STATUS
+     - RO
+     - 0
+     - [0] ARMED, [1] WINDOW_OPEN, [2] ESTIMATING, [3] TRACKING, [6:4] queue level
+   * - 0x008
+     - THRESHOLD
+     - RW
+     - 0x80
+     - [7:0] detection threshold ``T``, the ratio ``T/256``
+   * - 0x00C
+     - LOOP_GAIN
+     - RW
+     - 0x0C03
+     - [4:0] KP (proportional shift), [12:8] KI (integral shift)
+   * - 0x010
+     - CYCLE_COUNT
+     - RO
+     - 0
+     - [31:0] the cycle counter ``cnt``
+   * - 0x014
+     - BURST_COUNT
+     - RO
+     - 0
+     - [31:0] phase loads since the core reset
+   * - 0x018
+     - MISS_COUNT
+     - RO
+     - 0
+     - [31:0] misses since the core reset
+   * - 0x01C
+     - LAST_PHASE
+     - RO
+     - 0
+     - [21:0] the last initial phase, in 2^-20 sample
+   * - 0x020
+     - LAST_DETECT
+     - RO
+     - 0
+     - [31:0] input cycle ``n_det`` of the last detection
+   * - 0x024
+     - INFO
+     - RO
+     - constant
+     - [7:0] TAPS, [23:8] LATENCY
+
+CTRL, THRESHOLD and LOOP_GAIN are in the ``axi_clk`` domain and are reset by
+``axi_rst_n``. STATUS and the counters are in the ``clk`` domain, reset by
+``rst_n``, and a read returns their value at the ``axi_clk`` edge that takes
+the read.
+
+The core never uses THRESHOLD or LOOP_GAIN directly. It copies THRESHOLD when
+a window opens and LOOP_GAIN when the phase accumulator takes a new initial
+phase, so every burst sees constant settings, and a write never changes a
+burst in flight.
+
+AXI4-Lite transfers
+-------------------
+
+The slave accepts one write and one read at a time. ``s_axi_awready`` and
+``s_axi_wready`` rise together for one cycle, the cycle after both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are seen high with no write response
+pending. The register takes the data at that handshake, and ``s_axi_bvalid``
+rises in the next cycle and stays high until ``s_axi_bready``. Reads work the
+same way on ``s_axi_arready``, with ``s_axi_rdata`` and ``s_axi_rvalid`` in the
+cycle after the handshake.
+
+Arming and the window queue
+---------------------------
+
+``bw_ready`` is high only while the core is armed, out of reset, and the queue
+holds fewer than four descriptors. The core is armed by an AXI write to CTRL
+with ENABLE set, and disarmed while ENABLE is clear or by the core reset. Note
+that a core reset restarts ``cnt`` from zero while the MAC's scheduler keeps its
+own time, so descriptors on the old time base would wait for up to 2^23 cycles.
+The core therefore stays disarmed after its reset until software has read the
+new counter, realigned the scheduler, and written ENABLE again. A descriptor
+offered while ``bw_ready`` is low waits on the port.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What returns to its reset value
+     - What is kept
+     - Ports during and after
+   * - ``rst_n`` alone
+     - the whole data path, the queue, windows, estimate, loop, the cycle
+       counter, STATUS and the counters, the core's copies of the settings
+     - CTRL, THRESHOLD, LOOP_GAIN
+     - ``bw_ready`` low until a fresh ENABLE write; ``eq_valid`` low until the
+       pipeline refills; AXI reads return the counters as held in reset
+   * - ``axi_rst_n`` alone
+     - CTRL, THRESHOLD, LOOP_GAIN, the AXI handshake state
+     - the data path, the core's copies of the settings, the counters
+     - AXI ready and valid outputs low; ENABLE clears, so ``bw_ready`` falls
+       and the core disarms; a burst in flight completes unchanged
+
+After each reset ends, the first transfer is accepted normally: an AXI request
+presented in the first cycle after ``axi_rst_n`` is synchronized high is taken
+by the usual handshake, and a descriptor is accepted as soon as ``bw_ready``
+rises.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - AXI write and read of one register in the same ``axi_clk`` cycle
+     - the read returns the value before the write
+   * - write of THRESHOLD in the cycle a window opens
+     - the window takes the value before the write
+   * - write of LOOP_GAIN in the cycle of a phase load
+     - the load takes the value before the write
+   * - write to a read-only register
+     - ignored, OKAY response
+   * - descriptor offered while the queue is full
+     - waits, since ``bw_ready`` is low
+   * - push and pop in the same cycle
+     - both happen
+   * - two descriptors due in the same decision cycle
+     - only the head opens; the next opens in the next decision cycle
+   * - a window opens while another is open (overlap)
+     - the open one closes at once; a miss if it had no detection
+   * - a window opens in the cycle after another ends (abutting)
+     - independent windows; a running estimate is abandoned and counted
+   * - descriptor whose start has passed
+     - opens in the first decision cycle it is at the head
+   * - a window opens while an estimate runs
+     - the estimate is abandoned, one miss; the new window may detect at once
