@@ -234,16 +234,22 @@ read-only registers are ignored.
      - RO
      - constant
      - [7:0] TAPS, [23:8] LATENCY
+   * - 0x028
+     - DROP_COUNT
+     - RO
+     - 0
+     - [31:0] descriptors taken and dropped while disarmed
 
 CTRL, THRESHOLD and LOOP_GAIN are in the ``axi_clk`` domain and are reset by
 ``axi_rst_n``. STATUS and the counters are in the ``clk`` domain, reset by
 ``rst_n``, and a read returns their value at the ``axi_clk`` edge that takes
 the read.
 
-The core never uses THRESHOLD or LOOP_GAIN directly. It copies THRESHOLD when
-a window opens and LOOP_GAIN when the phase accumulator takes a new initial
-phase, so every burst sees constant settings, and a write never changes a
-burst in flight.
+The core never uses THRESHOLD or LOOP_GAIN directly. It copies both when a
+window opens. The threshold copy serves the window's decisions, and the gain
+copy takes effect when the window's estimate loads the phase accumulator. Every
+burst therefore sees constant settings, and neither a write nor an AXI reset
+changes a burst in flight.
 
 AXI4-Lite transfers
 -------------------
@@ -259,14 +265,20 @@ cycle after the handshake.
 Arming and the window queue
 ---------------------------
 
-``bw_ready`` is high only while the core is armed, out of reset, and the queue
-holds fewer than four descriptors. The core is armed by an AXI write to CTRL
-with ENABLE set, and disarmed while ENABLE is clear or by the core reset. Note
-that a core reset restarts ``cnt`` from zero while the MAC's scheduler keeps its
-own time, so descriptors on the old time base would wait for up to 2^23 cycles.
-The core therefore stays disarmed after its reset until software has read the
-new counter, realigned the scheduler, and written ENABLE again. A descriptor
-offered while ``bw_ready`` is low waits on the port.
+The core is armed by the handshake of an AXI write to CTRL with
+``s_axi_wstrb[0]`` and ENABLE set, taken while the core is out of reset. It is
+disarmed while ENABLE is clear and by the core reset. Note that a core reset
+restarts ``cnt`` from zero while the MAC's scheduler keeps its own time, so
+descriptors on the old time base would wait for up to 2^23 cycles. The core
+therefore stays disarmed after its reset until software has read the new
+counter, realigned the scheduler, and written ENABLE again.
+
+``bw_ready`` is low while the core is in reset. While the core is out of reset
+and disarmed, ``bw_ready`` is high and every descriptor offered is taken and
+dropped, and DROP_COUNT counts it. That flushes a descriptor held on the port
+across a core reset. While armed, ``bw_ready`` is high when the queue holds
+fewer than four descriptors, and a descriptor offered while it is low waits on
+the port.
 
 Resets
 ------
@@ -282,13 +294,15 @@ Resets
      - the whole data path, the queue, windows, estimate, loop, the cycle
        counter, STATUS and the counters, the core's copies of the settings
      - CTRL, THRESHOLD, LOOP_GAIN
-     - ``bw_ready`` low until a fresh ENABLE write; ``eq_valid`` low until the
-       pipeline refills; AXI reads return the counters as held in reset
+     - ``bw_ready`` low in reset, then high with descriptors dropped until a
+       fresh ENABLE write; ``eq_valid`` low until the pipeline refills; AXI
+       reads return the counters as held in reset
    * - ``axi_rst_n`` alone
      - CTRL, THRESHOLD, LOOP_GAIN, the AXI handshake state
      - the data path, the core's copies of the settings, the counters
-     - AXI ready and valid outputs low; ENABLE clears, so ``bw_ready`` falls
-       and the core disarms; a burst in flight completes unchanged
+     - AXI ready and valid outputs low; ENABLE clears, so the core disarms
+       and drops further descriptors; a burst in flight completes unchanged,
+       since its settings were copied when its window opened
 
 After each reset ends, the first transfer is accepted normally: an AXI request
 presented in the first cycle after ``axi_rst_n`` is synchronized high is taken
@@ -307,12 +321,20 @@ Collisions
      - the read returns the value before the write
    * - write of THRESHOLD in the cycle a window opens
      - the window takes the value before the write
-   * - write of LOOP_GAIN in the cycle of a phase load
-     - the load takes the value before the write
+   * - write of LOOP_GAIN in the cycle a window opens
+     - the window's pending gain copy takes the value before the write; the
+       gains apply from that window's phase load
+   * - CTRL write with ENABLE set while the core is in reset
+     - the write updates CTRL, but the core stays disarmed (CTRL reads 1,
+       STATUS.ARMED reads 0) until another such write after the reset
+   * - a window opens in the cycle of a phase load, or while the CORDIC runs
+     - the load completes; only an estimate still accumulating is abandoned
    * - write to a read-only register
      - ignored, OKAY response
    * - descriptor offered while the queue is full
      - waits, since ``bw_ready`` is low
+   * - descriptor offered while disarmed
+     - taken and dropped, DROP_COUNT counts it
    * - push and pop in the same cycle
      - both happen
    * - two descriptors due in the same decision cycle
@@ -323,5 +345,5 @@ Collisions
      - independent windows; a running estimate is abandoned and counted
    * - descriptor whose start has passed
      - opens in the first decision cycle it is at the head
-   * - a window opens while an estimate runs
+   * - a window opens while an estimate accumulates
      - the estimate is abandoned, one miss; the new window may detect at once

@@ -249,9 +249,12 @@ output of the bank that was read. Both banks are read and written on alternate
 cycles, and a read never meets a write at the same address. The read lags the
 write by 160 cycles, which puts input cycle n in ``rd`` at n+163.
 
-Before the first 160 writes after a reset, the read data is undefined. Those
-cycles leave the top with ``eq_valid`` low, and the loop ignores their timing
-errors (see Loop).
+Until the read pointer reaches the first slot written after a reset, the banks
+return undefined data. The ``rd`` register therefore takes zero while the write
+pointer is below ``DELAY_CYCLES`` (the first ``DELAY_CYCLES`` reads after
+reset), so samples before the partition's first write read as zero. The first
+input cycle that the partition writes is the one on ``cd_data`` in the cycle
+after its reset ends (``cnt = 2``).
 
 Halo
 ~~~~
@@ -310,17 +313,31 @@ Let ``C(n)``, ``E(n)`` be the combined correlation and energy of input cycle n.
 The sliding sums are ``SC(n) = sum C(n-7..n)`` and ``SE(n) = sum E(n-7..n)``,
 registered at n+9 with a history that clears on reset. Then
 
-- ``cr = SC_re >>> 6``, ``ci = SC_im >>> 6`` (19-bit signed)
-- ``e1 = SE(n) >> 6``, ``e2 = SE(n-1) >> 6`` (18-bit unsigned)
+- ``cr = |SC_re| >> 6``, ``ci = |SC_im| >> 6`` (magnitudes, 18-bit unsigned)
+- ``e1 = (SE(n) + 63) >> 6``, ``e2 = (SE(n-1) + 63) >> 6`` (rounded up, 18-bit
+  unsigned)
 - ``P = cr^2 + ci^2``, ``Q = e1 * e2``
-- ``fire(n) = (256 * P > T * Q)``, with ``T`` the threshold copy
+- ``fire(n) = (256 * P > T * Q)``, with ``T`` the threshold copy of the window
+  that holds decision n
 
 ``fire(n)`` is registered at n+14. By the Cauchy-Schwarz inequality
-``|SC(n)|^2 <= SE(n) SE(n-1)``, so the ratio never exceeds 1, however the
-signal level changes inside the sums.
+``|SC(n)|^2 <= SE(n) SE(n-1)``, and the magnitudes are truncated while the
+energies are rounded up, so ``P <= Q`` for every input, and the ratio never
+exceeds 1, however the signal level changes inside the sums. A near-silent
+guard gives ``P = 0`` and never fires.
 
-Cycle n+14 is the decision cycle for input cycle n. The window logic works on
-``m = cnt - 14``, the input cycle being decided.
+The partials of input cycle n are fresh only if the partitions' gate was open
+for both of their registers (``ctrl_acquire`` register high in cycles n+2 and
+n+3). The spine zeroes the combined correlation, energy and line partials of
+every input cycle that was not fresh before they enter the sliding sums and
+the estimator, so no decision and no estimate uses held values.
+
+Cycle n+14 is the decision cycle for input cycle n. The rules below are
+written per input cycle ``m = cnt - 14`` and applied in the order of ``m``.
+Because ``T`` enters the compare pipeline three cycles before the decision, the
+RTL evaluates the opening of windows on ``cnt - 11`` and carries the window
+state three stages down to the decision, so that the first decision of a
+window already uses the threshold copied at its opening.
 
 Window queue
 ~~~~~~~~~~~~
@@ -328,30 +345,42 @@ Window queue
 The MAC's scheduler sends 48-bit descriptors on ``bw_data`` with a valid/ready
 handshake: start ``[23:0]`` (input cycle, low 24 bits of ``cnt``), length
 ``[39:24]`` in cycles (0 is taken as 1), tag ``[47:40]`` (kept, not used). A
-four-entry queue holds them. ``bw_ready`` is high when the core is armed and out
-of reset and the queue holds fewer than four descriptors. It is low when the
-queue is full, even in a cycle that pops one.
+four-entry queue holds them. ``bw_ready`` is low while the core is in reset.
+Out of reset, it is high while the core is disarmed, and descriptors taken then
+are dropped and counted in DROP_COUNT, so that a descriptor held on the port
+across a core reset never enters the queue on the old time base. While armed,
+``bw_ready`` is high when the queue holds fewer than four descriptors. It is low
+when the queue is full, even in a cycle that pops one.
+
+The full detector history needs the partials of the eight input cycles before
+a decision. Descriptors should therefore reach the queue at least 20 cycles
+before their start. A later one still opens, and its first decisions see zeros
+for the input cycles whose partials were not computed.
 
 In every decision cycle, the head of the queue opens if
 ``signed24(start - m[23:0]) <= 0``, so a descriptor whose start has passed opens
 at once. Opening pops the head, and then, in that same cycle:
 
 - the previous window closes; if it had no detection, one miss is counted
-- an estimate still running is abandoned and one miss is counted
-- the threshold copy ``T`` is loaded from the THRESHOLD register
+- an estimate whose accumulation is still running is abandoned and one miss
+  is counted (an estimate whose 128 cycles are complete always loads)
+- the threshold copy ``T`` and a pending copy of LOOP_GAIN are taken from their
+  registers
 - the window covers decisions ``m .. m+length-1``, starting with this one
 
-A window that reaches its last decision cycle without a detection (that cycle
-included) counts one miss in that cycle. The BURST_COUNT register counts
-loads of the phase accumulator, and MISS_COUNT counts misses. At most one
-miss is counted per cycle. A window takes at most one detection.
+A window that reaches its last decision without a detection (that decision
+included) counts one miss. A one-cycle window that abandons an estimate and
+does not detect counts two misses for the same decision, so MISS_COUNT can step
+by two. The BURST_COUNT register counts loads of the phase accumulator. A
+window takes at most one detection. The counters step in the decision cycle.
 
 Detection and estimator
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A detection happens in a decision cycle inside an open window that has not yet
 detected, when ``fire(m)`` is set. Call its input cycle ``n_det = m``. The
-LAST_DETECT register takes ``n_det`` (32 bits).
+LAST_DETECT register takes ``n_det`` (32 bits), and the estimate keeps the
+pending gain copy of its window.
 
 The estimate accumulates the combined line partials ``A`` and ``B`` of input
 cycles ``n_det+7 .. n_det+134`` (the 128 cycles whose partials reach the
@@ -393,13 +422,16 @@ gain copies ``KP``, ``KI`` (5-bit shifts). Per cycle:
 held while ``acc`` is at either end, so that a saturated loop does not wind up.
 
 At the load cycle ``L``, ``acc`` takes the initial phase, ``integ`` clears, the
-gain copies load from LOOP_GAIN, and the loop becomes active. Errors computed
-with the previous coefficient sets are still in flight, so the integrator takes
-its first update from ``q`` of cycle L+TAPS+12 and the accumulator its first
-from ``v`` of cycle L+TAPS+13 (L+16 and L+17 for four taps). Those are the
-first values computed from the new set.
-Before the first load after reset, the loop is inactive and ``acc`` holds 1.0
-sample (``b = 1``, ``mu = 0``, a pure delay).
+gains ``KP`` and ``KI`` take the estimate's pending copy (taken when its window
+opened), and the loop becomes active. Errors computed with the previous
+coefficient sets are still in flight. Group 0's first term after the load also
+uses group 3's samples of the previous input cycle, which the old set made. The
+integrator therefore takes its first update from ``q`` of cycle L+TAPS+13 and
+the accumulator its first from ``v`` of cycle L+TAPS+14 (L+17 and L+18 for four
+taps). Those are the first values computed wholly from the new set.
+Before the first load after reset, the loop is inactive and ``acc`` holds
+``2 - K`` samples (1.0 for four taps), so that the output is the input delayed
+by exactly two samples.
 
 Coefficient generator
 ~~~~~~~~~~~~~~~~~~~~~
@@ -422,7 +454,9 @@ Valid delay
 ~~~~~~~~~~~
 
 ``cd_valid`` passes a ``LATENCY``-stage shift register in the spine that clears on the
-core reset, and leaves as ``eq_valid``.
+core reset, and leaves as ``eq_valid``. Its input is held low until the
+partitions' input registers leave reset (input cycles 0 and 1, ``cnt`` below
+2), so ``eq_valid`` never marks a word that the partitions did not take.
 
 Loop and acquisition timing
 ---------------------------
@@ -496,8 +530,9 @@ Derivation of the replay delay
 
 A burst whose first word is input cycle ``f`` is detected at ``n_det = f + l``,
 where ``l`` is the detection lag. In a noise-free guard the detector fires as
-soon as the sums hold two preamble words (``l = 1``) at the default threshold,
-and at low SNR later. We size the delay for ``l = ASSUMED_LAG = 8``, so the new
+soon as the sums hold three preamble words (``l = 2``) at the default threshold
+(the ratio is exactly 1/2 at ``l = 1``, and the compare is strict), and at low
+SNR later. We size the delay for ``l = ASSUMED_LAG = 8``, so the new
 set must apply from input cycle ``n_det - 8``.
 
 The set reaches the partitions at ``s + 23 = n_det + 157``, and a set at the

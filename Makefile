@@ -1,0 +1,73 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# RECOVERY_SLICE
+SLICE_CORES  ?= 6
+SLICE_WORK   ?= $(CURDIR)/build/recovery_slice
+SLICE_FLOW   := $(CURDIR)/flow/recovery_slice
+SLICE_STAMPS := $(SLICE_WORK)/stamps
+SLICE_RTL    ?= $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; \
+  files = json.load(open("design.json"))["files"]; \
+  own = {"recovery_pkg.sv", "clock_gate.sv", "delay_ram.sv", "recovery_slice.sv"}; \
+  print(" ".join(f for f in files if f.split("/")[-1] in own or f.split("/")[-1].startswith("slice_")))'))
+
+# The platform resets DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+SLICE_SETTINGS := DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(SLICE_WORK) \
+  NUM_CORES=$(SLICE_CORES) SLICE_RTL="$(SLICE_RTL)" DONT_USE_CELLS="$(SLICE_DONT_USE)"
+SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(SLICE_SETTINGS)
+
+# A stage runs again only when the hash of its inputs, which include the stamp
+# of the stage before, differs from its own stamp.
+# $(1) stage, $(2) input files, $(3) ORFS targets
+define slice_stage
+	@mkdir -p $(SLICE_STAMPS)
+	@hash=$$( { echo '$(SLICE_SETTINGS)'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$hash" = "$$(cat $(SLICE_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "recovery_slice $(1): inputs unchanged"; \
+	else \
+	  rm -f $(SLICE_STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  $(SLICE_ORFS) $(3); \
+	  echo "recovery_slice $(1): $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(SLICE_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-gpl-check slice-floorplan-check
+
+slice-synth:
+	$(call slice_stage,synth,$(SLICE_RTL) $(SLICE_FLOW)/synth.mk \
+	  constraints/recovery_slice.func.sdc,do-yosys-canonicalize do-yosys do-1_synth)
+
+slice-floorplan: slice-synth
+	$(call slice_stage,floorplan,$(SLICE_STAMPS)/synth $(SLICE_FLOW)/config.mk \
+	  $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/pin_place.tcl $(SLICE_FLOW)/pdn.tcl,do-floorplan)
+
+slice-gpl: slice-floorplan
+	$(call slice_stage,gpl,$(SLICE_STAMPS)/floorplan $(SLICE_FLOW)/config.mk,\
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+slice-place: slice-gpl
+	$(call slice_stage,place,$(SLICE_STAMPS)/gpl $(SLICE_FLOW)/config.mk,\
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# CHECKS
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/recovery_slice/base
+
+slice-gpl-check: slice-gpl
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/gpl_check.tcl RUN_LOG_NAME_STEM=gpl_check \
+	  SLICE_CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_slice.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan SLICE_CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb
+
+slice-floorplan-check: slice-place
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_slice.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan SLICE_CHECK_ODB=$(SLICE_RESULTS)/3_place.odb
+
+# TIMING_RECOVERY
+-include flow/timing_recovery/rules.mk

@@ -1,0 +1,27 @@
+SLICE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(SLICE_FLOW)/synth.mk
+
+# CORNERS
+# Every OpenROAD stage loads both, so that repair sees SS setup and FF hold.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export DIE_AREA  = 0 0 132.192 56.160
+export CORE_AREA = 1.080 1.080 131.112 55.080
+
+export FOOTPRINT_TCL  = $(SLICE_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(SLICE_FLOW)/pin_place.tcl
+export PDN_TCL        = $(SLICE_FLOW)/pdn.tcl
+
+export MACRO_PLACE_HALO  = 2.5 2.16
+export MACRO_ROWS_HALO_X = 2.5
+export MACRO_ROWS_HALO_Y = 2.16
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60

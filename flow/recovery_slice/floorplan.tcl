@@ -1,0 +1,33 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks [list [$inst getName] $inst]
+  }
+}
+if {[llength $banks] != 2} {
+  utl::error FLW 901 "Expected two SRAM banks, found [llength $banks]."
+}
+set banks [lsort -index 0 $banks]
+
+# BANK POSITIONS
+# The pair stands flush with the north edge around the middle, on a 0.432 um
+# grid (sites and M5 tracks). The LEF has its pins on the west side: the west
+# bank stays R0 and the east bank is mirrored (MY), so that both face the
+# logic beside them and keep their M4 supply bars horizontal under the M5 straps.
+set grid 0.432
+set master [[lindex $banks 0 1] getMaster]
+set width [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+set pitch [expr {ceil(($width + 5.0) / $grid) * $grid}]
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set west [expr {floor(($middle - ($pitch + $width) / 2.0) / $grid) * $grid}]
+set south [expr {[$die yMax] / double($dbu) - $height}]
+
+foreach bank $banks x [list $west [expr {$west + $pitch}]] orient {R0 MY} {
+  place_macro -macro_name [lindex $bank 0] -location [list $x $south] -orientation $orient -exact
+  [lindex $bank 1] setPlacementStatus FIRM
+}

@@ -1,0 +1,27 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails and M5 straps serve the top's own rows. The M8 and M9 mesh covers the whole strip, and M9 carries
+# the supply pins for the bumps above.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 20 -pitch 43.2 -offset 4
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# The default via arrays break the V6 and V8 spacing rules of the deck, so those cuts get a wider pitch.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# PARTITION GRID
+# The partitions bring their own straps on M5. Stacks join them to the M8 straps above.
+define_pdn_grid -name partition -macro -cells recovery_slice -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078}

@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow. WNS and TNS are setup at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 30 ps uncertainty, hold is the worst
+hold slack at the fast corner where it was timed, and area is the standard
+cell area without fill. A dash means the figure does not exist at that stage.
+Figures that rest on the SRAM abstracts are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
