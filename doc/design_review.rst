@@ -163,3 +163,102 @@ Second reading
        software writes ENABLE again, which it does after realigning the
        scheduler to the new counter.
      - bench run of the core reset alone
+
+Amended plan
+------------
+
+The amended plan (both Gardner midpoints, the interpolated-sample links, the new
+detector ratio, settings copied per window, the arming rule, the delay sized
+for an assumed lag) had the same kind of review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Floor shifts of a negative correlation sum and of a small energy break
+       the Cauchy-Schwarz bound. A lone sample pair gives ``P = 1`` and
+       ``Q = 0``, so the detector fires in a near-silent guard at any threshold.
+     - moderate
+     - Correlation magnitudes truncate and energies round up, so ``P <= Q``.
+     - model test of the ratio bound; bench run ``loud_noise``
+   * - A2
+     - The threshold enters the compare pipeline three cycles before the
+       decision, so the first decisions of a window used the previous copy.
+     - moderate
+     - Window opening is evaluated three cycles ahead and its state is carried
+       to the decision.
+     - bench run of register writes under continuous windows
+   * - A3
+     - After the gate opens, decisions and the estimate used partials held
+       from long before, and a re-issued descriptor could fire on a held
+       preamble word.
+     - moderate
+     - Partials of input cycles that were not computed are zeroed in the
+       spine. A lead time of 20 cycles is stated.
+     - bench run ``late_detect`` (descriptor whose start has passed)
+   * - A4
+     - The valid delay took ``cd_valid`` two cycles before the partitions left
+       reset, so ``eq_valid`` marked words that were never taken.
+     - moderate
+     - The valid delay's input is held low until the partitions leave reset.
+     - bench run of the core reset alone
+   * - A5
+     - Reads of never-written slots of the delay line are unknown, so a burst
+       detected soon after reset fed unknown errors into the loop and every
+       later output was unknown.
+     - moderate
+     - ``rd`` reads zero until the read pointer reaches the first written slot.
+     - four-state Icarus run; bench run of the core reset alone
+   * - A6
+     - A descriptor held on the port across a core reset was taken on the old
+       time base once ENABLE was written, and blocked the queue for 4 ms.
+     - moderate
+     - While disarmed and out of reset, the core takes and drops descriptors
+       and counts them.
+     - bench run of the core reset alone
+   * - A7
+     - An AXI reset between a burst's detection and its phase load replaced the
+       gains of that burst.
+     - minor
+     - The gains are copied when the window opens and apply from its load.
+     - bench run of the AXI reset alone
+   * - A8
+     - Group 0's first Gardner term after a load uses samples of the previous
+       input cycle made with the old set.
+     - minor
+     - The loop's first updates come one cycle later.
+     - bench comparison with the model
+   * - A9
+     - The detection lag at the default threshold is two cycles, not one, since
+       the ratio is exactly 1/2 after one pair and the compare is strict.
+     - minor
+     - Text corrected.
+     - none needed
+   * - A10
+     - For odd tap counts the idle phase of 1.0 sample is not a pure delay.
+     - minor
+     - The idle phase is ``2 - K`` samples.
+     - model test at TAPS 3 to 6
+   * - A11
+     - A window opening in the cycle of a phase load had no stated outcome.
+     - minor
+     - Only an estimate still accumulating is abandoned, so the load wins.
+     - collision table in the interface
+   * - A12
+     - A window opened shortly after a short burst abandoned an estimate whose
+       accumulation had ended.
+     - minor
+     - Same fix as A11.
+     - bench run ``back_to_back``
+   * - A13
+     - An ENABLE write taken while the core is in reset had no stated outcome.
+     - minor
+     - Arming needs the write's handshake out of reset; the case is in the
+       collision table.
+     - bench run of the core reset alone
