@@ -33,7 +33,17 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +measure=throughput",
+      "+test=acquire_edges +measure=phase_latency",
+      "+test=back_to_back",
+      "+test=late_detect",
+      "+test=loud_noise",
+      "+test=loop_step +measure=loop_latency",
+      "+test=core_reset +case=workload",
+      "+test=axi_reset +case=workload",
+      "+test=registers +case=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/recovery_model.py",

@@ -28,20 +28,21 @@ DETECT_WINDOW = 8
 ESTIMATE_CYCLES = 128
 ASSUMED_LAG = 8
 DECISION_DELAY = 14
+OPENING_DELAY = 11
 ESTIMATE_FIRST = 7
+ACCUMULATE_LAST = ESTIMATE_FIRST + ESTIMATE_CYCLES - 1 + 8
 LOAD_AFTER_DETECT = ESTIMATE_FIRST + ESTIMATE_CYCLES - 1 + 18
 SET_TO_ACC = 160
+FIRST_WRITE = 2
 
 # NUMBER FORMATS
 ACC_FRACTION = 20
 ACC_MAX = 3 * (1 << ACC_FRACTION) - 1
-ACC_RESET = 1 << ACC_FRACTION
 INTEGRATOR_BITS = 24
 HORNER_BITS = 16
 COEF_BITS = 10
 ESTIMATE_BITS = 29
 CORDIC_BITS = 21
-ANGLE_BITS = 16
 
 THRESHOLD_RESET = 0x80
 LOOP_GAIN_RESET = 0x0C03
@@ -51,10 +52,6 @@ ATAN = [math.floor(65536 * math.atan(2.0 ** -i) / (2 * math.pi) + 0.5) for i in 
 
 def halo2_samples(taps):
     return max(taps - 3, 1)
-
-
-def delay_cycles(taps):
-    return 156 + taps
 
 
 def latency(taps):
@@ -67,6 +64,11 @@ def centre_offset(taps):
 
 def ted_delay(taps):
     return 171 + taps
+
+
+def acc_reset(taps):
+    """2 - K samples, a delay of exactly two samples."""
+    return (6 - taps) << (ACC_FRACTION - 1)
 
 
 # FIXED-POINT HELPERS
@@ -107,18 +109,18 @@ def lagrange_polynomials(taps):
     centre = centre_offset(taps)
     table = []
     for tap in range(taps):
-        poly = [Fraction(1)]
+        polynomial = [Fraction(1)]
         for node in range(taps):
             if node == tap:
                 continue
             scale = Fraction(1, tap - node)
             constant = (centre - node) * scale
-            grown = [Fraction(0)] * (len(poly) + 1)
-            for power, coefficient in enumerate(poly):
+            grown = [Fraction(0)] * (len(polynomial) + 1)
+            for power, coefficient in enumerate(polynomial):
                 grown[power] += coefficient * constant
                 grown[power + 1] += coefficient * scale
-            poly = grown
-        table.append(poly)
+            polynomial = grown
+        table.append(polynomial)
     return table
 
 
@@ -189,6 +191,22 @@ def estimate_phase(sum_a, sum_b, taps=TAPS):
     check_signed(sum_b, ESTIMATE_BITS, "estimator sum B")
     z = cordic_angle(sum_a >> 10, sum_b >> 10)
     return initial_phase(z, taps) << 5
+
+
+# DETECTOR
+def detector_terms(sum_corr_re, sum_corr_im, sum_energy, previous_energy):
+    """P and Q of one decision from the sliding sums SC(n), SE(n) and SE(n-1)."""
+    cr = abs(sum_corr_re) >> 6
+    ci = abs(sum_corr_im) >> 6
+    e1 = (sum_energy + 63) >> 6
+    e2 = (previous_energy + 63) >> 6
+    for value, name in ((cr, "cr"), (ci, "ci"), (e1, "e1"), (e2, "e2")):
+        check_unsigned(value, 18, name)
+    return cr * cr + ci * ci, e1 * e2
+
+
+def fires(power, product, threshold):
+    return 256 * power > threshold * product
 
 
 # PARTITION UNITS
@@ -316,7 +334,7 @@ class LoopFilter:
 
     def __init__(self, taps=TAPS):
         self.taps = taps
-        self.acc = ACC_RESET
+        self.acc = acc_reset(taps)
         self.integ = 0
         self.p = 0
         self.q = 0
@@ -341,9 +359,9 @@ class LoopFilter:
             self.load_cycle = cycle + 1
         elif self.active:
             at_end = self.acc in (0, ACC_MAX)
-            if cycle >= self.load_cycle + self.taps + 12 and not at_end:
+            if cycle >= self.load_cycle + self.taps + 13 and not at_end:
                 self.integ = saturate(self.integ + self.q, INTEGRATOR_BITS)
-            if cycle >= self.load_cycle + self.taps + 13:
+            if cycle >= self.load_cycle + self.taps + 14:
                 self.acc = min(max(self.acc + self.v, 0), ACC_MAX)
         self.p, self.q, self.v = p_next, q_next, v_next
 
@@ -387,6 +405,7 @@ class RunResult:
     events: list = field(default_factory=list)
     detections: list = field(default_factory=list)
     misses: list = field(default_factory=list)
+    openings: list = field(default_factory=list)
     burst_count: np.ndarray = None
     miss_count: np.ndarray = None
     last_detect: np.ndarray = None
@@ -425,7 +444,11 @@ class TimingRecovery:
 
     def run(self, valid, data_i, data_q, descriptors=(), threshold=THRESHOLD_RESET,
             loop_gain=LOOP_GAIN_RESET, start_count=200, tail=None):
-        """Simulate from cnt = 0. Row r of the inputs is on cd_data when cnt = start_count + r."""
+        """Simulate from cnt = 0. Row r of the inputs is on cd_data when cnt = start_count + r.
+
+        The core is armed before row 0, and THRESHOLD and LOOP_GAIN hold their
+        values for the whole run.
+        """
         taps = self.taps
         rows = len(valid)
         tail = latency(taps) + 250 if tail is None else tail
@@ -434,12 +457,16 @@ class TimingRecovery:
         # INPUT REGISTER
         valid_all = np.zeros(cycles, dtype=bool)
         valid_all[start_count:start_count + rows] = np.asarray(valid, dtype=bool)
+        valid_all[:FIRST_WRITE] = False
         x_i = np.zeros((cycles + 1, POLARIZATIONS, SAMPLES_PER_CYCLE), dtype=np.int64)
         x_q = np.zeros_like(x_i)
-        x_i[1 + start_count:1 + start_count + rows] = np.where(np.asarray(valid, bool)[:, None, None], data_i, 0)
-        x_q[1 + start_count:1 + start_count + rows] = np.where(np.asarray(valid, bool)[:, None, None], data_q, 0)
+        x_i[1 + start_count:1 + start_count + rows] = data_i
+        x_q[1 + start_count:1 + start_count + rows] = data_q
         check_signed(x_i, 8, "sample I")
         check_signed(x_q, 8, "sample Q")
+        x_i[1:][~valid_all] = 0
+        x_q[1:][~valid_all] = 0
+
         # x_i[n + 1] holds input cycle n, x_i[0] is the zero word before cnt = 0
         current_i, previous_i = x_i[1:], x_i[:-1]
         current_q, previous_q = x_q[1:], x_q[:-1]
@@ -479,48 +506,46 @@ class TimingRecovery:
 
         loop = LoopFilter(taps)
         acc[0] = loop.acc
-        threshold_copy = THRESHOLD_RESET
         queue = []
+        opening = []
         window = None
-        estimate = None
+        estimates = []
         pending = list(descriptors)
         next_offer = 0
         accepted = []
         events = []
         detections = []
         misses = []
+        openings = []
         valid_delay = latency(taps)
         error_delay = ted_delay(taps)
 
         for t in range(cycles):
             m = t - DECISION_DELAY
 
-            # GATED PARTIALS AND COMBINE
+            # GATED PARTIALS
             enable = cond[t - 2] if t >= 2 else False
             source = raw[t - 3] if t >= 3 else np.zeros(5, dtype=np.int64)
             p1[t + 1] = source if enable else p1[t]
             sums[t + 1] = p1[t] if enable else sums[t]
-            combined[t + 1] = sums[t - 2] if t >= 2 else 0
+
+            # COMBINE, HELD PARTIALS ZEROED
+            fresh = t >= 6 and cond[t - 6] and cond[t - 5]
+            combined[t + 1] = sums[t - 2] if fresh else 0
             first = max(t - DETECT_WINDOW + 1, 0)
-            sliding[t + 1] = combined[first:t + 1, [0, 1, 2]].sum(axis=0)
+            sliding[t + 1] = combined[first:t + 1, :3].sum(axis=0)
 
             # DETECTOR
             if t >= 5:
-                cr = int(sliding[t - 4, 0]) >> 6
-                ci = int(sliding[t - 4, 1]) >> 6
-                e1 = int(sliding[t - 4, 2]) >> 6
-                e2 = int(sliding[t - 5, 2]) >> 6
-                check_signed(cr, 19, "cr")
-                check_signed(ci, 19, "ci")
-                check_unsigned(e1, 18, "e1")
-                power = cr * cr + ci * ci
-                product = e1 * e2
-                fire[t + 1] = 256 * power > threshold_copy * product
-                ratio[t + 1] = 256.0 * power / product if product else (math.inf if power else 0.0)
+                power, product = detector_terms(int(sliding[t - 4, 0]), int(sliding[t - 4, 1]),
+                                                int(sliding[t - 4, 2]), int(sliding[t - 5, 2]))
+                fire[t + 1] = fires(power, product, threshold)
+                ratio[t + 1] = 256.0 * power / product if product else 0.0
 
             # DESCRIPTOR PORT
             ready = len(queue) < 4
             bw_ready[t] = ready
+            push = None
             if next_offer < len(pending):
                 offer = pending[next_offer]
                 earliest = start_count + offer.row
@@ -530,54 +555,52 @@ class TimingRecovery:
                     push = offer
                     accepted.append((t, offer))
                     next_offer += 1
-                else:
-                    push = None
-            else:
-                push = None
 
             # STATE IN THIS CYCLE
-            window_open = window is not None
-            estimating = estimate is not None
+            window_open = window is not None or bool(opening)
+            estimating = bool(estimates)
             cond[t] = bool(queue) or window_open or estimating
             status[t] = (1 | window_open << 1 | estimating << 2 | loop.active << 3 | len(queue) << 4)
 
-            # WINDOWS
-            miss = False
-            active = window
-            if queue and signed24(queue[0].start - m) <= 0:
-                head = queue.pop(0)
-                if window is not None and not window.detected:
-                    miss = True
-                if estimate is not None:
-                    estimate = None
-                    miss = True
-                threshold_copy_next = threshold
-                active = Window(m, m + max(head.length & 0xFFFF, 1) - 1)
-            else:
-                threshold_copy_next = threshold_copy
-            detect = active is not None and not active.detected and fire[t]
-            if detect:
-                assert estimate is None
-                active.detected = True
-                estimate = m
-                detections.append(m)
-            if active is not None and m == active.last and not active.detected:
-                miss = True
-            window = active if active is not None and m < active.last else None
-            if miss:
-                misses.append(m)
+            # OPENING, THREE CYCLES AHEAD OF THE DECISION
+            ahead = t - OPENING_DELAY
+            if queue and signed24(queue[0].start - ahead) <= 0:
+                opening.append((ahead, queue.pop(0)))
+                openings.append(ahead)
             if push is not None:
                 queue.append(push)
-            threshold_copy = threshold_copy_next
+
+            # DECISION
+            missed = 0
+            active = window
+            if opening and opening[0][0] == m:
+                _, head = opening.pop(0)
+                if window is not None and not window.detected:
+                    missed += 1
+                accumulating = [n_det for n_det in estimates if t <= n_det + ACCUMULATE_LAST]
+                if accumulating:
+                    estimates.remove(accumulating[0])
+                    missed += 1
+                active = Window(m, m + max(head.length & 0xFFFF, 1) - 1)
+            detect = active is not None and not active.detected and fire[t]
+            if detect:
+                active.detected = True
+                estimates.append(m)
+                detections.append(m)
+            if active is not None and m == active.last and not active.detected:
+                missed += 1
+            window = active if active is not None and m < active.last else None
+            misses.extend([m] * missed)
 
             # ESTIMATE AND LOAD
             load = None
-            if estimate is not None and t == estimate + LOAD_AFTER_DETECT - 1:
-                first_cycle = estimate + ESTIMATE_FIRST + 8
-                span = slice(first_cycle, first_cycle + ESTIMATE_CYCLES)
-                load = estimate_phase(int(combined[span, 3].sum()), int(combined[span, 4].sum()), taps)
-                events.append((estimate, load))
-                estimate = None
+            for n_det in estimates:
+                if t == n_det + LOAD_AFTER_DETECT - 1:
+                    first_cycle = n_det + ESTIMATE_FIRST + 8
+                    span = slice(first_cycle, first_cycle + ESTIMATE_CYCLES)
+                    load = estimate_phase(int(combined[span, 3].sum()), int(combined[span, 4].sum()), taps)
+                    events.append((n_det, load))
+            estimates = [n_det for n_det in estimates if t < n_det + LOAD_AFTER_DETECT - 1]
 
             # DATA PATH
             n = t - SET_TO_ACC
@@ -602,7 +625,7 @@ class TimingRecovery:
 
             # COUNTERS
             burst_count[t + 1] = burst_count[t] + (load is not None)
-            miss_count[t + 1] = miss_count[t] + miss
+            miss_count[t + 1] = miss_count[t] + missed
             last_detect[t + 1] = (m & 0xFFFFFFFF) if detect else last_detect[t]
             last_phase[t + 1] = load if load is not None else last_phase[t]
 
@@ -613,6 +636,6 @@ class TimingRecovery:
             taps=taps, start_count=start_count, rows=rows, cycles=cycles,
             eq_i=eq_i, eq_q=eq_q, eq_valid=eq_valid, acc=acc, integ=integ, error=error,
             fire=fire, ratio=ratio, status=status, bw_ready=bw_ready, accepted=accepted,
-            events=events, detections=detections, misses=misses,
+            events=events, detections=detections, misses=misses, openings=openings,
             burst_count=burst_count, miss_count=miss_count, last_detect=last_detect, last_phase=last_phase,
         )

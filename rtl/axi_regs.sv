@@ -13,8 +13,8 @@ module axi_regs
   output logic                  s_axi_awready,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]           s_axi_wdata,    // bits above the fields are not stored
+  input  logic [3:0]            s_axi_wstrb,    // only bytes 0 and 1 hold fields
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [3:0]            s_axi_wstrb,
   input  logic                  s_axi_wvalid,
   output logic                  s_axi_wready,
   output logic [1:0]            s_axi_bresp,
@@ -35,15 +35,14 @@ module axi_regs
   input  logic [2:0]            queue_level,
   input  logic                  phase_load,
   input  logic [PHASE_BITS-1:0] initial_phase,
-  input  logic                  miss,
+  input  logic [1:0]            misses,
   input  logic                  detect,
-  input  logic [31:0]           decision_cycle,
+  input  logic                  drop,
 
   output logic                  enable,
   output logic                  arm_request,
   output logic [7:0]            threshold,
-  output logic [4:0]            proportional_shift,
-  output logic [4:0]            integral_shift
+  output logic [9:0]            loop_gain       // {KI, KP}
 );
 
   localparam logic [11:0] CTRL_ADDRESS = 12'h000;
@@ -56,6 +55,7 @@ module axi_regs
   localparam logic [11:0] LAST_PHASE_ADDRESS = 12'h01C;
   localparam logic [11:0] LAST_DETECT_ADDRESS = 12'h020;
   localparam logic [11:0] INFO_ADDRESS = 12'h024;
+  localparam logic [11:0] DROP_COUNT_ADDRESS = 12'h028;
 
   // WRITE CHANNEL
   logic write_ready;
@@ -92,6 +92,9 @@ module axi_regs
     .gated_clk   (settings_clk)
   );
 
+  logic [4:0] proportional_shift;
+  logic [4:0] integral_shift;
+
   always_ff @(posedge settings_clk) begin
     if (axi_rst) begin
       enable <= 1'b0;
@@ -114,12 +117,15 @@ module axi_regs
     end
   end
 
-  // The pulse lasts two clk cycles, which the arming logic takes as one event.
+  assign loop_gain = {integral_shift, proportional_shift};
+
+  // An ENABLE write arms the core only if the handshake comes while the core
+  // is out of reset. The pulse lasts two clk cycles, which arming takes as one.
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       arm_request <= 1'b0;
     end else begin
-      arm_request <= write_commit & (s_axi_awaddr == CTRL_ADDRESS) & s_axi_wstrb[0] & s_axi_wdata[0];
+      arm_request <= write_commit & (s_axi_awaddr == CTRL_ADDRESS) & s_axi_wstrb[0] & s_axi_wdata[0] & ~rst;
     end
   end
 
@@ -129,6 +135,8 @@ module axi_regs
   logic [31:0]           miss_count;
   logic [PHASE_BITS-1:0] last_phase;
   logic [31:0]           last_detect;
+  logic [31:0]           drop_count;
+  logic                  drop_taken;           // drop arrives late from the port
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -137,17 +145,21 @@ module axi_regs
       miss_count <= '0;
       last_phase <= '0;
       last_detect <= '0;
+      drop_count <= '0;
+      drop_taken <= 1'b0;
     end else begin
       cycle_count <= cycle_count + 32'd1;
       if (phase_load) begin
         burst_count <= burst_count + 32'd1;
         last_phase <= initial_phase;
       end
-      if (miss) begin
-        miss_count <= miss_count + 32'd1;
-      end
+      miss_count <= miss_count + 32'(misses);
       if (detect) begin
-        last_detect <= decision_cycle;
+        last_detect <= cycle_count - 32'd14;
+      end
+      drop_taken <= drop;
+      if (drop_taken) begin
+        drop_count <= drop_count + 32'd1;
       end
     end
   end
@@ -171,6 +183,7 @@ module axi_regs
       LAST_PHASE_ADDRESS: read_value = 32'(last_phase);
       LAST_DETECT_ADDRESS: read_value = last_detect;
       INFO_ADDRESS: read_value = {8'd0, 16'(LATENCY), 8'(TAPS)};
+      DROP_COUNT_ADDRESS: read_value = drop_count;
       default: read_value = '0;
     endcase
   end

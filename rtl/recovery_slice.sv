@@ -7,7 +7,7 @@ module recovery_slice
   input  logic                          scan_en,
   input  logic                          test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Scan chains are stitched at insertion, so nothing reads scan_in here.
+  // Nothing reads scan_in before scan insertion.
   input  logic [3:0]                    scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]                    scan_out,
@@ -23,7 +23,7 @@ module recovery_slice
   output logic [TED_BITS-1:0]           sums_ted,
   input  logic [63:0]                   halo_west_in,
   /* verilator lint_off UNUSEDSIGNAL */
-  // With three taps the window ends at x(-4), so this port is left unread.
+  // The window ends at x(-4) with three taps, and this port is then left unread.
   input  logic [16*HALO2_SAMPLES-1:0]   halo_west2_in,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]                   live_west_in,

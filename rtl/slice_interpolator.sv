@@ -43,16 +43,20 @@ module slice_interpolator
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < TAPS; j++) begin
-        if (offset[1]) begin
-          tap_in_phase[i][j] = window[16*(i-2-j+TAPS+1) +: 8];
-          tap_quadrature[i][j] = window[16*(i-2-j+TAPS+1)+8 +: 8];
-        end else if (offset[0]) begin
-          tap_in_phase[i][j] = window[16*(i-1-j+TAPS+1) +: 8];
-          tap_quadrature[i][j] = window[16*(i-1-j+TAPS+1)+8 +: 8];
-        end else begin
-          tap_in_phase[i][j] = window[16*(i-j+TAPS+1) +: 8];
-          tap_quadrature[i][j] = window[16*(i-j+TAPS+1)+8 +: 8];
-        end
+        case (offset)
+          2'd0: begin
+            tap_in_phase[i][j] = window[16*(i-j+TAPS+1) +: 8];
+            tap_quadrature[i][j] = window[16*(i-j+TAPS+1)+8 +: 8];
+          end
+          2'd1: begin
+            tap_in_phase[i][j] = window[16*(i-1-j+TAPS+1) +: 8];
+            tap_quadrature[i][j] = window[16*(i-1-j+TAPS+1)+8 +: 8];
+          end
+          default: begin
+            tap_in_phase[i][j] = window[16*(i-2-j+TAPS+1) +: 8];
+            tap_quadrature[i][j] = window[16*(i-2-j+TAPS+1)+8 +: 8];
+          end
+        endcase
       end
     end
   end

@@ -13,7 +13,7 @@ module slice_partials
   output logic [2*LINE_BITS-1:0] sums_line    // n+5
 );
 
-  // Re{conj(a) b} and Im{conj(a) b} of two {Q, I} samples
+  // Products of {Q, I} samples
   function automatic logic signed [16:0] conj_real(input logic [15:0] a, input logic [15:0] b);
     logic signed [7:0] a_i;
     logic signed [7:0] a_q;
@@ -49,8 +49,8 @@ module slice_partials
   // WORD PIPELINE
 
   logic [63:0] a1;  // n+2
-  logic [63:0] a2;  // n+3, current word
-  logic [63:0] a3;  // n+3, previous word
+  logic [63:0] a2;  // n+3
+  logic [63:0] a3;  // n+4
 
   always_ff @(posedge clk) begin
     a1 <= in_word;

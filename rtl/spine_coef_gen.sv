@@ -63,7 +63,9 @@ module spine_coef_gen
     end
 
     // BROADCAST, ROUNDED TO 10 BITS
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [HORNER_BITS:0]   rounding_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [HORNER_BITS-4:0] rounded;
 
     assign rounding_sum = (HORNER_BITS+1)'(horner[STEPS]) + (HORNER_BITS+1)'(8);

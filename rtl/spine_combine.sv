@@ -4,6 +4,7 @@ module spine_combine #(
   parameter bit SIGNED = 1'b1
 ) (
   input  logic                 clk,
+  input  logic                 clear,    // the total takes zero
   input  logic [8*WIDTH-1:0]   partials, // partition 4p+g at [WIDTH*(4p+g) +: WIDTH]
   output logic [WIDTH+2:0]     total
 );
@@ -39,7 +40,11 @@ module spine_combine #(
 
   // TOTAL
   always_ff @(posedge clk) begin
-    total <= extend_pair(pair[0]) + extend_pair(pair[1]);
+    if (clear) begin
+      total <= '0;
+    end else begin
+      total <= extend_pair(pair[0]) + extend_pair(pair[1]);
+    end
   end
 
 endmodule

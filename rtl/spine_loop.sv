@@ -7,15 +7,14 @@ module spine_loop
   input  logic signed [20:0]    error,          // combined timing error e
   input  logic                  load,           // take the initial phase this cycle
   input  logic [PHASE_BITS-1:0] load_phase,
-  input  logic [4:0]            proportional_setting,
-  input  logic [4:0]            integral_setting,
+  input  logic [9:0]            load_gain,      // {KI, KP} copied when the window opened
   output logic [PHASE_BITS-1:0] phase,          // acc
   output logic                  active
 );
 
-  localparam int INTEGRAL_START = TAPS + 12;
-  localparam int PHASE_START = TAPS + 13;
-  localparam logic [PHASE_BITS-1:0] PHASE_RESET = PHASE_BITS'(1) << PHASE_FRACTION;
+  localparam int INTEGRAL_START = TAPS + 13;
+  localparam int PHASE_START = TAPS + 14;
+  localparam logic [PHASE_BITS-1:0] PHASE_RESET = PHASE_BITS'(6 - TAPS) << (PHASE_FRACTION - 1);  // 2 - K samples
   localparam logic [PHASE_BITS-1:0] PHASE_MAX = PHASE_BITS'(3 * (1 << PHASE_FRACTION) - 1);
 
   // GAIN COPIES AND LOAD TIMING
@@ -30,8 +29,8 @@ module spine_loop
       since_load <= '0;
       active <= 1'b0;
     end else if (load) begin
-      proportional_shift <= proportional_setting;
-      integral_shift <= integral_setting;
+      proportional_shift <= load_gain[4:0];
+      integral_shift <= load_gain[9:5];
       since_load <= '0;
       active <= 1'b1;
     end else if (since_load != 5'(PHASE_START)) begin

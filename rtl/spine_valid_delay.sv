@@ -9,12 +9,17 @@ module spine_valid_delay
 );
 
   logic [LATENCY-1:0] stages;
+  logic [1:0]         partition_reset;      // the partitions leave reset two cycles later
+
+  always_ff @(posedge clk) begin
+    partition_reset <= {partition_reset[0], rst};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stages <= '0;
     end else begin
-      stages <= {stages[LATENCY-2:0], valid_in};
+      stages <= {stages[LATENCY-2:0], valid_in & ~(|partition_reset)};
     end
   end
 

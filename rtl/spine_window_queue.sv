@@ -14,19 +14,22 @@ module spine_window_queue
   input  logic        enable,               // CTRL.ENABLE
   input  logic        arm_request,          // one axi_clk cycle after an ENABLE write
   input  logic [7:0]  threshold_setting,    // THRESHOLD
-  output logic [7:0]  threshold_copy,
+  input  logic [9:0]  gain_setting,         // LOOP_GAIN {KI, KP}
+  output logic [7:0]  threshold_copy,       // T of decision n, valid in cycle n+12
 
   input  logic        fire,
+  input  logic        rotating,             // an estimate is in the CORDIC
 
-  output logic        estimate_run,
-  output logic        estimate_first,
-  output logic        estimate_last,
-  output logic        phase_load,
+  output logic        accumulating,
+  output logic        accumulate_first,
+  output logic        accumulate_done,      // sums complete, start the CORDIC
+  output logic [9:0]  estimate_gain,
 
   output logic        detect,
-  output logic [31:0] decision_cycle,       // m = cnt - 14
-  output logic        miss,
+  output logic [1:0]  misses,
+  output logic        drop,
   output logic        acquire,
+  output logic        partials_fresh,       // input cycle cnt-7 took fresh partials
 
   output logic        armed,
   output logic        window_open,
@@ -34,16 +37,7 @@ module spine_window_queue
   output logic [2:0]  queue_level
 );
 
-  localparam int LOAD_STEP = ESTIMATE_CYCLES + 9;
-
-  // DECISION COUNTER
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      decision_cycle <= -32'sd14;
-    end else begin
-      decision_cycle <= decision_cycle + 32'd1;
-    end
-  end
+  localparam int OPENING_LEAD = 3;          // openings are evaluated on cnt - 11
 
   // ARMING
   always_ff @(posedge clk) begin
@@ -54,16 +48,20 @@ module spine_window_queue
     end
   end
 
+  // DESCRIPTOR PORT
+  logic push;
+  logic pop;
+
+  assign bw_ready = ~rst & (~armed | ~queue_level[2]);
+  assign push = bw_valid & bw_ready & armed;
+  assign drop = bw_valid & bw_ready & ~armed;
+
   // QUEUE
   logic [3:0][23:0] queue_start;
   logic [3:0][15:0] queue_length;
   logic [1:0]       head;
   logic [1:0]       tail;
-  logic             push;
-  logic             opening;
 
-  assign bw_ready = armed & ~queue_level[2] & ~rst;
-  assign push = bw_valid & bw_ready;
   assign tail = head + queue_level[1:0];
 
   always_ff @(posedge clk) begin
@@ -78,93 +76,146 @@ module spine_window_queue
       head <= '0;
       queue_level <= '0;
     end else begin
-      if (opening) begin
+      if (pop) begin
         head <= head + 2'd1;
       end
-      queue_level <= queue_level + {2'b00, push} - {2'b00, opening};
+      queue_level <= queue_level + {2'b00, push} - {2'b00, pop};
     end
   end
 
-  // OPENING
+  // OPENING, THREE CYCLES AHEAD OF THE DECISION
+  // The head is compared with input cycle cnt - 11, so the threshold copy is
+  // ready when that cycle's compare takes T, and the window state reaches
+  // the decision three stages later.
+  logic [23:0] ahead_cycle;
   logic [23:0] start_offset;
-  logic [15:0] opening_length;
 
-  assign start_offset = queue_start[head] - decision_cycle[23:0];
-  assign opening = (queue_level != 3'd0) & (start_offset[23] | (start_offset == 24'd0));
-  assign opening_length = (queue_length[head] == 16'd0) ? 16'd1 : queue_length[head];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead_cycle <= -24'sd11;
+    end else begin
+      ahead_cycle <= ahead_cycle + 24'd1;
+    end
+  end
 
-  // DETECTION AND MISSES
-  logic [15:0] window_left;                 // decisions left, this cycle included
+  assign start_offset = queue_start[head] - ahead_cycle;
+  assign pop = (queue_level != 3'd0) & (start_offset[23] | (start_offset == 24'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      threshold_copy <= 8'h80;
+    end else if (pop) begin
+      threshold_copy <= threshold_setting;
+    end
+  end
+
+  logic [OPENING_LEAD-1:0]        opening_valid;
+  logic [OPENING_LEAD-1:0][15:0]  opening_length;
+  logic [OPENING_LEAD-1:0][9:0]   opening_gain;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      opening_valid <= '0;
+    end else begin
+      opening_valid <= {opening_valid[OPENING_LEAD-2:0], pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    opening_length[0] <= (queue_length[head] == 16'd0) ? 16'd1 : queue_length[head];
+    opening_gain[0] <= gain_setting;
+    for (int s = 1; s < OPENING_LEAD; s++) begin
+      opening_length[s] <= opening_length[s-1];
+      opening_gain[s] <= opening_gain[s-1];
+    end
+  end
+
+  // DECISION
+  logic        opening;
+  logic [15:0] window_left;                 // decisions left, this one included
   logic        window_detected;
+  logic [9:0]  window_gain;
   logic        covered;
   logic        detected_before;
   logic        last_decision;
   logic        close_miss;
   logic        abandon;
   logic        end_miss;
-  logic [7:0]  estimate_step;
 
-  assign window_open = window_left != 16'd0;
-  assign covered = opening | window_open;
+  assign opening = opening_valid[OPENING_LEAD-1];
+  assign covered = opening | (window_left != 16'd0);
   assign detected_before = ~opening & window_detected;
   assign detect = covered & ~detected_before & fire;
-  assign last_decision = opening ? (opening_length == 16'd1) : (window_left == 16'd1);
+  assign last_decision = opening ? (opening_length[OPENING_LEAD-1] == 16'd1) : (window_left == 16'd1);
 
-  assign close_miss = opening & window_open & ~window_detected;
-  assign abandon = opening & estimating;
+  assign close_miss = opening & (window_left != 16'd0) & ~window_detected;
+  assign abandon = opening & accumulating;
   assign end_miss = last_decision & ~detected_before & ~detect;
-  assign miss = close_miss | abandon | end_miss;
+  assign misses = {1'b0, close_miss} + {1'b0, abandon} + {1'b0, end_miss};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       window_left <= '0;
       window_detected <= 1'b0;
     end else if (opening) begin
-      window_left <= opening_length - 16'd1;
+      window_left <= opening_length[OPENING_LEAD-1] - 16'd1;
       window_detected <= detect;
-    end else if (window_open) begin
+    end else if (window_left != 16'd0) begin
       window_left <= window_left - 16'd1;
       window_detected <= window_detected | detect;
     end
   end
 
-  // THRESHOLD COPY
   always_ff @(posedge clk) begin
-    if (rst) begin
-      threshold_copy <= 8'h80;
-    end else if (opening) begin
-      threshold_copy <= threshold_setting;
+    if (opening) begin
+      window_gain <= opening_gain[OPENING_LEAD-1];
     end
   end
 
-  // ESTIMATE CONTROL
+  // ACCUMULATION CONTROL
+  logic [7:0] accumulate_step;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      estimating <= 1'b0;
-      estimate_step <= '0;
+      accumulating <= 1'b0;
+      accumulate_step <= '0;
     end else if (detect) begin
-      estimating <= 1'b1;
-      estimate_step <= 8'd1;
-    end else if (abandon || phase_load) begin
-      estimating <= 1'b0;
-      estimate_step <= '0;
-    end else if (estimating) begin
-      estimate_step <= estimate_step + 8'd1;
+      accumulating <= 1'b1;
+      accumulate_step <= 8'd1;
+    end else if (abandon || accumulate_done) begin
+      accumulating <= 1'b0;
+    end else if (accumulating) begin
+      accumulate_step <= accumulate_step + 8'd1;
     end
   end
 
-  assign estimate_run = estimating;
-  assign estimate_first = estimating & (estimate_step == 8'd1);
-  assign estimate_last = estimating & (estimate_step == 8'(ESTIMATE_CYCLES));
-  assign phase_load = estimating & (estimate_step == 8'(LOAD_STEP)) & ~opening;
+  always_ff @(posedge clk) begin
+    if (detect) begin
+      estimate_gain <= opening ? opening_gain[OPENING_LEAD-1] : window_gain;
+    end
+  end
 
-  // ACQUIRE ENABLE
+  assign accumulate_first = accumulating & (accumulate_step == 8'd1);
+  assign accumulate_done = accumulating & (accumulate_step == 8'(ESTIMATE_CYCLES)) & ~abandon;
+
+  // STATUS AND ACQUIRE ENABLE
+  logic [4:0] acquire_history;
+
+  assign window_open = (window_left != 16'd0) | (opening_valid != '0);
+  assign estimating = accumulating | rotating;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       acquire <= 1'b0;
+      acquire_history <= '0;
     end else begin
       acquire <= (queue_level != 3'd0) | window_open | estimating;
+      acquire_history <= {acquire_history[3:0], acquire};
     end
   end
+
+  // Input cycle n took fresh partials if ctrl_acquire was high in cycles n+2
+  // and n+3. The combine total reads the flag in cycle n+7.
+  assign partials_fresh = acquire_history[3] & acquire_history[4];
 
 endmodule

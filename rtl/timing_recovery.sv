@@ -343,6 +343,8 @@ module timing_recovery
   assign scan_out[34:32] = '0;
 
   // COMBINE TREE
+  // Partials that were held by the partitions' clock gate are zeroed at the total.
+  logic            partials_fresh;
   logic [8*19-1:0] corr_re_partials;
   logic [8*19-1:0] corr_im_partials;
   logic [8*18-1:0] energy_partials;
@@ -367,36 +369,42 @@ module timing_recovery
 
   spine_combine #(.WIDTH(19), .SIGNED(1'b1)) u_combine_corr_re (
     .clk      (clk),
+    .clear    (~partials_fresh),
     .partials (corr_re_partials),
     .total    (corr_re)
   );
 
   spine_combine #(.WIDTH(19), .SIGNED(1'b1)) u_combine_corr_im (
     .clk      (clk),
+    .clear    (~partials_fresh),
     .partials (corr_im_partials),
     .total    (corr_im)
   );
 
   spine_combine #(.WIDTH(18), .SIGNED(1'b0)) u_combine_energy (
     .clk      (clk),
+    .clear    (~partials_fresh),
     .partials (energy_partials),
     .total    (energy)
   );
 
   spine_combine #(.WIDTH(19), .SIGNED(1'b1)) u_combine_line_a (
     .clk      (clk),
+    .clear    (~partials_fresh),
     .partials (line_a_partials),
     .total    (line_a)
   );
 
   spine_combine #(.WIDTH(19), .SIGNED(1'b1)) u_combine_line_b (
     .clk      (clk),
+    .clear    (~partials_fresh),
     .partials (line_b_partials),
     .total    (line_b)
   );
 
   spine_combine #(.WIDTH(18), .SIGNED(1'b1)) u_combine_ted (
     .clk      (clk),
+    .clear    (1'b0),
     .partials (ted_partials),
     .total    (timing_error)
   );
@@ -419,13 +427,15 @@ module timing_recovery
   logic        enable;
   logic        arm_request;
   logic [7:0]  threshold;
-  logic        estimate_run;
-  logic        estimate_first;
-  logic        estimate_last;
-  logic        phase_load;
+  logic [9:0]  loop_gain;
+  logic        accumulating;
+  logic        accumulate_first;
+  logic        accumulate_done;
+  logic [9:0]  estimate_gain;
+  logic        rotating;
   logic        detect;
-  logic [31:0] decision_cycle;
-  logic        miss;
+  logic [1:0]  misses;
+  logic        drop;
   logic        armed;
   logic        window_open;
   logic        estimating;
@@ -440,16 +450,19 @@ module timing_recovery
     .enable            (enable),
     .arm_request       (arm_request),
     .threshold_setting (threshold),
+    .gain_setting      (loop_gain),
     .threshold_copy    (threshold_copy),
     .fire              (fire),
-    .estimate_run      (estimate_run),
-    .estimate_first    (estimate_first),
-    .estimate_last     (estimate_last),
-    .phase_load        (phase_load),
+    .rotating          (rotating),
+    .accumulating      (accumulating),
+    .accumulate_first  (accumulate_first),
+    .accumulate_done   (accumulate_done),
+    .estimate_gain     (estimate_gain),
     .detect            (detect),
-    .decision_cycle    (decision_cycle),
-    .miss              (miss),
+    .misses            (misses),
+    .drop              (drop),
     .acquire           (acquire),
+    .partials_fresh    (partials_fresh),
     .armed             (armed),
     .window_open       (window_open),
     .estimating        (estimating),
@@ -457,36 +470,41 @@ module timing_recovery
   );
 
   // ESTIMATOR
+  logic                  phase_load;
   logic [PHASE_BITS-1:0] initial_phase;
+  logic [9:0]            load_gain;
 
   spine_estimator u_estimator (
     .clk           (clk),
     .rst           (core_reset),
     .scan_en       (scan_en),
-    .run           (estimate_run),
-    .first         (estimate_first),
-    .last          (estimate_last),
+    .accumulating  (accumulating),
+    .first         (accumulate_first),
+    .done          (accumulate_done),
+    .gain          (estimate_gain),
     .line_a        (line_a),
     .line_b        (line_b),
-    .initial_phase (initial_phase)
+    .rotating      (rotating),
+    .phase_load    (phase_load),
+    .initial_phase (initial_phase),
+    .load_gain     (load_gain)
   );
 
   // LOOP
-  logic [4:0]            proportional_shift;
-  logic [4:0]            integral_shift;
-  logic [PHASE_BITS-1:0] phase;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PHASE_BITS-1:0] phase;           // only b and mu leave the loop
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                  tracking;
 
   spine_loop u_loop (
-    .clk                  (clk),
-    .rst                  (core_reset),
-    .error                (timing_error),
-    .load                 (phase_load),
-    .load_phase           (initial_phase),
-    .proportional_setting (proportional_shift),
-    .integral_setting     (integral_shift),
-    .phase                (phase),
-    .active               (tracking)
+    .clk        (clk),
+    .rst        (core_reset),
+    .error      (timing_error),
+    .load       (phase_load),
+    .load_phase (initial_phase),
+    .load_gain  (load_gain),
+    .phase      (phase),
+    .active     (tracking)
   );
 
   // COEFFICIENT BROADCAST
@@ -537,14 +555,13 @@ module timing_recovery
     .queue_level        (queue_level),
     .phase_load         (phase_load),
     .initial_phase      (initial_phase),
-    .miss               (miss),
+    .misses             (misses),
     .detect             (detect),
-    .decision_cycle     (decision_cycle),
+    .drop               (drop),
     .enable             (enable),
     .arm_request        (arm_request),
     .threshold          (threshold),
-    .proportional_shift (proportional_shift),
-    .integral_shift     (integral_shift)
+    .loop_gain          (loop_gain)
   );
 
 endmodule

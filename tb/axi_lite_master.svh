@@ -1,13 +1,22 @@
 // BUS OWNERSHIP
-bit axi_busy;
+// Tickets are served in order. The poller takes a new ticket in the same time
+// step in which it releases the bus, and a plain flag would starve the others.
+int ticket_next = 0;
+int ticket_served = 0;
+bit axi_busy = 1'b0;
 
 task automatic axi_lock();
-  while (axi_busy) @(negedge clk);
+  int ticket;
+
+  ticket = ticket_next;
+  ticket_next++;
+  while (ticket != ticket_served) @(negedge clk);
   axi_busy = 1'b1;
 endtask
 
 function automatic void axi_unlock();
   axi_busy = 1'b0;
+  ticket_served++;
 endfunction
 
 // The negedge of clk that precedes a rising edge of axi_clk. Inputs driven
@@ -72,7 +81,8 @@ task automatic axi_write_raw(input logic [11:0] address, input logic [31:0] data
 
   axi_slot();
   waited = 0;
-  if (!(s_axi_awready && s_axi_wready)) fail($sformatf("write 0x%03h: no awready and wready in the cycle after the request", address));
+  if (!(s_axi_awready && s_axi_wready))
+    fail($sformatf("write 0x%03h: no awready and wready in the cycle after the request", address));
   while (!(s_axi_awready && s_axi_wready) && waited < 16) begin
     axi_slot();
     waited++;

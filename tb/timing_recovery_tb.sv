@@ -10,9 +10,15 @@ module timing_recovery_tb;
   localparam int MAX_TICKS = 16384;
   localparam int MAX_WINDOWS = 256;
   localparam int MAX_EVENTS = 256;
-  localparam int WATCHDOG_TICKS = 14000;
+  localparam int WATCHDOG_TICKS = 8000;
   localparam int MAX_ERRORS = 20;
   localparam int IDLE_TAIL = LATENCY + 50;
+
+  // DETECTION TO LOAD, IN INPUT CYCLES
+  localparam int OPEN_LAG = 11;      // openings and the settings copies work on cnt - 11
+  localparam int DECISION_LAG = 14;
+  localparam int LAST_SAMPLE_LAG = DETECT_WINDOW - 1 + ESTIMATE_CYCLES - 1;
+  localparam int LOAD_LAG = LAST_SAMPLE_LAG + 18;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -25,11 +31,12 @@ module timing_recovery_tb;
   localparam logic [11:0] ADDR_LAST_PHASE = 12'h01C;
   localparam logic [11:0] ADDR_LAST_DETECT = 12'h020;
   localparam logic [11:0] ADDR_INFO = 12'h024;
+  localparam logic [11:0] ADDR_DROP_COUNT = 12'h028;
 
   localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0080;
   localparam logic [31:0] LOOP_GAIN_RESET = 32'h0000_0C03;
   localparam logic [31:0] INFO_VALUE = {8'd0, 16'(LATENCY), 8'(TAPS)};
-  localparam logic [PHASE_BITS-1:0] RESET_PHASE = 1 << PHASE_FRACTION;  // acc before the first load
+  localparam logic [PHASE_BITS-1:0] RESET_PHASE = (6 - TAPS) << (PHASE_FRACTION - 1);  // 2 - K samples
 
   // CHECK RULES
   localparam int RULE_NONE = 0;      // output data not compared
@@ -39,6 +46,10 @@ module timing_recovery_tb;
   localparam int MODE_FOLLOW = 0;    // eq_valid repeats cd_valid LATENCY ticks later
   localparam int MODE_LOW = 1;       // eq_valid must be low
   localparam int MODE_FREE = 2;      // eq_valid not checked
+
+  localparam int READY_ANY = 0;
+  localparam int READY_LOW = 1;      // core in reset
+  localparam int READY_HIGH = 2;     // out of reset and disarmed
 
   // DUT PORTS
   logic         clk = 1'b0;
@@ -77,10 +88,15 @@ module timing_recovery_tb;
   timing_recovery dut (.*);
 
   // RESULT
-  int error_count;
+  int error_count = 0;
   string first_error = "";
+  bit finished = 1'b0;
 
+  // $finish ends the run only after the current time step, so the verdict is
+  // printed once, and an error found later in that step prints a new one.
   function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
     if (error_count == 0) begin
       $display("BENCH PASS");
     end
@@ -93,8 +109,9 @@ module timing_recovery_tb;
   function automatic void fail(string message);
     error_count++;
     if (first_error == "") first_error = message;
-    $display("tick %0d: error: %s", tick, message);
-    if (error_count >= MAX_ERRORS) finish_run();
+    if (error_count <= MAX_ERRORS) $display("tick %0d: error: %s", tick, message);
+    if (finished) $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+    else if (error_count >= MAX_ERRORS) finish_run();
   endfunction
 
   // CLOCKS
@@ -118,13 +135,13 @@ module timing_recovery_tb;
   end
 
   // BENCH TIME AND RESET MIRRORS
-  int tick;                          // clk rising edges so far
+  int tick = 0;                      // clk rising edges so far
   logic core_sync_first = 1'b0;
   logic core_sync_out = 1'b0;
   logic axi_sync_first = 1'b0;
   logic axi_sync_out = 1'b0;
   logic [31:0] cnt_model = '0;       // cnt as the specification defines it
-  int cnt_base_tick;                 // tick in which cnt read 0 after the last core reset
+  int cnt_base_tick = 0;             // tick in which cnt read 0 after the last core reset
 
   always @(posedge clk) begin
     tick <= tick + 1;
@@ -132,7 +149,8 @@ module timing_recovery_tb;
     core_sync_out <= core_sync_first;
     core_sync_first <= rst_n;
     if (tick == WATCHDOG_TICKS) begin
-      fail("watchdog: the run did not finish");
+      fail($sformatf("watchdog: the run did not finish (bus %s, poller %s)",
+                     axi_busy ? "held" : "free", poller_running ? "running" : "stopped"));
       finish_run();
     end
   end
@@ -154,10 +172,10 @@ module timing_recovery_tb;
   logic [511:0] case_expect [MAX_ROWS];
   logic [79:0]  case_windows [MAX_WINDOWS];
   logic [63:0]  case_events [MAX_EVENTS];
-  int case_rows;
-  int case_start;
-  int case_window_count;
-  int case_event_count;
+  int case_rows = 0;
+  int case_start = 0;
+  int case_window_count = 0;
+  int case_event_count = 0;
 
   localparam logic [511:0] EXPECT_FILL = {16{32'hA5A5_5A5A}};
 
@@ -252,8 +270,8 @@ module timing_recovery_tb;
   logic [511:0] seen_data [MAX_TICKS];
   logic seen_valid [MAX_TICKS];
   int check_from_tick = MAX_TICKS;
-  int compared_words;
-  int row_tick0;
+  int compared_words = 0;
+  int row_tick0 = 0;
 
   `include "farrow_reference.svh"
 
@@ -270,11 +288,33 @@ module timing_recovery_tb;
     end
   endfunction
 
+  // Uncorrelated words, so that the detector's ratio stays far below 1/2 and
+  // only a zero threshold fires on them.
+  localparam int NOISE_ROW = -2;
+
+  function automatic logic [511:0] noise_word(int source_tick);
+    logic [63:0] state;
+    logic [511:0] word;
+
+    state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(source_tick);
+    for (int part = 0; part < 8; part++) begin
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      word[64 * part +: 64] = state;
+    end
+    return word;
+  endfunction
+
   always @(negedge clk) begin : stream_driver
     int row;
 
     row = row_at_tick[tick];
-    if (row >= 0) begin
+    if (row == NOISE_ROW) begin
+      cd_valid = 1'b1;
+      cd_data = noise_word(tick);
+    end
+    else if (row >= 0) begin
       cd_valid = case_input[row][512];
       cd_data = case_input[row][511:0];
     end
@@ -326,16 +366,27 @@ module timing_recovery_tb;
   end
 
   // DESCRIPTORS
-  int descriptor_count;
-  int descriptor_next;
+  int descriptor_count = 0;
+  int descriptor_next = 0;
   int offer_tick [MAX_WINDOWS];
   logic [47:0] offer_data [MAX_WINDOWS];
   int accept_tick [MAX_WINDOWS];
-  bit descriptor_taken;
+  bit descriptor_taken = 1'b0;
 
   function automatic void plan_descriptor(int offer, logic [47:0] descriptor);
     offer_tick[descriptor_count] = offer;
     offer_data[descriptor_count] = descriptor;
+    descriptor_count++;
+  endfunction
+
+  // Puts a descriptor ahead of every planned one that is not yet offered.
+  function automatic void insert_descriptor(int offer, logic [47:0] descriptor);
+    for (int index = descriptor_count; index > descriptor_next; index--) begin
+      offer_tick[index] = offer_tick[index - 1];
+      offer_data[index] = offer_data[index - 1];
+    end
+    offer_tick[descriptor_next] = offer;
+    offer_data[descriptor_next] = descriptor;
     descriptor_count++;
   endfunction
 
@@ -357,14 +408,21 @@ module timing_recovery_tb;
     descriptor_taken = bw_valid && bw_ready;
   end
 
-  // bw_ready must stay low while the core is not armed
-  bit bw_ready_allowed;
+  // BW_READY RULES
+  int ready_rule [MAX_TICKS];
   logic ready_seen [MAX_TICKS];
+  int expected_drops = 0;
 
-  always @(negedge clk) begin : arming_monitor
+  initial foreach (ready_rule[i]) ready_rule[i] = READY_ANY;
+
+  function automatic void set_ready_rule(int first_tick, int last_tick, int rule);
+    for (int t = first_tick; t <= last_tick && t < MAX_TICKS; t++) ready_rule[t] = rule;
+  endfunction
+
+  always @(negedge clk) begin : ready_monitor
     ready_seen[tick] = bw_ready;
-    if (!bw_ready_allowed && tick >= check_from_tick && bw_ready !== 1'b0)
-      fail("bw_ready is high while the core is not armed");
+    if (ready_rule[tick] == READY_LOW && bw_ready !== 1'b0) fail("bw_ready is high while the core is in reset");
+    if (ready_rule[tick] == READY_HIGH && bw_ready !== 1'b1) fail("bw_ready is low while the core is disarmed");
   end
 
   `include "axi_lite_master.svh"
@@ -372,9 +430,11 @@ module timing_recovery_tb;
   // PHASE LOAD POLLING
   // LAST_DETECT also takes detections whose estimate was abandoned, so the
   // value kept for a load is the last one read before BURST_COUNT moved.
-  bit polling;
-  bit poller_running;
-  int loads_checked;
+  bit polling = 1'b0;
+  bit poller_running = 1'b0;
+  int loads_checked = 0;
+  int exact_loads = MAX_EVENTS;      // later loads are recorded, not compared
+  logic [31:0] load_detect [MAX_EVENTS];
 
   task automatic poll_loads();
     logic [31:0] detect;
@@ -398,6 +458,9 @@ module timing_recovery_tb;
       axi_read(ADDR_BURST_COUNT, recount, stamp);
       if (count != loads_checked + 1 || recount != count) begin
         fail($sformatf("BURST_COUNT moved from %0d to %0d, then %0d between polls", loads_checked, count, recount));
+      end
+      else if (loads_checked >= exact_loads) begin
+        load_detect[loads_checked] = detect_before_load;
       end
       else if (loads_checked >= case_event_count) begin
         fail($sformatf("phase load %0d is not in the case (LAST_DETECT %0d, LAST_PHASE %06h)",
@@ -429,15 +492,24 @@ module timing_recovery_tb;
 
   // COMMON SEQUENCES
   task automatic reset_both();
+    int reset_tick;
+
     axi_lock();
     @(negedge clk);
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
-    bw_ready_allowed = 1'b0;
+    reset_tick = tick;
+    check_from_tick = MAX_TICKS;
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
+
+    // words in flight are dropped by the reset
     check_from_tick = tick + 4;
+    for (int t = check_from_tick; t < check_from_tick + LATENCY; t++) valid_mode[t] = MODE_LOW;
+    set_ready_rule(reset_tick + 4, tick + 1, READY_LOW);
+    set_ready_rule(tick + 2, tick + 3, READY_ANY);
+    set_ready_rule(tick + 4, MAX_TICKS, READY_HIGH);
     while (!core_sync_out) @(negedge clk);
     cnt_base_tick = tick;
     while (!axi_sync_out) axi_slot();
@@ -445,6 +517,7 @@ module timing_recovery_tb;
   endtask
 
   task automatic configure(logic [31:0] threshold, logic [31:0] gain);
+    wait_tick(cnt_base_tick + 4);
     expect_register(ADDR_INFO, INFO_VALUE, "INFO");
     expect_cycle_count("after reset");
     axi_write(ADDR_THRESHOLD, threshold);
@@ -454,7 +527,7 @@ module timing_recovery_tb;
 
   task automatic arm();
     axi_write(ADDR_CTRL, 32'd1);
-    bw_ready_allowed = 1'b1;
+    set_ready_rule(tick - 4, MAX_TICKS, READY_ANY);
   endtask
 
   // Plans the case's rows and descriptors on the current time base.
@@ -490,6 +563,7 @@ module timing_recovery_tb;
     expect_register(ADDR_MISS_COUNT, case_config[6], "final MISS_COUNT");
     expect_register(ADDR_LAST_DETECT, case_config[7], "final LAST_DETECT");
     expect_register(ADDR_LAST_PHASE, case_config[8], "final LAST_PHASE");
+    expect_register(ADDR_DROP_COUNT, expected_drops, "final DROP_COUNT");
     $display("case %s: %0d output words compared, %0d phase loads checked", case_name, compared_words, loads_checked);
   endtask
 
@@ -522,9 +596,12 @@ module timing_recovery_tb;
     end
     last_tick = best_first + best_length - 1;
 
-    first_output = best_first;
+    // latency from the first valid word of the case to the first eq_valid
+    first_tick = row_tick0;
+    while (!sent_valid[first_tick]) first_tick++;
+    first_output = check_from_tick;
     while (first_output < MAX_TICKS - 1 && !seen_valid[first_output]) first_output++;
-    latency = first_output - best_first;
+    latency = first_output - first_tick;
     if (latency != LATENCY) fail($sformatf("measured latency %0d, expected %0d", latency, LATENCY));
 
     valid_outputs = 0;
@@ -553,7 +630,7 @@ module timing_recovery_tb;
     old_set = coefficient_set(RESET_PHASE);
     new_set = coefficient_set(event_phase(0)[PHASE_BITS-1:0]);
     detect_tick = tick_of_cnt(event_detect(0));
-    last_sample_tick = detect_tick + DETECT_WINDOW - 1 + ESTIMATE_CYCLES - 1;
+    last_sample_tick = detect_tick + LAST_SAMPLE_LAG;
     first_new = -1;
     last_old = -1;
     for (int t = detect_tick - 64; t < detect_tick + 64; t++) begin
@@ -583,8 +660,75 @@ module timing_recovery_tb;
     $display("FIGURE phase_latency_cycles %0d", first_new + LATENCY - 4 - last_sample_tick);
   endtask
 
+  // The disturbance is the first input word with a nonzero timing error after
+  // a quiet stretch. Every set that reproduces the quiet stretch counts as the
+  // steady one, and the first later word that none of them reproduces marks
+  // the loop's answer.
   task automatic measure_loop_latency();
-    fail("loop latency: not implemented");
+    int disturbance;
+    int quiet;
+    int changed;
+    int candidate_count;
+    logic [PHASE_BITS-1:0] candidates [3 * 256];
+    logic [PHASE_BITS-1:0] phase;
+    bit fits;
+
+    if (case_event_count == 0) begin
+      fail("loop latency: the case has no phase load");
+      return;
+    end
+
+    // disturbance
+    disturbance = -1;
+    quiet = 0;
+    for (int t = tick_of_cnt(event_detect(case_event_count - 1)); t < row_tick0 + case_rows; t++) begin
+      if (!sent_valid[t] || !sent_valid[t - 1]) quiet = 0;
+      else if (gardner_error(t) == 0) quiet++;
+      else if (quiet >= 32) begin
+        disturbance = t;
+        break;
+      end
+      else quiet = 0;
+    end
+    if (disturbance < 0) begin
+      fail("loop latency: no timing error after a quiet stretch of 32 words");
+      return;
+    end
+
+    // steady sets
+    candidate_count = 0;
+    for (int offset = 0; offset < 3; offset++) begin
+      for (int mu = 0; mu < 256; mu++) begin
+        phase = {2'(offset), 8'(mu), 12'd0};
+        fits = 1'b1;
+        for (int t = disturbance - 1; t >= disturbance - 32 && fits; t--)
+          fits = output_matches(t, coefficient_set(phase));
+        if (fits) begin
+          candidates[candidate_count] = phase;
+          candidate_count++;
+        end
+      end
+    end
+    if (candidate_count == 0) begin
+      fail("loop latency: no single set reproduces the quiet stretch");
+      return;
+    end
+
+    // first word off the steady sets
+    changed = -1;
+    for (int t = disturbance + 1; t < disturbance + 64 && changed < 0; t++) begin
+      fits = 1'b0;
+      for (int index = 0; index < candidate_count && !fits; index++)
+        fits = output_matches(t, coefficient_set(candidates[index]));
+      if (!fits) changed = t;
+    end
+    if (changed < 0) begin
+      fail("loop latency: the output kept the steady set for 64 words after the disturbance");
+      return;
+    end
+    $display("loop step: disturbance at row %0d (error %0d), steady sets %0d (first %06h), first changed row %0d",
+             row_at_tick[disturbance], gardner_error(disturbance), candidate_count, candidates[0], row_at_tick[changed]);
+    $display("FIGURE loop_latency_cycles %0d", changed - disturbance);
   endtask
 
   task automatic run_measurements();
