@@ -57,10 +57,10 @@ module recovery_slice
   logic [31:0]           interp_west;  // n+170
 
   always_ff @(posedge clk) begin
-    if (samples_in_valid) begin
-      in_word <= samples_in;
-    end else begin
+    if (reset || !samples_in_valid) begin
       in_word <= '0;
+    end else begin
+      in_word <= samples_in;
     end
   end
 

@@ -15,6 +15,7 @@ module slice_delay_line
   logic [7:0] write_pointer;
   logic [7:0] read_pointer;  // write_pointer - DELAY_CYCLES
   logic       read_bank;     // bank read in the previous cycle
+  logic       primed;        // bank output holds a slot written since reset
 
   // The read pointer is a counter of its own rather than a subtraction, so that
   // the macro address pins are driven straight from flops.
@@ -23,10 +24,14 @@ module slice_delay_line
       write_pointer <= '0;
       read_pointer <= READ_START;
       read_bank <= 1'b0;
+      primed <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 8'd1;
       read_pointer <= read_pointer + 8'd1;
       read_bank <= read_pointer[0];
+      if (write_pointer == 8'(DELAY_CYCLES)) begin
+        primed <= 1'b1;
+      end
     end
   end
 
@@ -57,8 +62,12 @@ module slice_delay_line
 
   // READ REGISTER
 
+  // The first DELAY_CYCLES reads after reset address slots that hold stale or
+  // unknown data, so they return zero until the first written slot comes back.
   always_ff @(posedge clk) begin
-    if (read_bank) begin
+    if (!primed) begin
+      read_data <= '0;
+    end else if (read_bank) begin
       read_data <= bank1_data;
     end else begin
       read_data <= bank0_data;
