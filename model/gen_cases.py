@@ -8,6 +8,7 @@ import recovery_model as model
 
 CASES_DIR = model.ROOT / "tests" / "cases"
 START_COUNT = 200
+LOOP_LATENCY = model.TAPS + 14
 RECOMMENDED_GAIN = 0x0901
 SPARE_CYCLES = 50
 
@@ -279,9 +280,13 @@ def case_loop_step():
     data_i = np.broadcast_to(pattern_i, (rows, 2, 16)).copy()
     data_q = np.broadcast_to(pattern_q, (rows, 2, 16)).copy()
     data_q[:, 1] = -data_q[:, 1]
-    rng = np.random.default_rng(6000)
-    data_i[disturbance_row] = rng.choice([-100, 100], size=(2, 16))
-    data_q[disturbance_row] = rng.choice([-100, 100], size=(2, 16))
+
+    # One period-4 word gives a large error of one sign. At three taps the
+    # steady phase sits where the output is flat in mu, so the step must be
+    # large to change an output bit.
+    disturbance = np.tile([1, -1, -1, 1], 4) * 90
+    data_i[disturbance_row] = disturbance
+    data_q[disturbance_row] = disturbance
     descriptors = [window(0, 30, 8, tag=1)]
     case = Case("loop_step", np.ones(rows, dtype=bool), data_i, data_q, descriptors, loop_gain=0x0800)
     result = simulate(case)
@@ -289,15 +294,15 @@ def case_loop_step():
 
     steady = result.row_acc(disturbance_row - 1)
     load_row = row_of(result.events[0][0]) - model.ASSUMED_LAG
-    expect(all(result.row_acc(row) == steady for row in range(load_row, disturbance_row + 18)),
+    expect(all(result.row_acc(row) == steady for row in range(load_row, disturbance_row + LOOP_LATENCY)),
            "loop_step: phase moved before the disturbance")
-    expect(result.row_acc(disturbance_row + 18) != steady, "loop_step: disturbance did not move the phase")
+    expect(result.row_acc(disturbance_row + LOOP_LATENCY) != steady, "loop_step: disturbance did not move the phase")
 
     out_i, out_q = result.output_rows()
     changed = [row for row in range(load_row + 2, rows)
                if not (np.array_equal(out_i[row], out_i[load_row + 1]) and np.array_equal(out_q[row], out_q[load_row + 1]))]
     expect(changed[:2] == [disturbance_row, disturbance_row + 1], "loop_step: unexpected output change")
-    expect(changed[2] == disturbance_row + 18, "loop_step: first set change not at disturbance + 18")
+    expect(changed[2] == disturbance_row + LOOP_LATENCY, "loop_step: first set change not one loop latency after the disturbance")
     case.disturbance_row = disturbance_row
     case.first_changed = changed[2]
     return case, result, []

@@ -8,11 +8,16 @@ package recovery_pkg;
   localparam int COEF_WIDTH = COEF_BITS * TAPS;
 
   // PIPELINE
-  localparam int DELAY_CYCLES = 156 + TAPS;
-  localparam int LATENCY = 165 + TAPS;
   localparam int DETECT_WINDOW = 8;
   localparam int ESTIMATE_CYCLES = 128;
   localparam int ASSUMED_LAG = 8;
+
+  // A burst's set reaches the partitions TAPS + 19 cycles after the last
+  // estimator sample, which is 6 + ESTIMATE_CYCLES after detection, and must
+  // apply from ASSUMED_LAG cycles before detection. Five of the cycles between
+  // input and interpolator are registers, the rest is the replay delay.
+  localparam int DELAY_CYCLES = 6 + ESTIMATE_CYCLES + TAPS + 19 + ASSUMED_LAG - 5;
+  localparam int LATENCY = DELAY_CYCLES + 9;
 
   // PARTIAL SUM WIDTHS
   localparam int CORR_BITS = 19;
