@@ -8,6 +8,8 @@ SLICE_CORES  ?= 6
 SLICE_WORK   ?= $(CURDIR)/build/recovery_slice
 SLICE_FLOW   := $(CURDIR)/flow/recovery_slice
 SLICE_STAMPS := $(SLICE_WORK)/stamps
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/recovery_slice/base
+SLICE_SDC    := $(CURDIR)/constraints/recovery_slice.func.sdc
 SLICE_RTL    ?= $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; \
   files = json.load(open("design.json"))["files"]; \
   own = {"recovery_pkg.sv", "clock_gate.sv", "delay_ram.sv", "recovery_slice.sv"}; \
@@ -23,7 +25,7 @@ SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(SLICE_SETTINGS)
 
 # A stage runs again only when the hash of its inputs, which include the stamp
 # of the stage before, differs from its own stamp.
-# $(1) stage, $(2) input files, $(3) ORFS targets
+# $(1) stage, $(2) input files, $(3) command
 define slice_stage
 	@mkdir -p $(SLICE_STAMPS)
 	@hash=$$( { echo '$(SLICE_SETTINGS)'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
@@ -32,42 +34,59 @@ define slice_stage
 	else \
 	  rm -f $(SLICE_STAMPS)/$(1); \
 	  start=$$(date +%s); \
-	  $(SLICE_ORFS) $(3); \
+	  $(3); \
 	  echo "recovery_slice $(1): $$(( $$(date +%s) - start )) s"; \
 	  echo $$hash > $(SLICE_STAMPS)/$(1); \
 	fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-gpl-check slice-floorplan-check
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-gpl-check slice-place-check \
+  slice-place-report
 
+# The netlist does not depend on the SDC, since ABC takes its period from
+# synth.mk, so an SDC change only redoes the database step of synthesis.
 slice-synth:
-	$(call slice_stage,synth,$(SLICE_RTL) $(SLICE_FLOW)/synth.mk \
-	  constraints/recovery_slice.func.sdc,do-yosys-canonicalize do-yosys do-1_synth)
+	$(call slice_stage,yosys,$(SLICE_RTL) $(SLICE_FLOW)/synth.mk,\
+	  $(SLICE_ORFS) do-yosys-canonicalize do-yosys)
+	$(call slice_stage,synth,$(SLICE_STAMPS)/yosys $(SLICE_SDC),\
+	  cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc && $(SLICE_ORFS) do-1_synth)
 
 slice-floorplan: slice-synth
 	$(call slice_stage,floorplan,$(SLICE_STAMPS)/synth $(SLICE_FLOW)/config.mk \
-	  $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/pin_place.tcl $(SLICE_FLOW)/pdn.tcl,do-floorplan)
+	  $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/pin_place.tcl $(SLICE_FLOW)/pdn.tcl,\
+	  $(SLICE_ORFS) do-floorplan)
 
 slice-gpl: slice-floorplan
-	$(call slice_stage,gpl,$(SLICE_STAMPS)/floorplan $(SLICE_FLOW)/config.mk,\
-	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call slice_stage,gpl,$(SLICE_STAMPS)/floorplan $(SLICE_FLOW)/config.mk \
+	  $(SLICE_FLOW)/connect_supply.tcl,\
+	  $(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 slice-place: slice-gpl
-	$(call slice_stage,place,$(SLICE_STAMPS)/gpl $(SLICE_FLOW)/config.mk,\
-	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call slice_stage,place,$(SLICE_STAMPS)/gpl $(SLICE_FLOW)/config.mk \
+	  $(SLICE_FLOW)/connect_supply.tcl,\
+	  $(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # CHECKS
-SLICE_RESULTS := $(SLICE_WORK)/results/asap7/recovery_slice/base
+# $(1) database, $(2) log prefix, $(3) 1 once the placement is legal
+define slice_checks
+	for mode in func shift; do \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/placement_check.tcl \
+	    RUN_LOG_NAME_STEM=$(2)_check_$$mode SLICE_CHECK_ODB=$(SLICE_RESULTS)/$(1) \
+	    SLICE_CHECK_SDC=$(CURDIR)/constraints/recovery_slice.$$mode.sdc SLICE_CHECK_LEGAL=$(3); \
+	done
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_slice.tcl \
+	  RUN_LOG_NAME_STEM=$(2)_check_floorplan SLICE_CHECK_ODB=$(SLICE_RESULTS)/$(1) \
+	  SLICE_CHECK_LEGAL=$(3)
+endef
 
 slice-gpl-check: slice-gpl
-	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/gpl_check.tcl RUN_LOG_NAME_STEM=gpl_check \
-	  SLICE_CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb
-	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_slice.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan SLICE_CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb
+	$(call slice_checks,3_3_place_gp.odb,gpl,0)
 
-slice-floorplan-check: slice-place
-	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_slice.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan SLICE_CHECK_ODB=$(SLICE_RESULTS)/3_place.odb
+slice-place-check: slice-place
+	$(call slice_checks,3_place.odb,place,1)
+
+slice-place-report: slice-place
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/place_report.tcl RUN_LOG_NAME_STEM=place_report
 
 # TIMING_RECOVERY
--include flow/timing_recovery/rules.mk
+include flow/timing_recovery/rules.mk

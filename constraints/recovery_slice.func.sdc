@@ -16,7 +16,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # TEST PINS
-# Functional mode: clock gates pass their enable, and rst takes the pin register.
+# In functional mode the clock gates follow their enable, and rst passes the
+# pin register.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -27,23 +28,21 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 $outputs
 
 # PORT BUDGETS
-# Every port has its own register beside the pin, so the inside needs little
-# of the cycle. Estimates at SS: clock to Q 60 ps, a buffered top wire
-# 50 ps per 100 um. Arrival is counted from the mean clock at the registers.
-#   samples_in: 400 ps top budget + 70 um top wire ......... 435 ps
-#   ctrl_*, rst: spine register + 300 um ................... 210 ps
-#   *_west_in from group 3 through the top register ........ 210 ps
-#   *_west_in direct: neighbour output (at most 1000 - 500)
-#     + 25 um of wire and channel .......................... 515 ps
-# Inputs take the latest of these with 35 ps for skew between partitions.
-#   samples_out: 400 ps top budget + 70 um to the south edge  435 ps
-#   sums_*: 150 um to the spine register + setup ........... 100 ps
-#   *_east_out into a neighbour whose input allows 550 ps .. 485 ps
-#   *_east_out into the group 3 to 0 top register: 300 um
-#     + setup + 30 ps uncertainty ......................... 230 ps
-# Outputs take 500 ps, so a direct link keeps 50 ps for its wire and skew.
-# Hold counts no help from outside: inputs may change at the clock edge, and
-# outputs must not change before it.
+# Every port has its own register beside the pin. Outside delays count from
+# the mean clock at the registers, in ps at SS, with clock to Q 60 and a
+# buffered top wire 50 per 100 um. Latest arrival outside each input:
+#   samples_in    400 top budget + 90 um over X and the spine      445
+#   ctrl_*, rst   spine register 300 um away                       210
+#   *_west_in     group 3 to 0 through the top register            210
+#   *_west_in     neighbour output by 500 + 25 um of wire          510
+# Time needed outside each output:
+#   samples_out   400 top budget + 90 um to the south edge         445
+#   sums_*        spine register 150 um away, setup, uncertainty   125
+#   *_east_out    neighbour input by 550 - 25 um of wire           460
+#   *_east_out    top register 300 um away, setup, uncertainty     200
+# Inputs get 550 and outputs 500, so a direct link keeps 40 ps for skew
+# between partitions. Hold takes no help from outside: inputs may change at
+# the clock edge, and outputs must hold past it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 550 $inputs

@@ -21,3 +21,14 @@ Figures that rest on the SRAM abstracts are estimates.
      - DRC
      - Area (um2)
      - Record
+   * - recovery_slice, first placement
+     - uncommitted
+     - recovery_slice
+     - detailed placement
+     - -25.4
+     - -0.19
+     - -8.7
+     - -
+     - -
+     - 4,979
+     - recovery_slice_first_place.rst

@@ -23,3 +23,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0

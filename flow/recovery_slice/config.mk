@@ -8,14 +8,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-export DIE_AREA  = 0 0 132.192 56.160
-export CORE_AREA = 1.080 1.080 131.112 55.080
+# Sized in runs/recovery_slice_first_place.rst.
+export DIE_AREA  = 0 0 174.528 73.440
+export CORE_AREA = 1.080 1.080 173.448 72.360
 
 export FOOTPRINT_TCL  = $(SLICE_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(SLICE_FLOW)/pin_place.tcl
 export PDN_TCL        = $(SLICE_FLOW)/pdn.tcl
 
-export MACRO_PLACE_HALO  = 2.5 2.16
 export MACRO_ROWS_HALO_X = 2.5
 export MACRO_ROWS_HALO_Y = 2.16
 
@@ -25,3 +25,8 @@ export MAX_ROUTING_LAYER     = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# Buffers from timing-driven placement and repair come without supply
+# connections, and ORFS connects them only at the final report.
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/connect_supply.tcl
+export POST_RESIZE_TCL       = $(SLICE_FLOW)/connect_supply.tcl

@@ -24,9 +24,9 @@ proc place_row {names edge start step direction} {
   foreach name $names {
     foreach bit [port_bits $name] {
       switch $edge {
-        south { place_pin -pin_name $bit -layer M5 -location [list $position 0] -pin_size {0.024 0.480} }
-        west { place_pin -pin_name $bit -layer M4 -location [list 0 $position] -pin_size {0.480 0.024} }
-        east { place_pin -pin_name $bit -layer M4 -location [list $east $position] -pin_size {0.480 0.024} }
+        south { place_pin -pin_name $bit -layer M5 -location [list $position 0] -pin_size {0.024 0.480} -force_to_die_boundary }
+        west { place_pin -pin_name $bit -layer M4 -location [list 0 $position] -pin_size {0.480 0.024} -force_to_die_boundary }
+        east { place_pin -pin_name $bit -layer M4 -location [list $east $position] -pin_size {0.480 0.024} -force_to_die_boundary }
       }
       set position [expr {$position + $direction * $step}]
     }
@@ -42,8 +42,8 @@ set die_width [expr {[$die dx] / double([$block getDbUnitsPerMicron])}]
 # clk takes the M5 track nearest the middle (tracks at 0.012 + n * 0.048 um).
 # West of it run the test pins, then the interpolator and Gardner pins, and
 # east of it the input and the partials.
-set step 0.336
-set gap 1.344
+set step 0.432
+set gap 1.728
 set clock [expr {0.012 + round(($die_width / 2.0 - 0.012) / 0.048) * 0.048}]
 place_row {clk} south $clock $step 1
 
@@ -60,8 +60,8 @@ place_row {sums_corr sums_line} south [expr {$next + $gap}] $step 1
 # Each east output bit is level with the west input bit that it drives in the
 # neighbour. halo_west2_in comes from two groups west and has rows of its own,
 # which stay empty on the east edge.
-set step 0.288
-set gap 1.152
+set step 0.384
+set gap 1.536
 set west [place_row {interp_west_in} west 1.164 $step 1]
 set east [place_row {interp_east_out} east 1.164 $step 1]
 set west [place_row {live_west_in} west [expr {$west + $gap}] $step 1]

@@ -13,8 +13,9 @@ export SDC_FILE           = $(SLICE_HOME)/constraints/recovery_slice.func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# The stock adder map (FAx1, HAxp5) and ABC inside synth are too slow for
-# the multipliers at 1 GHz, so both are left out.
+# With the stock adder map (FAx1, HAxp5) the multipliers are too slow for
+# 1 GHz at SS. Adders are left to the ABC mapping, and the generic pass runs
+# without an ABC step of its own.
 export SYNTH_ARGS     = -noabc
 export ADDER_MAP_FILE =
 
@@ -22,7 +23,7 @@ export ADDER_MAP_FILE =
 export CORNER       = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# SRAM banks
+# SRAM BANKS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
