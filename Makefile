@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= /usr/bin/python3
 
 # RECOVERY_SLICE
 SLICE_CORES  ?= 6
@@ -10,7 +11,7 @@ SLICE_FLOW   := $(CURDIR)/flow/recovery_slice
 SLICE_STAMPS := $(SLICE_WORK)/stamps
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/recovery_slice/base
 SLICE_SDC    := $(CURDIR)/constraints/recovery_slice.func.sdc
-SLICE_RTL    ?= $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; \
+SLICE_RTL    ?= $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c 'import json; \
   files = json.load(open("design.json"))["files"]; \
   own = {"recovery_pkg.sv", "clock_gate.sv", "delay_ram.sv", "recovery_slice.sv"}; \
   print(" ".join(f for f in files if f.split("/")[-1] in own or f.split("/")[-1].startswith("slice_")))'))
@@ -88,5 +89,45 @@ slice-place-check: slice-place
 slice-place-report: slice-place
 	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW)/place_report.tcl RUN_LOG_NAME_STEM=place_report
 
+# LAYOUT PICTURES
+# $(1) database, $(2) picture
+define layout_picture
+	PICTURE_ODB=$(1) PICTURE_BOXES=$(basename $(2)).boxes openroad -exit -no_splash scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(basename $(2)).boxes $(2)
+	rm -f $(basename $(2)).boxes
+endef
+
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+slice-picture: slice-place
+	$(call layout_picture,$(SLICE_RESULTS)/3_place.odb,runs/recovery_slice_place.png)
+
 # TIMING_RECOVERY
 include flow/timing_recovery/rules.mk
+
+# CI
+# The function checks of both levels, the model's own tests, the partition
+# through global placement with its gate, and the early constraint checks of
+# both levels. Mutants run on the RTL of both levels.
+CI_CORES ?= 12
+CI_OUT := build/signoff/ci
+
+.PHONY: ci ci-function ci-model ci-early
+
+ci: ci-function ci-model ci-early
+
+ci-function:
+	signoff lock
+	signoff run signoff/timing_recovery.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	  --out $(CI_OUT)/timing_recovery
+	signoff run signoff/recovery_slice.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	  --out $(CI_OUT)/recovery_slice
+
+ci-model:
+	$(PYTHON) -m pytest -q model
+
+ci-early: slice-gpl-check top-synth
+	signoff run signoff/recovery_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(CI_CORES) \
+	  --out $(CI_OUT)/recovery_slice.early
+	signoff run signoff/timing_recovery.toml --early $(TOP_SYNTH_NETLIST) -j $(CI_CORES) \
+	  --out $(CI_OUT)/timing_recovery.early
