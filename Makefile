@@ -111,6 +111,7 @@ include flow/timing_recovery/rules.mk
 # both levels. Mutants run on the RTL of both levels.
 CI_CORES ?= 12
 CI_OUT := build/signoff/ci
+TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
 .PHONY: ci ci-function ci-model ci-early
 

@@ -577,26 +577,90 @@ top's ``clk`` chains and chain 34 its ``axi_clk`` chain.
 Floorplan
 ---------
 
-The partition is about 132 x 56 um, the top about 592 x 132 um, from the first
-synthesis plus 20% for scan, the clock tree and repair. These figures are
-corrected at each run until RTL freeze.
+Partition
+~~~~~~~~~
 
-- X partitions are placed in R0 above a 14 um spine and Y partitions in MX
-  below it, so that each mirrored pair puts its inner edge on the spine.
-  Columns 0 to 3 run west to east with 10 um channels.
-- The two SRAMs of a partition stand flush with its outer edge, near the
-  middle, at least 5 um apart, pins facing the logic.
-- Every partition pin but the halo and interpolated-sample links is on the
-  inner edge on M5. West-going links enter on the west edge and leave on the
-  east edge on M4.
-- The west end of the top holds the register file, the window queue, the
-  synchronizers and the clock entry.
+The outline is sized so that the routed partition holds its cells and SRAMs at
+53% of the core, with 20% of cell growth from synthesis to routing for scan,
+the clock tree and repair. The first synthesis gave 4,954 um2 of standard
+cells, and the two banks take 561.8 um2:
+
+``core area = (1.2 x 4,954 + 561.8) / 0.53 = 12,277 um2``
+
+The core is 172.368 x 71.280 um (12,286 um2) and the die 174.528 x 73.440 um,
+with a margin of 1.08 um (four rows). The height is a multiple of 2.16 um (eight
+rows, 45 M4 tracks) and the width a multiple of 0.432 um (eight sites, nine M5
+tracks), so that mirrored copies stay on the rows and tracks of the top. This
+is larger than the first estimate of 132 x 56 um because the partition
+synthesizes to about 40,000 cells instead of the 25,000 planned.
+
+- The two banks stand flush with the north (outer) edge, centred, 5.032 um
+  apart. Their signal pins are on one side edge and their supply bars run east
+  to west on M4. The west bank is placed R0 and the east bank MY, so each faces
+  the logic on its own side. Turned by 90 degrees they would face south, but
+  their supply bars would then run parallel to the M5 straps, and no strap
+  could cross them.
+- Rows stop 2.5 um east and west of each bank and 2.16 um below it.
+- Every pin but the links is on the inner (south) edge on M5 at a 0.432 um
+  step, with ``clk`` on the track nearest the middle. The link pins are on M4
+  at a 0.384 um step, inputs on the west edge and outputs on the east edge,
+  each output level with the input it drives in the next partition.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every port of the partition has its own register beside the pin, so one set of
+budgets serves all eight placed contexts. Delays outside the partition count
+from the mean clock arrival at the registers, at SS, with 60 ps of clock to
+output and 50 ps per 100 um of buffered top wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Path outside the partition
+     - Needed (ps)
+     - Budget (ps)
+   * - ``samples_in``
+     - top input budget of 400, then 90 um over X and the spine
+     - 445
+     - input 550
+   * - ``ctrl_*``, ``rst``
+     - spine register up to 300 um away
+     - 210
+     - input 550
+   * - ``*_west_in``, group 3 to 0
+     - top register stage
+     - 210
+     - input 550
+   * - ``*_west_in``, direct
+     - neighbour's output (500) and 25 um of wire
+     - 510
+     - input 550
+   * - ``samples_out``
+     - 90 um to the south edge, then the top output budget of 400
+     - 445
+     - output 500
+   * - ``sums_*``
+     - spine register 150 um away, with setup and uncertainty
+     - 125
+     - output 500
+   * - ``*_east_out``, direct
+     - 25 um of wire into the neighbour's input (550)
+     - 460
+     - output 500
+
+A direct link therefore keeps 40 ps for clock skew between partitions. Minimum
+delays are zero on both sides, since inputs may change at the clock edge and
+outputs must hold past it.
 
 Power
 -----
 
-The partition's grid has M1 and M2 rails with M4 and M5 straps, with M5 straps
-across the SRAMs' M4 supply pins. The top adds M8 and M9 straps over the whole
+The partition's grid has M1 and M2 rails and M5 straps of 0.12 um at a 4.32 um
+pitch, which cross the SRAMs' M4 supply bars and are the partition's supply
+pins. It has no M4 straps over the rows, since pdngen then finds no room for the
+M2 to M5 via stacks near them (PDN-0179). The top adds M8 and M9 straps over the whole
 strip and stacks down to the partitions' M5 straps. Of the 3% static drop
 allowed per rail, the partition takes 0.4% and the top 2.6%, since their drops
 add.

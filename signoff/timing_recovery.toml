@@ -24,3 +24,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis"
+
+[[macro]]
+name = "recovery_slice"
+lef = "build/timing_recovery/partition/recovery_slice.lef"
+gds = "build/recovery_slice/results/asap7/recovery_slice/base/6_final.gds"
+lib = { slow = "build/timing_recovery/partition/recovery_slice_slow.lib", typical = "build/timing_recovery/partition/recovery_slice_typical.lib", fast = "build/timing_recovery/partition/recovery_slice_fast.lib" }
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
