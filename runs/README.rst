@@ -32,3 +32,14 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - 4,979
      - recovery_slice_first_place.rst
+   * - partition at three taps (trial)
+     - scratch copy
+     - recovery_slice
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,353
+     - taps_choice.rst
