@@ -102,6 +102,9 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 slice-picture: slice-place
 	$(call layout_picture,$(SLICE_RESULTS)/3_place.odb,runs/recovery_slice_place.png)
 
+top-picture:
+	$(call layout_picture,$(TOP_RESULTS)/3_place.odb,runs/timing_recovery_place.png)
+
 # TIMING_RECOVERY
 include flow/timing_recovery/rules.mk
 

@@ -55,8 +55,7 @@ set_output_delay {*}$axi_clock -max 900 $axi_out
 set_output_delay {*}$axi_clock -min 0 $axi_out
 
 # SCAN PORTS
-# Chains 0 to 33 shift on clk and chain 34 on axi_clk. The ports are timed in this mode as well, so that
-# they need no exception.
+# Chains 0 to 33 shift on clk and chain 34 on axi_clk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 34} {incr chain} {
@@ -73,15 +72,25 @@ set_input_delay {*}$axi_clock -min 0 [get_ports {scan_in[34]}]
 set_output_delay {*}$axi_clock -max 400 [get_ports {scan_out[34]}]
 set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[34]}]
 
+# scan_en is held low here, so no scan flop takes its scan input and the tester reads no scan output.
+# The chains run from the west edge to the far partitions, and their setup at 1 GHz is left to the shift
+# mode. Hold stays timed.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# Setup to the scan outputs is not timed in this mode either, for the reason given above.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # RESETS
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
+
 # rst_n is asynchronous and enters the two-flop synchronizer of the clk domain. The bound keeps the route
-# from the west edge to the first stage short, and the hold check is removed because the synchronizer
-# resolves an edge that lands inside the capture window.
+# from the west edge to the first stage short, whatever the clock latency there.
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
-# Hold is not timed on the asynchronous rst_n, for the reason given above.
+# Hold is not timed on rst_n, because its edges may land anywhere in the cycle and the synchronizer
+# resolves them.
 set_false_path -hold -from [get_ports rst_n]
 
-# axi_rst_n is asynchronous and enters the two-flop synchronizer of the axi_clk domain, with the same bound.
+# axi_rst_n enters the two-flop synchronizer of the axi_clk domain, with the same bound.
 set_max_delay 500 -ignore_clock_latency -from [get_ports axi_rst_n]
-# Hold is not timed on the asynchronous axi_rst_n, since its synchronizer resolves a late edge.
+# Hold is not timed on axi_rst_n, for the same reason as on rst_n.
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -20,54 +20,45 @@ set_load 3 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# SCAN PORTS
+# CORE CLOCK PORTS
+# Every port gets 40% of the shift period on each side.
 set core_clock [at_mean_arrival clk]
+
+set core_in [get_ports {cd_data[*] cd_valid bw_valid bw_data[*]}]
+set core_out [get_ports {eq_data[*] eq_valid bw_ready}]
+for {set chain 0} {$chain < 34} {incr chain} {
+  lappend core_in [get_ports "scan_in\[$chain\]"]
+  lappend core_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_clock -max 4000 $core_in
+set_input_delay {*}$core_clock -min 0 $core_in
+set_output_delay {*}$core_clock -max 4000 $core_out
+set_output_delay {*}$core_clock -min 0 $core_out
+
+# AXI CLOCK PORTS
 set axi_clock [at_mean_arrival axi_clk]
 
-set core_scan_in {}
-set core_scan_out {}
-for {set chain 0} {$chain < 34} {incr chain} {
-  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
-  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
-}
-set_input_delay {*}$core_clock -max 4000 $core_scan_in
-set_input_delay {*}$core_clock -min 0 $core_scan_in
-set_output_delay {*}$core_clock -max 4000 $core_scan_out
-set_output_delay {*}$core_clock -min 0 $core_scan_out
-
-set_input_delay {*}$axi_clock -max 4000 [get_ports {scan_in[34]}]
-set_input_delay {*}$axi_clock -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$axi_clock -max 4000 [get_ports {scan_out[34]}]
-set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[34]}]
-
-# FUNCTIONAL PORTS
-# The functional ports keep their functional budgets, which the slow clocks meet easily.
-set samples_in [get_ports {cd_data[*] cd_valid bw_valid bw_data[*]}]
-set_input_delay {*}$core_clock -max 550 $samples_in
-set_input_delay {*}$core_clock -min 0 $samples_in
-
-set samples_out [get_ports {eq_data[*] eq_valid bw_ready}]
-set_output_delay {*}$core_clock -max 550 $samples_out
-set_output_delay {*}$core_clock -min 0 $samples_out
-
 set axi_in [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
-  s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
-set_input_delay {*}$axi_clock -max 900 $axi_in
+  s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready scan_in[34]}]
+set_input_delay {*}$axi_clock -max 4000 $axi_in
 set_input_delay {*}$axi_clock -min 0 $axi_in
 
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
-  s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_output_delay {*}$axi_clock -max 900 $axi_out
+  s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid scan_out[34]}]
+set_output_delay {*}$axi_clock -max 4000 $axi_out
 set_output_delay {*}$axi_clock -min 0 $axi_out
 
 # RESETS
-# With test_mode high, rst_n drives the core reset register and the synchronous resets directly. It
-# stays asynchronous to the tester's shift clock, so it keeps a bound and no hold check.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
+
+# With test_mode high, rst_n drives the core reset and the partitions' resets directly. It stays
+# asynchronous to the tester's shift clock, so it keeps a bound and no hold check.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
-# Hold is not timed on the asynchronous rst_n, for the reason given above.
+# Hold is not timed on rst_n, for the reason given above.
 set_false_path -hold -from [get_ports rst_n]
 
-# axi_rst_n drives the register file resets directly in this mode, with the same bound.
+# axi_rst_n drives the register file reset directly in this mode, with the same bound.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports axi_rst_n]
-# Hold is not timed on the asynchronous axi_rst_n, for the same reason.
+# Hold is not timed on axi_rst_n, for the same reason as on rst_n.
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -606,6 +606,28 @@ synthesizes to about 40,000 cells instead of the 25,000 planned.
   at a 0.384 um step, inputs on the west edge and outputs on the east edge,
   each output level with the input it drives in the next partition.
 
+Top
+~~~
+
+The strip follows from the partition's outline and the planned spacings:
+
+- width = 30 (west region) + 4 x 174.528 + 3 x 10 (channels) + 3 (east
+  margin) = 761.112 um
+- height = 3 + 73.440 + 14 (spine) + 73.440 + 3 = 166.880 um, so the strip is
+  4.56 times as wide as it is tall
+
+X partitions (``u_slice_x0`` .. ``u_slice_x3``) are placed R0 above the spine
+and Y partitions MX below it, column 0 at the west end, each moved onto the
+track grid, which leaves the spine at 14.04 um and the channels at 9.98 to
+10.03 um. The core is inset by 2.7 um so that the partitions lie inside it. The
+register file, window queue, synchronizers and clock entry sit in the west
+region. ``cd_data`` and ``cd_valid`` enter on the north edge and ``eq_data`` and
+``eq_valid`` leave on the south edge on M5, each column's bits over that column
+in the order of the partition pins that they meet (``doc/pin_order.rst``), and
+every other port enters on the west edge. Signals route on M2 to M7, and M8
+and M9 carry a supply mesh over the whole strip with stacks down to the
+partitions' M5 straps.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 

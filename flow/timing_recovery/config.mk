@@ -6,20 +6,27 @@ export DESIGN_NAME = timing_recovery
 export DESIGN_NICKNAME = timing_recovery
 
 # PARTITION VIEWS
-SLICE_RESULTS ?= $(PROJECT_ROOT)/build/recovery_slice/results/asap7/recovery_slice/base
-export SLICE_LEF ?= $(SLICE_RESULTS)/recovery_slice.lef
-export SLICE_SLOW_LIB ?= $(SLICE_RESULTS)/recovery_slice_slow.lib
-export SLICE_FAST_LIB ?= $(SLICE_RESULTS)/recovery_slice_fast.lib
-SLICE_LIBS := $(wildcard $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB))
+# make top-partition-views writes them from the partition's latest placed or routed database.
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/timing_recovery/partition
+export SLICE_LEF ?= $(SLICE_VIEWS)/recovery_slice.lef
+export SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/recovery_slice_slow.lib
+export SLICE_FAST_LIB ?= $(SLICE_VIEWS)/recovery_slice_fast.lib
 
+# Synthesis takes the partition's ports from its RTL, so its Liberty views enter only the corners below.
 export ADDITIONAL_LEFS += $(SLICE_LEF)
-export ADDITIONAL_LIBS += $(filter $(SLICE_SLOW_LIB),$(SLICE_LIBS))
 
 # SYNTHESIS
-export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))'))
+# slang checks every module that it reads, the partition's too, so the register file model comes along.
+# The partition stays a black box and the model never reaches the top's netlist.
+ifndef VERILOG_FILES
+  VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))') \
+    models/fakeregfile_128x64.sv)
+endif
+export VERILOG_FILES
 export SDC_FILE = $(PROJECT_ROOT)/constraints/timing_recovery.func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = recovery_slice
+export SYNTH_CANONICALIZE_TCL = $(HOOKS)/synth_canonicalize.tcl
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDER_MAP_FILE =
@@ -27,8 +34,8 @@ export SYNTH_ARGS = -noabc
 
 # CORNERS
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(filter $(SLICE_SLOW_LIB),$(SLICE_LIBS))
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter $(SLICE_FAST_LIB),$(SLICE_LIBS))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
 
 # FLOORPLAN
 export WEST_REGION = 30
@@ -36,12 +43,21 @@ export CHANNEL = 10
 export SPINE = 14
 export EDGE_MARGIN = 3
 SLICE_SIZE := $(shell awk '/^ *SIZE /{print $$2, $$4; exit}' $(SLICE_LEF) 2>/dev/null)
+ifeq ($(SLICE_SIZE),)
+  $(warning $(SLICE_LEF) has no partition outline, so the top has no floorplan: run make top-partition-views)
+endif
 SLICE_WIDTH := $(word 1,$(SLICE_SIZE))
 SLICE_HEIGHT := $(word 2,$(SLICE_SIZE))
 DIE_WIDTH := $(shell python3 -c 'print(round($(WEST_REGION) + 4 * $(SLICE_WIDTH) + 3 * $(CHANNEL) + $(EDGE_MARGIN), 3))' 2>/dev/null)
 DIE_HEIGHT := $(shell python3 -c 'print(round(2 * $(EDGE_MARGIN) + 2 * $(SLICE_HEIGHT) + $(SPINE), 3))' 2>/dev/null)
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+
+# place_macro keeps a macro inside the core and snaps it onto the track grid, so the core reaches a
+# little past the partitions into the margins (2.7 um is ten rows and 50 sites). The row halo clears
+# the rows left there, and the margins carry only pin access.
+CORE_INSET = 2.7
+CORE_TOP := $(shell python3 -c 'print(round($(DIE_WIDTH) - $(CORE_INSET), 3), round($(DIE_HEIGHT) - $(CORE_INSET), 3))' 2>/dev/null)
+export CORE_AREA = $(CORE_INSET) $(CORE_INSET) $(CORE_TOP)
 export FOOTPRINT_TCL = $(HOOKS)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -49,6 +65,8 @@ export PDN_TCL = $(HOOKS)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS)/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 

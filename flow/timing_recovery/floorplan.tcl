@@ -9,18 +9,17 @@ proc microns {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# Nearest track of a layer's preferred direction, in microns.
+# Nearest track of the layer in its preferred direction, in microns.
 proc on_track {layer_name value} {
   global block tech dbu
-  set grid [$block findTrackGrid [$tech findLayer $layer_name]]
   set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
   if {[$layer getDirection] eq "VERTICAL"} {
     lassign [$grid getGridPatternX 0] origin count step
   } else {
     lassign [$grid getGridPatternY 0] origin count step
   }
-  set index [expr {round(($value * $dbu - $origin) / double($step))}]
-  set index [expr {max(0, min($count - 1, $index))}]
+  set index [expr {max(0, min($count - 1, round(($value * $dbu - $origin) / double($step))))}]
   return [expr {double($origin + $index * $step) / $dbu}]
 }
 
@@ -38,97 +37,98 @@ if {[dict size $partitions] != 8} {
 set master [[dict get $partitions x0] getMaster]
 set slice_width [microns [$master getWidth]]
 set slice_height [microns [$master getHeight]]
-set west_region $::env(WEST_REGION)
-set channel $::env(CHANNEL)
-set spine $::env(SPINE)
-set margin $::env(EDGE_MARGIN)
 puts "Partition outline $slice_width x $slice_height um"
 
-# Y partitions are mirrored about the x axis below the spine, so both inner edges face it.
-set spine_bottom [expr {$margin + $slice_height}]
-set spine_top [expr {$spine_bottom + $spine}]
+# Y partitions are mirrored about the x axis below the spine, so that every inner edge faces it.
+# place_macro moves each one onto the track grid, by at most one M4 pitch.
+set margin $::env(EDGE_MARGIN)
+set spine_top [expr {$margin + $slice_height + $::env(SPINE)}]
 for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$west_region + $column * ($slice_width + $channel)}]
+  set x [expr {$::env(WEST_REGION) + $column * ($slice_width + $::env(CHANNEL))}]
   place_macro -macro_name [[dict get $partitions x$column] getName] -location [list $x $spine_top] -orientation R0
   place_macro -macro_name [[dict get $partitions y$column] getName] -location [list $x $margin] -orientation MX
 }
 dict for {name inst} $partitions {
   $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  puts [format "%s %s at (%.3f, %.3f)" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
 }
 
 # NORTH AND SOUTH PINS
-# Each column's bits are spread over the column in the order of the partition pins they feed, so the
-# straight routes over the partitions never cross. X and Y bits at one pin position alternate.
-set die [$block getDieArea]
-set die_top [microns [$die yMax]]
-set die_right [microns [$die xMax]]
+# The bits of each column are spread over the column in the order of the partition pins that they
+# meet, so that the straight routes over the partitions never cross. An X bit and a Y bit at the same
+# partition pin position stand side by side, X to the west.
 set pin_length 0.3
+set die [$block getDieArea]
 
-proc column_pins {column partition_port top_port} {
+proc column_bits {column partition_port top_port} {
   global partitions
   set order {}
   foreach polarization {x y} offset {0 256} {
     set inst [dict get $partitions $polarization$column]
     for {set bit 0} {$bit < 64} {incr bit} {
       set box [[$inst findITerm "$partition_port\[$bit\]"] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend order [list $x $offset [format "%s\[%d\]" $top_port [expr {$offset + 64 * $column + $bit}]]]
+      set name [format "%s\[%d\]" $top_port [expr {$offset + 64 * $column + $bit}]]
+      lappend order [list [expr {[$box xMin] + [$box xMax]}] $offset $name]
     }
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $order]] { lindex $entry 2 }]
 }
 
-proc place_edge_pin {name layer x y} {
-  global pin_length
-  set layer_width [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
-  if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"} {
-    set size [list $layer_width $pin_length]
-  } else {
-    set size [list $pin_length $layer_width]
+# position is x on the north and south edges and y on the west edge.
+proc place_edge_pin {name edge position} {
+  global tech pin_length block
+  set die [$block getDieArea]
+  set layer [dict get {north M5 south M5 west M4} $edge]
+  set width [expr {double([[$tech findLayer $layer] getWidth]) / [$block getDbUnitsPerMicron]}]
+  set top [expr {double([$die yMax]) / [$block getDbUnitsPerMicron]}]
+  switch $edge {
+    north { place_pin -pin_name $name -layer $layer -location [list [on_track $layer $position] [expr {$top - $pin_length / 2}]] -pin_size [list $width $pin_length] }
+    south { place_pin -pin_name $name -layer $layer -location [list [on_track $layer $position] [expr {$pin_length / 2}]] -pin_size [list $width $pin_length] }
+    west { place_pin -pin_name $name -layer $layer -location [list [expr {$pin_length / 2}] [on_track $layer $position]] -pin_size [list $pin_length $width] }
   }
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 
 for {set column 0} {$column < 4} {incr column} {
-  set x0 [expr {$west_region + $column * ($slice_width + $channel)}]
-  foreach {edge_y partition_port top_port} [list $die_top samples_in cd_data 0 samples_out eq_data] {
-    set names [column_pins $column $partition_port $top_port]
-    set pitch [expr {$slice_width / [llength $names]}]
+  set box [[dict get $partitions x$column] getBBox]
+  set left [microns [$box xMin]]
+  set span [microns [$box getDX]]
+  foreach edge {north south} partition_port {samples_in samples_out} top_port {cd_data eq_data} {
+    set names [column_bits $column $partition_port $top_port]
+    set pitch [expr {$span / [llength $names]}]
     set index 0
     foreach name $names {
-      place_edge_pin $name M5 [on_track M5 [expr {$x0 + ($index + 0.5) * $pitch}]] $edge_y
+      place_edge_pin $name $edge [expr {$left + ($index + 0.5) * $pitch}]
       incr index
     }
   }
 }
 
-# The valid bits enter and leave in the middle channel, so that the broadcast to the eight partitions
-# and the delay line in the spine start from the centre of the strip.
-set middle [expr {$west_region + 2 * $slice_width + 1.5 * $channel}]
-place_edge_pin cd_valid M5 [on_track M5 $middle] $die_top
-place_edge_pin eq_valid M5 [on_track M5 $middle] 0
+# The valid bits enter and leave over the middle channel, since they serve all eight partitions and
+# the delay line in the spine.
+set middle [microns [expr {([[[dict get $partitions x1] getBBox] xMax] + [[[dict get $partitions x2] getBBox] xMin]) / 2}]]
+place_edge_pin cd_valid north $middle
+place_edge_pin eq_valid south $middle
 
 # WEST PINS
-# Clocks and resets enter at the spine, the register port above it, and the window port and test
-# ports below it.
+# Clocks and resets enter level with the spine, the register port above it, and the window port and
+# the test ports below it. Each group is spread evenly from the top of its range.
 proc west_group {patterns low high} {
   set names {}
   foreach pattern $patterns {
-    foreach term [lsort -dictionary [lmap term [[ord::get_db_block] getBTerms] { $term getName }]] {
-      if {[string match $pattern $term]} { lappend names $term }
+    foreach name [lsort -dictionary [lmap term [[ord::get_db_block] getBTerms] { $term getName }]] {
+      if {[string match $pattern $name]} { lappend names $name }
     }
   }
   set pitch [expr {($high - $low) / [llength $names]}]
   set index 0
-  foreach name [lreverse $names] {
-    place_edge_pin $name M4 0 [on_track M4 [expr {$low + ($index + 0.5) * $pitch}]]
+  foreach name $names {
+    place_edge_pin $name west [expr {$high - ($index + 0.5) * $pitch}]
     incr index
   }
 }
 
-set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set spine_low [microns [[[dict get $partitions y0] getBBox] yMax]]
+set spine_high [microns [[[dict get $partitions x0] getBBox] yMin]]
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
 west_group {clk axi_clk rst_n axi_rst_n} [expr {$spine_middle - 2}] [expr {$spine_middle + 2}]
-west_group {s_axi_*} [expr {$spine_top - 4}] [expr {$die_top - $margin}]
-west_group {bw_* scan_en test_mode scan_in* scan_out*} $margin [expr {$spine_bottom + 4}]
+west_group {s_axi_*} [expr {$spine_high - 4}] [microns [expr {[$die yMax] - round($margin * $dbu)}]]
+west_group {bw_* scan_en test_mode scan_in* scan_out*} $margin [expr {$spine_low + 4}]
