@@ -43,3 +43,14 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - 4,353
      - taps_choice.rst
+   * - timing_recovery, first placement
+     - 54b80cd
+     - timing_recovery
+     - detailed placement
+     - -176.8
+     - -11.13
+     - 8.6
+     - -
+     - -
+     - 3,380 (synthesis)
+     - timing_recovery_first_place.rst
