@@ -29,8 +29,8 @@ First review
        ``halo_west2_in``, takes the newest ``TAPS-3`` samples of the partition
        two groups west directly, and links from a higher group to a lower one
        pass one top register.
-     - model test of the halo arithmetic at TAPS 3 to 6; bench comparison
-       with the model at the chosen TAPS
+     - ``test_halo_matches_stream`` at TAPS 3 to 6; every bench run compares
+       with the model bit for bit
    * - R2
      - Keeping only three of the four cross-term pairs of a partition leaves the
        stationary part of ``Re{conj(x(n)) x(n+1)}`` in the spectral-line sum.
@@ -40,8 +40,8 @@ First review
      - All pairs are kept. Each partition takes its west neighbour's newest
        live sample on ``live_west_in``, and group 0 takes group 3's of the
        previous cycle through a top register.
-     - model test of the initial phase over offsets and roll-offs; bench
-       comparison of the initial phase with the model
+     - ``test_initial_phase_is_unbiased`` (roll-offs 0.1, 0.2, 0.5); bench
+       checks of each load's phase against the model
    * - R3
      - With the phase held modulo one symbol, an initial phase of 1.99 samples
        and a loop step of +0.02 wrap to 0.01, and the equalizer receives one
@@ -50,8 +50,8 @@ First review
      - The accumulator covers [0, 3) samples with ``b`` in {0, 1, 2}, the
        initial phase is placed in [0.5, 2.5), and the accumulator saturates at
        its ends with the integrator held.
-     - bench run ``acquire_edges``, checked sample by sample; model test of
-       saturation
+     - bench run ``acquire_edges``; ``test_phases_near_the_ends_do_not_wrap``,
+       ``test_accumulator_saturates_with_integrator_held``
    * - R4
      - A pending initial set applied by strobe was overwritten by sets computed
        from the previous burst for five more cycles, and Gardner errors of the
@@ -68,8 +68,8 @@ First review
      - serious
      - The clock-gate wrapper ORs its domain's reset into the enable. AXI
        handshake registers are not gated.
-     - four-state Icarus run with AXI idle through reset; each reset alone in
-       the bench
+     - bench runs ``core_reset`` and ``axi_reset``; the four-state Icarus run
+       is not written yet
    * - R6
      - With the delay and the gains in ``axi_clk`` registers, an AXI reset alone
        in mid-burst moves the read pointer, and the equalizer receives repeated
@@ -77,8 +77,7 @@ First review
      - serious
      - The replay delay is a design constant. The core keeps ``clk``-domain
        copies of the settings, reset by ``rst_n`` alone.
-     - bench run with an AXI reset and AXI writes in mid-burst, output
-       checked bit for bit
+     - bench run ``axi_reset`` (output checked bit for bit) and ``registers``
    * - R7
      - A detection in the last cycle of a window holds the single estimator
        for 127 cycles into an abutting window, whose burst is lost. A
@@ -94,7 +93,7 @@ First review
      - serious
      - The 53% is measured on the routed partition. The first outline is the
        first synthesis's area plus 20% and is corrected until RTL freeze.
-     - the project's utilization check on every placed partition
+     - ``scripts/check_floorplan_slice.tcl`` on every placed partition
    * - R9
      - The west-end ``clk`` registers carry the trunk to the centre and back
        plus the partition insertion, about 450 ps, against 60 to 100 ps for a
@@ -103,7 +102,8 @@ First review
      - moderate
      - ``axi_clk`` is rooted beside ``clk`` and balanced to the west-end
        ``clk`` registers within 30 ps.
-     - sign-off timing in ``func`` at both corners; flat timing run
+     - sign-off timing in ``func`` at both corners and the flat timing run,
+       after the clock trees (not run yet)
    * - R10
      - At 1.7 to 2.4 W/mm2, one source point per bump at 50 um gives 2.9 to
        4.0% of drop, above the top's share.
@@ -111,7 +111,7 @@ First review
      - The partition takes 0.4% and the top 2.6%. IR runs feed pad-sized
        source regions at a 50 um pitch per rail, with each partition's power
        from the sustained workload.
-     - sign-off ``ir`` at both levels
+     - sign-off ``ir`` at both levels (not run yet)
 
 Second reading
 --------------
@@ -136,8 +136,7 @@ Second reading
        ``interp_west_in`` and sums the terms of both its midpoints, so every
        midpoint of the strip counts once. Two more register stages make the
        loop 18 of 20 cycles.
-     - model test of the summed error on the preamble at both alignments;
-       bench run ``loop_step``
+     - ``test_gardner_needs_every_midpoint``; bench run ``loop_step``
    * - S2
      - Settings loaded only while no window is open and no burst is in the
        delay line never load when bursts follow each other at less than about
@@ -145,7 +144,8 @@ Second reading
      - serious
      - The threshold is copied when each window opens and the loop gains when
        the accumulator takes an initial phase.
-     - bench run of register writes under continuous windows
+     - bench run ``registers`` (writes land on window-open edges under
+       continuous windows)
    * - S3
      - ``|C|^2 / E^2`` is not bounded by 1 when the energy changes inside the
        sums. After a loud burst, the cross term of noise and the loud tail
@@ -153,16 +153,18 @@ Second reading
      - serious
      - The detector compares ``|C|^2`` with ``T * E(t) * E(t-1)``, which the
        Cauchy-Schwarz inequality bounds by 1.
-     - model test of the ratio bound; bench run ``loud_noise``
+     - ``test_power_never_exceeds_product``,
+       ``test_loud_burst_then_noise_stays_below_threshold``; bench run
+       ``loud_noise``
    * - S4
      - A core reset alone restarts the cycle counter while the MAC keeps its
        time base, so a descriptor on the old time base waits up to 8.4 ms and
        three more block the queue.
      - serious
-     - After its reset the core stays disarmed and ``bw_ready`` stays low until
-       software writes ENABLE again, which it does after realigning the
-       scheduler to the new counter.
-     - bench run of the core reset alone
+     - After its reset the core stays disarmed until software writes ENABLE
+       again, which it does after realigning the scheduler to the new counter.
+       While disarmed it takes and drops descriptors (see A6).
+     - bench run ``core_reset`` (a descriptor held across the reset is dropped)
 
 Amended plan
 ------------
@@ -186,14 +188,15 @@ for an assumed lag) had the same kind of review.
        ``Q = 0``, so the detector fires in a near-silent guard at any threshold.
      - moderate
      - Correlation magnitudes truncate and energies round up, so ``P <= Q``.
-     - model test of the ratio bound; bench run ``loud_noise``
+     - ``test_near_silent_input_never_fires``,
+       ``test_power_never_exceeds_product``; bench run ``loud_noise``
    * - A2
      - The threshold enters the compare pipeline three cycles before the
        decision, so the first decisions of a window used the previous copy.
      - moderate
      - Window opening is evaluated three cycles ahead and its state is carried
        to the decision.
-     - bench run of register writes under continuous windows
+     - bench run ``registers``
    * - A3
      - After the gate opens, decisions and the estimate used partials held
        from long before, and a re-issued descriptor could fire on a held
@@ -207,33 +210,33 @@ for an assumed lag) had the same kind of review.
        reset, so ``eq_valid`` marked words that were never taken.
      - moderate
      - The valid delay's input is held low until the partitions leave reset.
-     - bench run of the core reset alone
+     - bench run ``core_reset`` (a descriptor held across the reset is dropped)
    * - A5
      - Reads of never-written slots of the delay line are unknown, so a burst
        detected soon after reset fed unknown errors into the loop and every
        later output was unknown.
      - moderate
      - ``rd`` reads zero until the read pointer reaches the first written slot.
-     - four-state Icarus run; bench run of the core reset alone
+     - bench run ``core_reset``; the four-state Icarus run is not written yet
    * - A6
      - A descriptor held on the port across a core reset was taken on the old
        time base once ENABLE was written, and blocked the queue for 4 ms.
      - moderate
      - While disarmed and out of reset, the core takes and drops descriptors
        and counts them.
-     - bench run of the core reset alone
+     - bench run ``core_reset``
    * - A7
      - An AXI reset between a burst's detection and its phase load replaced the
        gains of that burst.
      - minor
      - The gains are copied when the window opens and apply from its load.
-     - bench run of the AXI reset alone
+     - bench run ``axi_reset``
    * - A8
      - Group 0's first Gardner term after a load uses samples of the previous
        input cycle made with the old set.
      - minor
      - The loop's first updates come one cycle later.
-     - bench comparison with the model
+     - ``test_first_updates_after_load``; bench comparison with the model
    * - A9
      - The detection lag at the default threshold is two cycles, not one, since
        the ratio is exactly 1/2 after one pair and the compare is strict.
@@ -244,7 +247,7 @@ for an assumed lag) had the same kind of review.
      - For odd tap counts the idle phase of 1.0 sample is not a pure delay.
      - minor
      - The idle phase is ``2 - K`` samples.
-     - model test at TAPS 3 to 6
+     - model at TAPS 3 to 6 (the idle set is a pure delay)
    * - A11
      - A window opening in the cycle of a phase load had no stated outcome.
      - minor
@@ -261,4 +264,4 @@ for an assumed lag) had the same kind of review.
      - minor
      - Arming needs the write's handshake out of reset; the case is in the
        collision table.
-     - bench run of the core reset alone
+     - bench run ``core_reset``
