@@ -557,10 +557,12 @@ directly and no synchronizer is needed for data. ``scan_en`` selects the
 shift mode, in which every clock runs at 100 MHz.
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous inputs. Each passes a two-flop
-synchronizer in its own domain (``test_mode`` bypasses both), and every
-flip-flop has a synchronous reset, so that each one can take a scan flop. The
-core reset reaches each partition's ``rst`` through one register in the top and
-the partition's own pin register (``test_mode`` bypasses the pin register).
+synchronizer in its own domain (``test_mode`` bypasses both). Every
+flip-flop that needs a defined start has a synchronous reset, and none has an
+asynchronous one, so that each can take a scan flop. Pure data registers that
+are overwritten before use have no reset. The core reset reaches each
+partition's ``rst`` through one register in the top and the partition's own pin
+register (``test_mode`` bypasses both).
 
 The clock-gate wrapper ORs its domain's reset into the enable, so gated
 registers see their reset, and takes ``scan_en`` as the test enable. Gated
