@@ -47,7 +47,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/recovery_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": ["fakeregfile_128x64", "recovery_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/timing_recovery/config.mk", "sdc": ["constraints/timing_recovery.func.sdc"]},
   "goal": null,
