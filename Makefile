@@ -116,7 +116,7 @@ CI_CORES ?= 12
 CI_OUT := build/signoff/ci
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
-.PHONY: ci ci-function ci-model ci-early
+.PHONY: ci ci-function ci-model ci-early top-netlist
 
 ci: ci-function ci-model ci-early
 
@@ -130,7 +130,12 @@ ci-function:
 ci-model:
 	$(PYTHON) -m pytest -q model
 
-ci-early: slice-gpl-check top-synth
+# The early check of the top reads the synthesized netlist alone, which needs no
+# partition views, so CI stops the top's synthesis before its database.
+top-netlist:
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+
+ci-early: slice-gpl-check top-netlist
 	signoff run signoff/recovery_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(CI_CORES) \
 	  --out $(CI_OUT)/recovery_slice.early
 	signoff run signoff/timing_recovery.toml --early $(TOP_SYNTH_NETLIST) -j $(CI_CORES) \

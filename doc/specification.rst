@@ -446,7 +446,10 @@ one register stage each:
 - for d = TAPS-2 down to 0: ``h = ((h * mu) >>> 8) + A_(j,d)``
 
 The TAPS-1 steps are registered at L+1 .. L+TAPS-1 (three for TAPS = 4), and
-``b`` travels beside them. The broadcast stage registers
+``b`` travels beside them. The weights depend on the 8-bit ``mu`` alone, so the
+RTL evaluates these steps at elaboration for all 256 values and looks the
+weights up in the first stage; the other stages only delay them. A 16 x 8
+multiply and an add per stage did not fit the cycle at SS. The broadcast stage registers
 ``c_j = sat10((h + 8) >>> 4)`` and ``b`` in the spine, and the partitions'
 pin registers take them one cycle later, at L+TAPS+1.
 

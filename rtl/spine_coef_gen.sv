@@ -1,4 +1,4 @@
-// Farrow tap weights from the phase accumulator, by Horner's rule.
+// Farrow tap weights from the phase accumulator, by table lookup.
 module spine_coef_gen
   import recovery_pkg::*;
 (
@@ -10,76 +10,58 @@ module spine_coef_gen
 );
 
   localparam int STEPS = TAPS - 1;
+  localparam int MU_VALUES = 2 ** MU_BITS;
 
-  // MU AND B BESIDE THE STEPS
-  logic [MU_BITS-1:0] mu [STEPS];
-  logic [1:0]         step_offset [STEPS+1];
+  // Horner's rule and the 10-bit rounding for one mu
+  function automatic logic [COEF_WIDTH-1:0] weights(input int mu);
+    logic [COEF_WIDTH-1:0]         result;
+    logic signed [HORNER_BITS-1:0] horner;
+    int                            rounded;
 
-  assign mu[0] = phase_mu;
-  assign step_offset[0] = phase_offset;
-
-  for (genvar s = 0; s < STEPS; s++) begin : g_delay
-    logic [1:0] offset_reg;
-
-    always_ff @(posedge clk) begin
-      offset_reg <= step_offset[s];
-    end
-
-    assign step_offset[s+1] = offset_reg;
-
-    if (s < STEPS - 1) begin : g_mu
-      logic [MU_BITS-1:0] mu_reg;
-
-      always_ff @(posedge clk) begin
-        mu_reg <= mu[s];
+    for (int j = 0; j < TAPS; j++) begin
+      horner = HORNER_BITS'(farrow_const(TAPS, j, TAPS - 1));
+      for (int d = TAPS - 2; d >= 0; d--) begin
+        horner = HORNER_BITS'(((int'(horner) * mu) >>> 8) + farrow_const(TAPS, j, d));
       end
 
-      assign mu[s+1] = mu_reg;
+      rounded = (int'(horner) + 8) >>> 4;
+      if (rounded > 511) begin
+        rounded = 511;
+      end else if (rounded < -512) begin
+        rounded = -512;
+      end
+      result[COEF_BITS*j +: COEF_BITS] = COEF_BITS'(rounded);
     end
-  end
+    return result;
+  endfunction
+
+  function automatic logic [MU_VALUES*COEF_WIDTH-1:0] weight_table();
+    logic [MU_VALUES*COEF_WIDTH-1:0] result;
+
+    for (int mu = 0; mu < MU_VALUES; mu++) begin
+      result[COEF_WIDTH*mu +: COEF_WIDTH] = weights(mu);
+    end
+    return result;
+  endfunction
+
+  // The weights are looked up from a table built at elaboration, because a
+  // 16 x 8 product and a sum per Horner step do not fit a cycle at SS. The
+  // steps stay as plain registers, so the set leaves in the same cycle.
+  localparam logic [MU_VALUES*COEF_WIDTH-1:0] WEIGHT_TABLE = weight_table();
+
+  // LOOKUP AND STEP DELAY
+  logic [STEPS-1:0][COEF_WIDTH-1:0] step_coef;
+  logic [STEPS-1:0][1:0]            step_offset;
 
   always_ff @(posedge clk) begin
-    offset <= step_offset[STEPS];
+    step_coef <= {step_coef[STEPS-2:0], WEIGHT_TABLE[COEF_WIDTH*phase_mu +: COEF_WIDTH]};
+    step_offset <= {step_offset[STEPS-2:0], phase_offset};
   end
 
-  // HORNER STEPS
-  for (genvar j = 0; j < TAPS; j++) begin : g_tap
-    logic signed [HORNER_BITS-1:0] horner [STEPS+1];
-
-    assign horner[0] = HORNER_BITS'(farrow_const(TAPS, j, TAPS - 1));
-
-    for (genvar s = 0; s < STEPS; s++) begin : g_step
-      localparam logic signed [HORNER_BITS-1:0] CONSTANT = HORNER_BITS'(farrow_const(TAPS, j, TAPS - 2 - s));
-      logic signed [HORNER_BITS+8:0] product;
-      logic signed [HORNER_BITS-1:0] horner_reg;
-
-      assign product = horner[s] * $signed({1'b0, mu[s]});
-
-      always_ff @(posedge clk) begin
-        horner_reg <= HORNER_BITS'(product >>> 8) + CONSTANT;
-      end
-
-      assign horner[s+1] = horner_reg;
-    end
-
-    // BROADCAST, ROUNDED TO 10 BITS
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [HORNER_BITS:0]   rounding_sum;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [HORNER_BITS-4:0] rounded;
-
-    assign rounding_sum = (HORNER_BITS+1)'(horner[STEPS]) + (HORNER_BITS+1)'(8);
-    assign rounded = rounding_sum[HORNER_BITS:4];
-
-    always_ff @(posedge clk) begin
-      if (rounded > (HORNER_BITS-3)'(511)) begin
-        coef[COEF_BITS*j +: COEF_BITS] <= COEF_BITS'(511);
-      end else if (rounded < -(HORNER_BITS-3)'(512)) begin
-        coef[COEF_BITS*j +: COEF_BITS] <= COEF_BITS'(-512);
-      end else begin
-        coef[COEF_BITS*j +: COEF_BITS] <= rounded[COEF_BITS-1:0];
-      end
-    end
+  // BROADCAST
+  always_ff @(posedge clk) begin
+    coef <= step_coef[STEPS-1];
+    offset <= step_offset[STEPS-1];
   end
 
 endmodule

@@ -41,15 +41,24 @@ module spine_estimator
     endcase
   endfunction
 
-  // CLOCK GATE
-  logic estimate_clk;
+  // CLOCK GATES
+  logic accumulate_clk;
+  logic rotate_clk;
 
-  clock_gate u_gate (
+  clock_gate u_accumulate_gate (
     .clk         (clk),
-    .enable      (accumulating | rotating),
+    .enable      (accumulating),
     .reset       (rst),
     .test_enable (scan_en),
-    .gated_clk   (estimate_clk)
+    .gated_clk   (accumulate_clk)
+  );
+
+  clock_gate u_rotate_gate (
+    .clk         (clk),
+    .enable      (rotating),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clk)
   );
 
   // ACCUMULATION
@@ -57,15 +66,11 @@ module spine_estimator
   logic signed [28:0] sum_b;
   logic signed [28:0] next_a;
   logic signed [28:0] next_b;
-  logic signed [20:0] start_x;
-  logic signed [20:0] start_y;
 
   assign next_a = sum_a + 29'(line_a);
   assign next_b = sum_b + 29'(line_b);
-  assign start_x = 21'(next_a >>> 10);
-  assign start_y = 21'(next_b >>> 10);
 
-  always_ff @(posedge estimate_clk) begin
+  always_ff @(posedge accumulate_clk) begin
     if (first) begin
       sum_a <= 29'(line_a);
       sum_b <= 29'(line_b);
@@ -75,87 +80,129 @@ module spine_estimator
     end
   end
 
-  // CORDIC, TWO ITERATIONS PER CYCLE
-  // A new estimate can accumulate while the last one rotates, but only one
-  // rotates at a time, so a single iterative stage stands in for the eight
-  // pipeline stages and delivers z in the same cycle. The shifts are chosen
-  // by a one-hot stage register, which keeps the selection to one AND-OR level.
-  logic [7:0]         stage_select;         // one-hot, iterations 2s and 2s+1, zero in the load cycle
-  logic signed [20:0] x;
-  logic signed [20:0] y;
-  logic [15:0]        angle;
-  logic               y_negative;
-  logic               y_positive;
-  logic               y_mid_negative;
-  logic               y_mid_positive;
-  logic signed [20:0] x_mid;
-  logic signed [20:0] y_mid;
-  logic [15:0]        angle_mid;
-  logic signed [20:0] x_out;
-  logic signed [20:0] y_out;
-  logic [15:0]        angle_out;
+  // CORDIC START
+  // The half-turn flip and the sign of the flipped y are decided here, so
+  // that the first stage starts its adders at once.
+  logic signed [20:0] scaled_a;
+  logic signed [20:0] scaled_b;
+  logic signed [20:0] start_x;
+  logic signed [20:0] start_y;
+  logic               flip;
+  logic               flipped_y_negative;
 
-  function automatic logic [20:0] shifted(input logic [7:0] select, input logic signed [20:0] value,
-                                          input int odd);
-    logic [20:0] result;
-    result = '0;
-    for (int k = 0; k < 8; k++) begin
-      result = result | ({21{select[k]}} & 21'(value >>> (2*k + odd)));
-    end
-    return result;
-  endfunction
+  assign scaled_a = 21'(next_a >>> 10);
+  assign scaled_b = 21'(next_b >>> 10);
 
-  function automatic logic [15:0] angle_step(input logic [7:0] select, input int odd);
-    logic [15:0] result;
-    result = '0;
-    for (int k = 0; k < 8; k++) begin
-      result = result | ({16{select[k]}} & atan_step(4'(2*k + odd)));
-    end
-    return result;
-  endfunction
-
-  // x -/+ (y >>> i) and y +/- (x >>> i) as one adder each, with the sign of y
-  // as the inversion and carry-in.
-  assign y_negative = y[20];
-  assign y_positive = ~y[20];
-  assign x_mid = x + (shifted(stage_select, y, 0) ^ {21{y_negative}}) + 21'(y_negative);
-  assign y_mid = y + (shifted(stage_select, x, 0) ^ {21{y_positive}}) + 21'(y_positive);
-  assign angle_mid = angle + (angle_step(stage_select, 0) ^ {16{y_negative}}) + 16'(y_negative);
-
-  assign y_mid_negative = y_mid[20];
-  assign y_mid_positive = ~y_mid[20];
-  assign x_out = x_mid + (shifted(stage_select, y_mid, 1) ^ {21{y_mid_negative}}) + 21'(y_mid_negative);
-  assign y_out = y_mid + (shifted(stage_select, x_mid, 1) ^ {21{y_mid_positive}}) + 21'(y_mid_positive);
-  assign angle_out = angle_mid + (angle_step(stage_select, 1) ^ {16{y_mid_negative}}) + 16'(y_mid_negative);
-
-  // The last accumulation cycle applies the >>> 10 and the half-turn flip.
-  always_ff @(posedge estimate_clk) begin
+  always_ff @(posedge accumulate_clk) begin
     if (done) begin
-      x <= (start_x < 0) ? -start_x : start_x;
-      y <= (start_x < 0) ? -start_y : start_y;
-      angle <= (start_x < 0) ? 16'd32768 : 16'd0;
+      start_x <= scaled_a;
+      start_y <= scaled_b;
+      flip <= scaled_a[20];
+      flipped_y_negative <= scaled_a[20] ? (scaled_b[20] ^ (|scaled_b[19:0])) : scaled_b[20];  // sign of -y without the negation
       load_gain <= gain;
-    end else if (rotating && !phase_load) begin
-      x <= x_out;
-      y <= y_out;
-      angle <= angle_out;
     end
   end
 
-  always_ff @(posedge estimate_clk) begin
+  // ESTIMATE IN FLIGHT
+  logic [8:0] in_flight;                    // start, stages 0 to 7
+
+  always_ff @(posedge clk) begin
     if (rst) begin
+      in_flight <= '0;
       rotating <= 1'b0;
-      stage_select <= '0;
-    end else if (done) begin
-      rotating <= 1'b1;
-      stage_select <= 8'd1;
-    end else if (rotating) begin
-      rotating <= ~phase_load;
-      stage_select <= stage_select << 1;
+    end else begin
+      in_flight <= {in_flight[7:0], done};
+      rotating <= done | (rotating & ~phase_load);
     end
   end
 
-  assign phase_load = rotating & (stage_select == 8'd0);
+  assign phase_load = in_flight[8];
+
+  // CORDIC ITERATION
+  typedef struct packed {
+    logic signed [20:0] x;
+    logic signed [20:0] y;
+    logic [15:0]        angle;
+  } vector_t;
+
+  // Both directions are summed and the sign of y picks one, which keeps the
+  // late sign off the adder inputs.
+  function automatic vector_t rotate(input vector_t value, input int i);
+    logic signed [20:0] x;
+    logic signed [20:0] y;
+    logic signed [20:0] x_shifted;
+    logic signed [20:0] y_shifted;
+    logic               y_negative;
+    vector_t            result;
+
+    x = value.x;
+    y = value.y;
+    y_negative = y[20];
+    x_shifted = x >>> i;
+    y_shifted = y >>> i;
+    result.x = y_negative ? x - y_shifted : x + y_shifted;
+    result.y = y_negative ? y + x_shifted : y - x_shifted;
+    result.angle = value.angle + (atan_step(4'(i)) ^ {16{y_negative}}) + 16'(y_negative);
+    return result;
+  endfunction
+
+  // HALF-TURN FLIP AND ITERATION 0
+  // The flip is folded into iteration 0, so that the stage keeps two adders.
+  // With a flip, -x + (-y) needs a carry of two.
+  logic               x_carry;
+  logic               x_double_carry;
+  logic               y_carry;
+  logic               y_double_carry;
+  logic signed [20:0] first_x;
+  logic signed [20:0] first_y;
+  logic [15:0]        first_angle;
+
+  assign x_carry = flipped_y_negative | flip;
+  assign x_double_carry = flip & ~flipped_y_negative;
+  assign y_carry = ~flipped_y_negative | flip;
+  assign y_double_carry = flip & flipped_y_negative;
+
+  assign first_x = (start_x ^ {21{flip}}) + (start_y ^ {21{flip ^ flipped_y_negative}})
+                   + 21'(x_carry) + 21'(x_double_carry);
+  assign first_y = (start_y ^ {21{flip}}) + (start_x ^ {21{flip ^ ~flipped_y_negative}})
+                   + 21'(y_carry) + 21'(y_double_carry);
+  assign first_angle = (flip ? 16'd32768 : 16'd0) + (flipped_y_negative ? -atan_step(4'd0) : atan_step(4'd0));
+
+  // STAGES 0 TO 6
+  vector_t half_turn [7];                   // stage input after iteration 2k
+  vector_t stage [7];
+
+  assign half_turn[0] = {first_x, first_y, first_angle};
+
+  for (genvar k = 0; k < 7; k++) begin : g_stage
+    vector_t stage_reg;
+
+    if (k > 0) begin : g_half
+      assign half_turn[k] = rotate(stage[k-1], 2*k);
+    end
+
+    always_ff @(posedge rotate_clk) begin
+      stage_reg <= rotate(half_turn[k], 2*k + 1);
+    end
+
+    assign stage[k] = stage_reg;
+  end
+
+  // STAGE 7, ANGLE ONLY
+  // The angle is held after the load, so that initial_phase keeps the last
+  // result while the pipeline idles.
+  /* verilator lint_off UNUSEDSIGNAL */
+  vector_t last_turn;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] angle;
+
+  assign last_turn = rotate(rotate(stage[6], 14), 15);
+
+  always_ff @(posedge rotate_clk) begin
+    if (in_flight[7]) begin
+      angle <= last_turn.angle;
+    end
+  end
 
   // SCALING INTO [0.5, 2.5) SAMPLES
   logic [15:0] centred;

@@ -54,3 +54,14 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - 3,380 (synthesis)
      - timing_recovery_first_place.rst
+   * - timing_recovery, pipelined CORDIC and weight table
+     - this commit
+     - timing_recovery
+     - detailed placement
+     - -66.5
+     - -1.52
+     - 9.2
+     - -
+     - -
+     - 3,520 (synthesis)
+     - timing_recovery_second_place.rst

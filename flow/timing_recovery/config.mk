@@ -31,6 +31,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# The coefficient table (256 entries of 10 x TAPS bits) is a constant lookup
+# that maps to logic, above the flow's guard against unmapped memories.
+export SYNTH_MEMORY_MAX_BITS = 16384
 
 # CORNERS
 export CORNERS = slow fast

@@ -27,15 +27,15 @@ from commit `__COMMIT__` and the runs named beside them.
 | Initial phase latency | at most 26 cycles | 23 | bench `acquire_edges`, measured at the ports |
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst | `model/test_acquisition.py` |
 | Core clock 1.0 GHz at SS, partition | WNS 0 | -25.4 ps after placement, no clock tree | runs/recovery_slice_first_place.rst |
-| Core clock 1.0 GHz at SS, top | WNS 0 | -176.8 ps after placement, before any repair | runs/timing_recovery_first_place.rst |
+| Core clock 1.0 GHz at SS, top | WNS 0 | -66.5 ps after placement, before any repair | runs/timing_recovery_second_place.rst |
 | Hold at FF | 0 | -8.7 ps (partition, ideal clocks, before repair) | runs/recovery_slice_first_place.rst |
 | Partition cells | about 25,000 | 40,334 after synthesis (four taps) | runs/taps_choice.rst |
-| Top's own cells | about 14,000 | 24,935 after synthesis | runs/timing_recovery_first_place.rst |
+| Top's own cells | about 14,000 | 26,183 after synthesis | runs/timing_recovery_second_place.rst |
 | Partition utilization, routed | 53% | 45.4% placed (52.2% routed, estimate) | runs/recovery_slice_first_place.rst |
 | Channels between partitions | at most 12 um | 9.98 to 10.03 um | runs/timing_recovery_first_place.rst |
 | Strip aspect ratio | about 4.5 | 4.56 (761.1 x 166.9 um) | runs/timing_recovery_first_place.rst |
 | SLVT share, partition | at most 25% | 29.5% of the cells after synthesis (miss) | `build/recovery_slice/reports/.../synth_stat.txt`, runs/recovery_slice_first_place.rst |
-| SLVT share, top | at most 25% | 16% of the top's own cells after synthesis | runs/timing_recovery_first_place.rst |
+| SLVT share, top | at most 25% | 18% of the top's own cells after synthesis | runs/timing_recovery_second_place.rst |
 | Static IR drop | 0.4% partition, 2.6% top | not run | |
 | Setup and hold, flat, extracted, both corners | no violation | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -54,8 +54,8 @@ top's synthesized netlist.
 
 Open:
 
-- Top timing after placement (-176.8 ps): the CORDIC and Horner stages and the
-  threshold copy that crosses the strip.
+- Top timing after placement (-66.5 ps, before repair), all in the fourth
+  CORDIC stage.
 - Partition cells over the plan (signoff/pending). No tap count between 3 and
   6 reaches 25,000 cells, and three taps fail the loop tests.
 - SLVT share of the partition after synthesis (29.5%), since synthesis may map
