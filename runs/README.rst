@@ -55,7 +55,7 @@ Figures that rest on the SRAM abstracts are estimates.
      - 3,380 (synthesis)
      - timing_recovery_first_place.rst
    * - timing_recovery, pipelined CORDIC and weight table
-     - this commit
+     - a23decc
      - timing_recovery
      - detailed placement
      - -66.5

@@ -16,7 +16,7 @@ mirrored pairs on a top spine (`timing_recovery`).
 
 The design is not signed off. Both levels are placed; the clock trees,
 routing, scan, GDS and the full sign-off runs are open. The figures below come
-from commit `__COMMIT__` and the runs named beside them.
+from commit `a23decc` and the runs named beside them.
 
 ## Targets and results
 
