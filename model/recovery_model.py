@@ -71,7 +71,7 @@ def acc_reset(taps):
     return (6 - taps) << (ACC_FRACTION - 1)
 
 
-# FIXED-POINT HELPERS
+# FIXED-POINT ARITHMETIC
 def check_signed(value, bits, name):
     low = -(1 << (bits - 1))
     high = (1 << (bits - 1)) - 1
