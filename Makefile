@@ -22,7 +22,9 @@ SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 SLICE_SETTINGS := DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(SLICE_WORK) \
   NUM_CORES=$(SLICE_CORES) SLICE_RTL="$(SLICE_RTL)" DONT_USE_CELLS="$(SLICE_DONT_USE)"
-SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(SLICE_SETTINGS)
+# ORFS's do-* targets carry no order between them, so the flow never runs in
+# parallel even when make ci does.
+SLICE_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) $(SLICE_SETTINGS)
 
 # A stage runs again only when the hash of its inputs, which include the stamp
 # of the stage before, differs from its own stamp.
