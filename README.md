@@ -67,7 +67,7 @@ Open:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command that `.ci/run` calls: function checks with mutants at both levels, the model's tests, the partition through global placement with its gate, and the early constraint checks of both levels |
+| `make -j3 ci` | the test command that `.ci/run` calls (about 18 minutes): function checks with mutants at both levels, the model's tests, the partition through global placement with its gate, and the early constraint checks of both levels |
 | `make slice-place`, `make slice-place-check` | synthesis, floorplan and placement of the partition, and its checks |
 | `make top-partition-views`, `make top-place` | the partition's views for the top, then the top through placement |
 | `make slice-picture`, `make top-picture` | the layout pictures in `runs/` |
