@@ -48,6 +48,8 @@ module recovery_slice
 
   // INPUT PIN REGISTERS
 
+  logic [63:0]           in_sample;    // n+1, before the valid mask
+  logic                  in_valid;     // n+1
   logic [63:0]           in_word;      // n+1
   logic                  acquire;
   logic [COEF_WIDTH-1:0] coef;         // n+165
@@ -56,13 +58,22 @@ module recovery_slice
   logic [63:0]           halo_west;    // n+165
   logic [31:0]           interp_west;  // n+170
 
+  // The valid has a pin register of its own and masks the word after the
+  // registers: one top input serves all eight partitions, so it arrives
+  // late, and here it meets one flop rather than the 64 data registers.
   always_ff @(posedge clk) begin
-    if (reset || !samples_in_valid) begin
-      in_word <= '0;
+    in_sample <= samples_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_valid <= 1'b0;
     end else begin
-      in_word <= samples_in;
+      in_valid <= samples_in_valid;
     end
   end
+
+  assign in_word = in_valid ? in_sample : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

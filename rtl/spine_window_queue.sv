@@ -98,7 +98,32 @@ module spine_window_queue
     end
   end
 
-  assign start_offset = queue_start[head] - ahead_cycle;
+  // Synthesis makes a ripple chain of a plain difference, which the pop
+  // path has no room for, so it is written as a Sklansky prefix tree.
+  function automatic logic [23:0] difference(input logic [23:0] a, input logic [23:0] b);
+    logic [23:0] generate_bits;
+    logic [23:0] propagate_bits;
+    logic [23:0] group_generate;
+    logic [23:0] group_propagate;
+
+    generate_bits = a & ~b;
+    propagate_bits = a ^ ~b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    group_generate[0] = generate_bits[0] | propagate_bits[0];
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 24; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          group_generate[i] = group_generate[i]
+                              | (group_propagate[i] & group_generate[((i >> level) << level) - 1]);
+          group_propagate[i] = group_propagate[i] & group_propagate[((i >> level) << level) - 1];
+        end
+      end
+    end
+    return propagate_bits ^ {group_generate[22:0], 1'b1};
+  endfunction
+
+  assign start_offset = difference(queue_start[head], ahead_cycle);
   assign pop = (queue_level != 3'd0) & (start_offset[23] | (start_offset == 24'd0));
 
   always_ff @(posedge clk) begin
