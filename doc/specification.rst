@@ -661,7 +661,10 @@ Partition port budgets
 Every port of the partition has its own register beside the pin, so one set of
 budgets serves all eight placed contexts. Delays outside the partition count
 from the mean clock arrival at the registers, at SS, with 60 ps of clock to
-output and 50 ps per 100 um of buffered top wire.
+output and 50 ps per 100 um of buffered top wire. An input's figure is its
+latest arrival outside the partition, and an output's figure is the time that
+the path outside needs. The placed figures are the latest that the flat
+analysis of the placed top found in any of the eight contexts.
 
 .. list-table::
    :header-rows: 1
@@ -673,35 +676,55 @@ output and 50 ps per 100 um of buffered top wire.
    * - ``samples_in``
      - top input budget of 400, then 90 um over X and the spine
      - 445
-     - input 550
+     - input 700
+   * - ``samples_in_valid``
+     - top input budget of 400, then 370 um to the far partitions
+     - 585
+     - input 700
    * - ``ctrl_*``, ``rst``
-     - spine register up to 300 um away
-     - 210
-     - input 550
+     - spine register up to 300 um away, placed
+     - 690
+     - input 700
    * - ``*_west_in``, group 3 to 0
-     - top register stage
-     - 210
-     - input 550
+     - top register stage, placed
+     - 675
+     - input 700
    * - ``*_west_in``, direct
-     - neighbour's output (500) and 25 um of wire
-     - 510
-     - input 550
+     - neighbour's output (720) and 25 um of wire
+     - 295
+     - input 700
    * - ``samples_out``
-     - 90 um to the south edge, then the top output budget of 400
-     - 445
-     - output 500
+     - across the strip to the south edge, then the top output budget of 400, placed
+     - 671
+     - output 720
    * - ``sums_*``
-     - spine register 150 um away, with setup and uncertainty
-     - 125
-     - output 500
+     - combine of all eight partitions in the spine, placed
+     - 858
+     - output 800
    * - ``*_east_out``, direct
-     - 25 um of wire into the neighbour's input (550)
-     - 460
-     - output 500
+     - 25 um of wire into the neighbour's input (700)
+     - 315
+     - output 720
+   * - ``*_east_out``, group 3 to 0
+     - top register stage, placed
+     - 686
+     - output 720
 
-A direct link therefore keeps 40 ps for clock skew between partitions. Minimum
-delays are zero on both sides, since inputs may change at the clock edge and
-outputs must hold past it.
+All inputs get 700 ps, since each input meets only its pin register inside
+the partition. The outputs other than the partial sums, ``scan_out`` included,
+get 720 ps, and a direct link between partitions therefore keeps 405 ps for
+clock skew. The outputs leave their pin registers through the clock to QN, the
+inverter after the scan flop and the pin buffer, which take about 150 ps at
+SS.
+
+The partial sums get 800 ps, which leaves the partition 170 ps after the 30 ps
+of setup uncertainty for that path. In the placed context ``sums_*`` are therefore 58 ps short of the 858 ps that the
+combine takes, and the top's later clock at the combine registers has to cover
+them.
+
+Minimum delays are zero on both sides, since inputs may change at the clock
+edge and outputs must hold past it. ``make partition-contexts`` compares each
+partition pin in the eight contexts with its group's budget.
 
 Power
 -----

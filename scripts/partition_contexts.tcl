@@ -5,22 +5,117 @@ if {![info exists partitions] || ![info exists session]} {
 # BUDGETS
 # The partition's own SDC of the same mode holds the budgets and the
 # uncertainty that its analysis subtracts on top of them.
-set stream [open [input_file $root/constraints/recovery_slice.$mode.sdc]]
-set partition_sdc [read $stream]
+set sdc_name recovery_slice.$mode.sdc
+set stream [open [input_file $root/constraints/$sdc_name]]
+set partition_sdc [regsub -all {\\\n\s*} [read $stream] " "]
 close $stream
 foreach {key pattern} {
   period {(?n)^set period (\d+)}
   setup_uncertainty {set_clock_uncertainty -setup (\d+)}
   hold_uncertainty {set_clock_uncertainty -hold (\d+)}
-  input_max {set_input_delay \{\*\}\$outside -max (\d+)}
-  input_min {set_input_delay \{\*\}\$outside -min (\d+)}
-  output_max {set_output_delay \{\*\}\$outside -max (\d+)}
-  output_min {set_output_delay \{\*\}\$outside -min (\d+)}
 } {
   if {![regexp $pattern $partition_sdc -> value]} {
-    error "recovery_slice.$mode.sdc has no line matching $pattern"
+    error "$sdc_name has no line matching $pattern"
   }
   dict set budget $key $value
+}
+
+# PORT BUDGETS
+# Each port takes the value of the last set_input_delay or set_output_delay
+# line that names it, for -max and -min apart, as read_sdc would. Only the
+# forms that the partition's SDC uses are read, and any other is an error.
+set ports {}
+foreach pin [get_pins -filter "direction != internal" [lindex $partitions 0]/*] {
+  dict set ports [lindex [split [get_full_name $pin] /] end] [get_property $pin direction]
+}
+
+# A pattern matches a bit or a whole bus, and brackets in it are literal.
+proc matching_ports {ports patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set glob [string map {\\ \\\\ [ \\[ ] \\]} $pattern]
+    set count 0
+    foreach port [dict keys $ports] {
+      if {[string match $glob $port] || [string match $glob [regsub {\[\d+\]$} $port {}]]} {
+        lappend found $port
+        incr count
+      }
+    }
+    if {!$count} {
+      error "$::sdc_name: get_ports $pattern matches no port of recovery_slice"
+    }
+  }
+  return $found
+}
+
+proc selection {text ports clock_ports} {
+  if {[regexp {^\[get_ports (?:\{([^\}]*)\}|([^\s\[\]\{\}]+))\]$} $text -> braced bare]} {
+    return [matching_ports $ports [concat $braced $bare]]
+  }
+  switch -- $text {
+    {[all_inputs]} {
+      return [dict keys [dict filter $ports value input]]
+    }
+    {[all_inputs -no_clocks]} {
+      return [lmap port [dict keys [dict filter $ports value input]] {
+        if {$port in $clock_ports} continue
+        set port
+      }]
+    }
+    {[all_outputs]} {
+      return [dict keys [dict filter $ports value output]]
+    }
+  }
+  error "$::sdc_name: cannot resolve the ports of $text"
+}
+
+set clock_ports {}
+set variables {}
+set port_budgets {}
+set budget_groups {}
+foreach line [split $partition_sdc "\n"] {
+  set line [string trim $line]
+  if {[regexp {^create_clock .*\[get_ports \{?([^\[\]\{\}]*)\}?\]$} $line -> names]} {
+    lappend clock_ports {*}$names
+  } elseif {[regexp {^set (\w+) (\[(?:get_ports|all_inputs|all_outputs)\M.*\])$} $line -> name text]} {
+    dict set variables $name [selection $text $ports $clock_ports]
+  } elseif {[regexp {^set_(input|output)_delay\M} $line -> direction]} {
+    set form {^set_\w+ \{\*\}\$outside -(max|min) (\d+) (\$(\w+)|\[.*\])$}
+    if {![regexp $form $line -> side value target name]} {
+      error "$sdc_name: cannot read the budget of: $line"
+    }
+    if {$name eq ""} {
+      set selected [selection $target $ports $clock_ports]
+    } elseif {[dict exists $variables $name]} {
+      set selected [dict get $variables $name]
+    } else {
+      error "$sdc_name: \$$name is not a port collection that this script can resolve: $line"
+    }
+    set selected [lmap port $selected {
+      if {[dict get $ports $port] ne $direction} continue
+      set port
+    }]
+    if {![llength $selected]} {
+      error "$sdc_name: no $direction port in: $line"
+    }
+    foreach port $selected {
+      dict set port_budgets $port $side $value
+    }
+    dict set budget_groups "$direction $target" $side $value
+  }
+}
+
+set uncovered {}
+dict for {port direction} $ports {
+  if {$port in $clock_ports} continue
+  foreach side {max min} {
+    if {![dict exists $port_budgets $port $side]} {
+      lappend uncovered "$port ($direction -$side)"
+    }
+  }
+}
+if {[llength $uncovered]} {
+  error "$sdc_name leaves [llength $uncovered] port delays unset: [join [lrange $uncovered 0 9] {, }]"
 }
 
 # MEAN CLOCK ARRIVAL
@@ -95,6 +190,10 @@ foreach name $partitions {
   foreach pin [get_pins -filter "direction != internal" $name/*] {
     set port [lindex [split [get_full_name $pin] /] end]
     set direction [get_property $pin direction]
+    if {$port in $clock_ports} {
+      lappend rows [list $name $port $direction "" "" "" "" $port "" ""]
+      continue
+    }
     set inner [[$pin term] net]
     if {$inner eq "NULL"} continue
     set cells [get_pins -quiet -of_objects $inner -filter "direction == $direction"]
@@ -112,24 +211,26 @@ foreach name $partitions {
     set late [lsearch -all -inline -not $late ""]
     set early [lsearch -all -inline -not $early ""]
     set clock_mean [dict get $mean $name]
+    set max_budget [dict get $port_budgets $port max]
+    set min_budget [dict get $port_budgets $port min]
 
     # Margins count like the partition's own port delays: an input's
     # arrival after the mean clock, and the outside time an output needs.
     if {$direction eq "input"} {
       set setup_used [expr {[llength $late] ? [extreme min $late] - $clock_mean : ""}]
       set hold_used [expr {[llength $early] ? [extreme min $early] - $clock_mean : ""}]
-      set setup_margin [expr {$setup_used eq "" ? "" : [dict get $budget input_max] - $setup_used}]
-      set hold_margin [expr {$hold_used eq "" ? "" : $hold_used - [dict get $budget input_min]}]
+      set setup_margin [expr {$setup_used eq "" ? "" : $max_budget - $setup_used}]
+      set hold_margin [expr {$hold_used eq "" ? "" : $hold_used - $min_budget}]
     } else {
       set setup_used [expr {[llength $late] ? [dict get $budget period] + $clock_mean
         - [dict get $budget setup_uncertainty] - [extreme min $late] : ""}]
       set hold_used [expr {[llength $early] ? $clock_mean + [dict get $budget hold_uncertainty]
         - [extreme max $early] : ""}]
-      set setup_margin [expr {$setup_used eq "" ? "" : [dict get $budget output_max] - $setup_used}]
-      set hold_margin [expr {$hold_used eq "" ? "" : $hold_used - [dict get $budget output_min]}]
+      set setup_margin [expr {$setup_used eq "" ? "" : $max_budget - $setup_used}]
+      set hold_margin [expr {$hold_used eq "" ? "" : $hold_used - $min_budget}]
     }
     lappend rows [list $name $port $direction $setup_used $setup_margin $hold_used $hold_margin \
-      [regsub {\[\d+\]$} $port {}]]
+      [regsub {\[\d+\]$} $port {}] $max_budget $min_budget]
   }
 }
 
@@ -155,9 +256,12 @@ proc show {row index} {
 set report $out/contexts_$session.txt
 set stream [open $report w]
 puts $stream "Partition budgets in the flat design, mode $mode, corner $corner, parasitics $parasitics, clocks $clocks"
-puts $stream "Budgets from recovery_slice.$mode.sdc: inputs [dict get $budget input_max] (min\
-  [dict get $budget input_min]), outputs [dict get $budget output_max] (min [dict get $budget output_min]) ps\
-  after the mean clock arrival"
+set groups [lmap {group sides} $budget_groups {
+  set max [expr {[dict exists $sides max] ? [dict get $sides max] : "-"}]
+  set min [expr {[dict exists $sides min] ? [dict get $sides min] : "-"}]
+  string cat "$group $max (min $min)"
+}]
+puts $stream "Budgets from $sdc_name in ps after the mean clock arrival: [join $groups {, }]"
 puts $stream "Inputs give their arrival after the mean clock (latest for setup, earliest for hold), outputs the\
   time needed outside after the pin, counted like an output delay. Margins in ps are negative where the\
   context needs more than the budget.\n"
@@ -187,11 +291,14 @@ foreach name $partitions {
 
 # Every port bus side by side, so that a budget that fits one context and not
 # another stands out.
-foreach index {4 6} check {setup hold} {
+foreach index {4 6} limit {8 9} check {setup hold} {
   puts $stream "\nWorst $check margin of each port in each instance"
-  puts $stream [format "%-18s %s" port [join [lmap name $partitions { format %10s [string range $name 8 end] }] ""]]
+  puts $stream [format "%-18s %8s %s" port budget \
+    [join [lmap name $partitions { format %10s [string range $name 8 end] }] ""]]
   foreach bus [lsort -unique [lmap row $rows { lindex $row 7 }]] {
-    set line [format %-18s $bus]
+    set limits [lsort -unique [lmap row [lsearch -all -inline -exact -index 7 $rows $bus] { lindex $row $limit }]]
+    set limits [lsearch -all -inline -not $limits ""]
+    set line [format "%-18s %8s" $bus [expr {[llength $limits] ? [join $limits /] : "-"}]]
     foreach name $partitions {
       set own [lsearch -all -inline -index 0 $rows $name]
       set row [worst [lsearch -all -inline -exact -index 7 $own $bus] $index]
