@@ -86,15 +86,26 @@ export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+# Repair works on the worst 5% of the failing endpoints, since with all of them
+# setup repair after global routing ran for over an hour
+# (runs/timing_recovery_fifth_place.rst).
+export TNS_END_PERCENT = 5
 
 # CLOCK TREE
 # Repair waits for the tree, so that it sees the port budgets at the mean clock arrival (cts_post.tcl).
+# With M5's wire resistance and buffers at most 60 um apart, the tree on the placed top of the fifth run
+# had 81 ps of skew at SS, against 140 with the platform's estimate (runs/timing_recovery_sixth.rst).
+export PRE_CTS_TCL = $(HOOKS)/cts_pre.tcl
+export CTS_BUF_DISTANCE = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/cts_post.tcl
 
 # FINAL REPORT
+# The partitions' layout comes from their own GDS, which sign-off merges.
+export GDS_ALLOW_EMPTY = recovery_slice
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/final_report_pre.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7

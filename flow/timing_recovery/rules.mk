@@ -84,7 +84,7 @@ top-place: top-gpl
 	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb $(call TOP_RUN,check_floorplan_top,$(TOP_ROOT)/scripts/check_floorplan_top.tcl))
 
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_STAMPS)/place $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_post.tcl \
+	$(call top_stage,cts,$(TOP_STAMPS)/place $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl \
 	  $(TOP_FLOW)/balance_axi_clock.tcl $(TOP_ROOT)/flow/common/clock_report.tcl $(TOP_SDC),\
 	  $(TOP_ORFS) do-cts)
 
