@@ -157,6 +157,7 @@ top-picture: top-final
 include flow/timing_recovery/rules.mk
 include flow/common/sim.mk
 include flow/common/checks.mk
+include flow/common/handoff.mk
 
 # CI
 # The function checks of both levels, the model's own tests, the partition
@@ -191,3 +192,20 @@ ci-early: slice-gpl-check top-netlist
 	  --out $(CI_OUT)/recovery_slice.early
 	signoff run signoff/timing_recovery.toml --early $(TOP_SYNTH_NETLIST) -j $(CI_CORES) \
 	  --out $(CI_OUT)/timing_recovery.early
+
+# SIGN-OFF
+# Both levels from RTL to GDS, the command at each level (the partition first,
+# since the top's levels check reads its run), then our own checks on the
+# command's outputs. Every step runs, and the target fails at the end if any did.
+SIGNOFF_CORES ?= 12
+
+.PHONY: signoff
+
+signoff: slice-final top-partition-views top-final
+	failed=""; \
+	signoff run signoff/recovery_slice.toml -j $(SIGNOFF_CORES) || failed="$$failed recovery_slice"; \
+	signoff run signoff/timing_recovery.toml -j $(SIGNOFF_CORES) || failed="$$failed timing_recovery"; \
+	for check in flat-timing partition-contexts layout-figures sim-reset-x sim-scan-slice sim-scan-top; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
