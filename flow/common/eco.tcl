@@ -46,7 +46,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -repair_tns 100 -verbose
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 100 -verbose
 
 # FOOTPRINTS
 # Any change but a flavour swap would leave wires on moved pins.
