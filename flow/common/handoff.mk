@@ -8,7 +8,7 @@ HANDOFF_SLICE_RESULTS ?= $(SLICE_ECO)
 HANDOFF_SLICE_VIEWS ?= $(TOP_VIEWS)
 HANDOFF_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-HANDOFF_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
+HANDOFF_TOP_GDS ?= $(TOP_WORK)/results/final.gds
 
 # The logs of the top's sessions go under the hand-off, away from the flow's own folders.
 HANDOFF_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -48,8 +48,7 @@ handoff: slice-final top-partition-views top-final
 	$(call handoff_manifest,recovery_slice)
 
 # TIMING_RECOVERY
-	$(PYTHON_EXE) $(HANDOFF_ROOT)/scripts/merge_gds.py $(HANDOFF_TOP_GDS) \
-	  $(HANDOFF_OUT)/timing_recovery/timing_recovery.gds --block recovery_slice=$(HANDOFF_SLICE_RESULTS)/6_final.gds
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF_OUT)/timing_recovery/timing_recovery.gds
 	cp $(HANDOFF_ROOT)/constraints/timing_recovery.func.sdc $(HANDOFF_ROOT)/constraints/timing_recovery.shift.sdc \
 	  $(HANDOFF_OUT)/timing_recovery/
 	for corner in $(HANDOFF_CORNERS); do \

@@ -30,7 +30,7 @@ namespace eval axi_balance {
     set box [[lindex [$port getBPins] 0] getBBox]
     for {set index $first} {$index < $first + $count} {incr index} {
       set buffer [odb::dbInst_create $block $master "axi_clk_balance_$index"]
-      set net [odb::dbNet_create $block "axi_clk_balance_$index"]
+      set net [odb::dbNet_create $block "axi_clk_balance_net_$index"]
       $net setSigType CLOCK
       foreach iterm [$port_net getITerms] {
         $iterm disconnect

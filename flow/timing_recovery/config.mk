@@ -100,8 +100,13 @@ export CTS_BUF_DISTANCE = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/cts_post.tcl
 
+# GLOBAL ROUTE
+# Repair's buffers over the partitions are legalized with a longer reach (grt_pre.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/grt_pre.tcl
+
 # FINAL REPORT
-# The partitions' layout comes from their own GDS, which sign-off merges.
+# The partitions' cells stay empty here, and make top-final merges the partition's own GDS
+# (scripts/merge_gds.py).
 export GDS_ALLOW_EMPTY = recovery_slice
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/final_report_pre.tcl
 

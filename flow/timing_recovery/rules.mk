@@ -89,20 +89,25 @@ top-cts: top-place
 	  $(TOP_ORFS) do-cts)
 
 top-grt: top-cts
-	$(call top_stage,grt,$(TOP_STAMPS)/cts $(TOP_FLOW)/config.mk,\
+	$(call top_stage,grt,$(TOP_STAMPS)/cts $(TOP_FLOW)/config.mk $(TOP_FLOW)/grt_pre.tcl,\
 	  $(TOP_ORFS) do-5_1_grt)
 
 top-route: top-grt
 	$(call top_stage,route,$(TOP_STAMPS)/grt $(TOP_FLOW)/config.mk,\
 	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# The files that sign-off reads: the synthesized netlist, the final database and the GDS.
+# The files that sign-off reads: the synthesized netlist, the final database and the GDS, into which
+# the partition's own GDS is merged.
+TOP_SLICE_GDS := $(TOP_ROOT)/build/recovery_slice/results/final.gds
+
 top-final: top-route
-	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FLOW)/config.mk $(TOP_FLOW)/final_report_pre.tcl,\
+	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FLOW)/config.mk $(TOP_FLOW)/final_report_pre.tcl \
+	  $(TOP_SLICE_GDS) $(TOP_ROOT)/scripts/merge_gds.py,\
 	  $(TOP_ORFS) do-finish do-gds && \
 	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/results/synth.v && \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/results/final.odb && \
-	  cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/results/final.gds)
+	  $(PYTHON_EXE) $(TOP_ROOT)/scripts/merge_gds.py $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/results/final.gds \
+	    --block recovery_slice=$(TOP_SLICE_GDS))
 
 # Global placement runs afresh, so that the check always judges the current floorplan.
 top-gpl-check: top-floorplan

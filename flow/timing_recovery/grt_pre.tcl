@@ -1,0 +1,16 @@
+# Repair after global routing buffers long nets at their middle, which for a
+# net across a partition lies over the partition, with no row within the
+# detailed placer's default reach (DPL-0036). Each repair is legalized here
+# with a reach of 60 um across and 100 um up and down, which spans a
+# partition's height, before the flow's own detailed_placement.
+rename repair_design_helper flow_repair_design_helper
+proc repair_design_helper {} {
+  flow_repair_design_helper
+  detailed_placement -max_displacement {60 100}
+}
+
+rename repair_timing_helper flow_repair_timing_helper
+proc repair_timing_helper {args} {
+  flow_repair_timing_helper {*}$args
+  detailed_placement -max_displacement {60 100}
+}
