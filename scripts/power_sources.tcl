@@ -37,8 +37,16 @@ foreach net_name {VDD VSS} {
       if {[[$wire getTechLayer] getName] ne "M9"} {
         continue
       }
-      set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-      lappend straps [format %.3f $x]
+      set x [format %.3f [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]]
+      set low [expr {[$wire yMin] / double($dbu)}]
+      set high [expr {[$wire yMax] / double($dbu)}]
+      if {[info exists extent($net_name,$x)]} {
+        lassign $extent($net_name,$x) old_low old_high
+        set low [expr {min($low, $old_low)}]
+        set high [expr {max($high, $old_high)}]
+      }
+      set extent($net_name,$x) [list $low $high]
+      lappend straps $x
     }
   }
   set straps [lsort -real -unique $straps]
@@ -47,9 +55,11 @@ foreach net_name {VDD VSS} {
   }
   set points {}
   foreach x $straps {
+    # A pad at the strip's edge still lands on the strap, which ends at the core's edge.
+    lassign $extent($net_name,$x) low high
     for {set y [expr {$bottom + $start($net_name)}]} {$y < $top} {set y [expr {$y + $pitch}]} {
       foreach offset [list [expr {-$pad / 2.0}] 0.0 [expr {$pad / 2.0}]] {
-        set point_y [expr {max($bottom + 0.5, min($top - 0.5, $y + $offset))}]
+        set point_y [expr {max($low + 0.5, min($high - 0.5, $y + $offset))}]
         lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
       }
     }

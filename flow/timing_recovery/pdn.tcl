@@ -20,10 +20,12 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # The default via arrays break the V6 and V8 spacing rules of the deck, so those cuts get a wider pitch.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The M6 and M7 pads of a full stack under a 0.8 um M8 strap are 0.76 um tall, over M6's 0.64 um
+# maximum width (M6.W.2), so the stacks keep seven rows of cuts.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITION GRID
 # The partitions bring their own straps on M5. Stacks join them to the M8 straps above.
 define_pdn_grid -name partition -macro -cells recovery_slice -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
