@@ -27,10 +27,15 @@ reason = "scan chains are stitched after synthesis"
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.72]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
+
+[[timing.port]]
+name = ["sums_*"]
+modes = ["func"]
+output_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = ["*"]

@@ -42,3 +42,35 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta"]
+reason = "the core reset is asserted at the pin and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.meta"]
+reason = "the register file reset is asserted at the pin and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_x*.scan_in", "u_slice_y*.scan_in"]
+reason = "the partitions' chains start at the top's scan inputs, which no flop takes while scan_en is low"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access gets the OKAY response"
+
+[[allow]]
+what = "unread_input"
+names = ["bw_data[40]", "bw_data[41]", "bw_data[42]", "bw_data[43]", "bw_data[44]", "bw_data[45]", "bw_data[46]",
+  "bw_data[47]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]",
+  "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+  "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+  "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the descriptor's tag is not used, and no register field lies above bit 12 of a write"
