@@ -142,3 +142,47 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - 4,282 (placement)
      - timing_recovery_fifth_place.rst
+   * - timing_recovery, first detailed route and sign-off (no repair after global route)
+     - 970abab
+     - timing_recovery
+     - GDS and sign-off
+     - -161.7
+     - -
+     - -73.0 (SS)
+     - 0
+     - 0 (router); 541 M6.W.2 (deck)
+     - 4,701
+     - timing_recovery_trial_signoff.rst
+   * - timing_recovery, prefix difference, clock tree on M5 (earlier partition views)
+     - ceec435, b414716
+     - timing_recovery
+     - global route
+     - -138.9
+     - -
+     - +20.0
+     - 0
+     - -
+     - 4,207 (placement)
+     - timing_recovery_sixth.rst
+   * - recovery_slice, valid pin register, budgets per group, strap pairs
+     - 6d87ff8
+     - recovery_slice
+     - GDS, ECO and sign-off
+     - -26.5
+     - -0.04
+     - 14.6
+     - 0
+     - 0
+     - 5,630
+     - recovery_slice_second_routed.rst
+   * - timing_recovery on the second routed partition's views
+     - this landing
+     - timing_recovery
+     - detailed placement
+     - -6.7
+     - -0.01
+     - 13.0
+     - -
+     - -
+     - 4,208
+     - timing_recovery_sixth.rst

@@ -48,11 +48,11 @@ partition is unchanged since commit a23decc.
      - 262
      - 3 cells to SLVT, setup -25.4 to +9.0 ps
 
-Global routing spent 46 minutes on hold repair at the SRAM write-data pins,
-whose hold time is about 50 ps at every corner. It inserted one buffer in
-each pass and legalized the block after each, from -57.5 ps to +20.0 ps over
-140 passes. A margin at the clock tree stage that covers the SRAM pins would
-save most of this.
+Repair after global routing took 2,492 s: about 1,600 setup passes over all
+339 failing endpoints, then 140 hold passes at the SRAM write-data pins,
+whose hold time is about 50 ps at every corner (from -57.5 ps to +20.0 ps,
+one buffer and a legalization in each pass). The log does not split the time
+between the two.
 
 Sign-off before the ECO found two setup misses at SS, both in the partials'
 pair sums, whose adders synthesis had made ripple chains::

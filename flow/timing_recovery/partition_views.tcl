@@ -22,10 +22,11 @@ puts $copy [join $lines "\n"]
 close $copy
 read_sdc $stripped
 
-# The functional file holds scan_en and test_mode low, which would leave the scan ports without arcs
-# in the view. The top's shift mode times its chains through them.
+# The functional file holds scan_en low, which would leave the scan ports without arcs in the view.
+# The top's shift mode times its chains through them. test_mode stays low: with it free, the arc of
+# rst would hold the test bypass to every synchronous reset (295 ps of setup against 142), which the
+# partition's flow does not time at 1 GHz and which only the shift mode's 10 ns period applies to.
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set spef [file rootname $::env(SLICE_ODB)].spef
