@@ -14,11 +14,15 @@ mirrored pairs on a top spine (`timing_recovery`).
 
 ![routed partition](runs/recovery_slice.png)
 
-The design is not signed off. The partition is routed, and its whole sign-off
-passes but for the static IR drop on VSS (SIGNOFF OPEN). The top has scan and
-a clock tree; its routing and sign-off are open. The figures below come from
-commit `5390aea` and later commits of this landing, with the runs named beside
-them; RTL freeze is not declared.
+![first routed top](runs/timing_recovery.png)
+
+The design is not signed off. The partition is routed and signed off but for
+one setup miss of 26.5 ps at SS (SIGNOFF OPEN with its pending row). The top
+has been routed once, on the previous RTL and without repair after global
+routing, and that run's sign-off (SIGNOFF FAIL) lists every class of
+violation that the top still has; the top of the current RTL is placed. The
+figures below come from commit `ceec435` (RTL) and the flow of this landing,
+with the runs named beside them.
 
 ## Targets and results
 
@@ -28,52 +32,70 @@ them; RTL freeze is not declared.
 | Loop latency | at most 20 cycles | 18 | bench `loop_step`, measured at the ports |
 | Initial phase latency | at most 26 cycles | 23 | bench `acquire_edges`, measured at the ports |
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst | `model/test_acquisition.py` |
-| Core clock 1.0 GHz at SS, partition, routed | WNS 0 | +9.0 ps after the ECO (sign-off) | runs/recovery_slice_routed.rst |
-| Hold at FF, partition, routed | 0 | +8.6 ps (sign-off) | runs/recovery_slice_routed.rst |
-| Core clock 1.0 GHz at SS, top | WNS 0 | -108.2 ps after placement, -89.7 ps after the clock tree and repair (20 um spine); -45.7 ps after placement with the 14 um spine | runs/timing_recovery_fifth_place.rst, runs/timing_recovery_fourth_place.rst |
-| Partition cells | about 25,000 | 40,334 after synthesis (four taps), 45,242 routed | runs/taps_choice.rst, runs/recovery_slice_routed.rst |
-| Top's own cells | about 14,000 | 26,183 after synthesis | runs/timing_recovery_second_place.rst |
-| Partition utilization, routed | 53% | 49.5% | runs/recovery_slice_routed.rst |
-| Channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures` on the placed top |
+| Core clock 1.0 GHz at SS, partition, routed | WNS 0 | -26.5 ps after the ECO, 5 endpoints (sign-off; miss) | runs/recovery_slice_second_routed.rst |
+| Hold at FF, partition, routed | 0 | +14.6 ps (sign-off) | runs/recovery_slice_second_routed.rst |
+| Core clock 1.0 GHz at SS, top | WNS 0 | -6.7 ps after placement (current RTL); -161.7 ps on the first routed top, which had no repair after global routing | runs/README.rst, runs/timing_recovery_trial_signoff.rst |
+| Hold, top, routed | 0 | -73.0 ps at SS, -7.5 ps at FF (first routed top) | runs/timing_recovery_trial_signoff.rst |
+| Clock skew over the top's registers at SS | | 89.9 ps (clock tree on M5's resistance) | runs/timing_recovery_sixth.rst |
+| Partition cells | about 25,000 | 40,992 after synthesis (four taps), 47,253 routed | runs/recovery_slice_second_routed.rst |
+| Top's own cells | about 14,000 | 26,568 after synthesis | runs/timing_recovery_sixth.rst |
+| Partition utilization, routed | 53% | 50.7% | runs/recovery_slice_second_routed.rst |
+| Channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures` on the first routed top |
 | Strip aspect ratio | about 4.5 | 4.40 (761.1 x 172.9 um, 20 um spine) | runs/timing_recovery_congestion.rst |
-| SLVT share, partition | at most 25% | 23.6% of the cells, routed | runs/recovery_slice_routed.rst |
-| Static IR drop, partition | 0.4% | 0.407% on VSS (miss), estimate | runs/recovery_slice_routed.rst |
-| Static IR drop, top | 2.6% | not run | |
-| DRC, LVS, partition | clean | clean | runs/recovery_slice_routed.rst |
-| Setup and hold, flat, extracted, both corners | no violation | not run on routed data | |
+| SLVT share, partition | at most 25% | 28.3% of the cells, routed (miss) | `make layout-figures`, runs/recovery_slice_second_routed.rst |
+| Static IR drop, partition | 0.4% | 0.317% VDD, 0.284% VSS, estimate | runs/recovery_slice_second_routed.rst |
+| Static IR drop, top | 2.6% | 7.11% on VSS (miss), VDD not analysed, estimate | runs/timing_recovery_trial_signoff.rst |
+| DRC, LVS, partition | clean | clean | runs/recovery_slice_second_routed.rst |
+| DRC, LVS, top | clean | LVS clean; 541 M6.W.2 markers at the grid's via stacks (first routed top) | runs/timing_recovery_trial_signoff.rst |
+| Setup and hold, flat, extracted, both corners | no violation | first routed top: -163.5 ps setup, -73.0 ps hold at SS | runs/timing_recovery_trial_signoff.rst |
 
 Figures that rest on the SRAM models (the partition views, every path through
 a bank, and power and IR drop) are estimates, since the banks have a typical
 timing view and an abstract only.
 
+## RTL freeze
+
+The RTL is frozen at commit `ceec435`: later changes to `rtl/` need a failing
+test or a report that calls for them. The last two changes came from the top's
+runs: the valid of the samples has its own pin register in each partition
+(it reaches all eight partitions from one top input and missed setup by 89.7
+ps), and the window queue's pop compare is a prefix difference (the ripple
+chain missed by 108.2 ps after placement). Both were shown cycle-equivalent to
+the previous RTL (runs/timing_recovery_sixth.rst).
+
+The routed partition of that RTL (runs/recovery_slice_second_routed.rst) holds
+5,630 um2 of standard cells and 562 um2 of SRAM (two 128 x 64 banks). At 53%
+utilization that gives a core of 11,683 um2, against the 172.368 x 71.280 um
+(12,286 um2) core in the flow. The top's outline is 761.112 x 172.880 um with
+the 20 um spine.
+
 ## Status
 
 Closed: the specification with its review, the reference model and its tests,
-the RTL of both levels, the self-checking testbench with mutants and coverage,
-constraints of both modes at both levels, scan insertion by our own scripts
-(4 chains in each partition, 2 on `clk` and 1 on `axi_clk` in the top), the
-four-state reset simulation and the gate-level scan shift simulation, and the
-partition through GDS with a scripted ECO stage. CI runs the function checks
-with coverage and mutants at both levels, the model's tests, the partition
-through global placement with its gate (which also traces the four scan
-chains), the early checks of both levels and the four-state reset run.
+the RTL of both levels (frozen), the self-checking testbench with mutants and
+coverage, constraints of both modes at both levels with per-group partition
+budgets, scan insertion by our own scripts (4 chains in each partition, 2 on
+`clk` and 1 on `axi_clk` in the top), the four-state reset simulation and the
+gate-level scan shift simulation, the partition through GDS with a scripted
+ECO stage and its whole sign-off, a first routed top with its whole sign-off
+and flat timing, and targets for the hand-off views and for the whole
+sign-off. CI runs the function checks with coverage and mutants at both
+levels, the model's tests, the partition through global placement with its
+gate (which also traces the four scan chains), the early checks of both levels
+and the four-state reset run.
 
 Open, each in `signoff/pending` with its figure:
 
-- Partition IR drop on VSS, 0.407% against its 0.4% share.
-- Top: routing, GDS and the full sign-off. With a 14 um spine global routing
-  overflowed; a 20 um spine and 0.8 um M8 straps route globally without
-  overflow in the full flow (runs/timing_recovery_fifth_place.rst), but the top
-  has not been run to GDS with them. The clock tree has 140 ps of skew at SS
-  over the top's registers, hold is left at -62.4 ps, `cd_valid` misses its
-  setup into the end partitions, and the window queue's pop path misses after
-  placement.
-- The partition port budgets do not hold in every placed context (flat
-  analysis of the placed top, `make flat-placed`): the partial sums need up to
-  360 ps more outside than their 500 ps budget gives.
+- Partition: setup at SS misses by 26.5 ps on 5 endpoints (the `ctrl_offset`
+  pin register into the interpolator), and 28.3% of its cells are SLVT.
+- Top: the current RTL and partition are placed but not yet routed, so the top
+  has no sign-off of its own. The first routed top (previous RTL) showed every
+  remaining class: setup and hold and slew from the missing repair after
+  global routing, a static drop of 7.11% on VSS against 2.6%, and M6.W.2
+  markers at the grid's via stacks (mended in the flow, not yet rerun).
+- The partition budget contexts and flat timing on the current RTL.
 - Partition and top cell counts are over the plan; no tap count between 3 and
   6 reaches 25,000 cells, and three taps fail the loop tests.
-- Flat timing on routed data, the top's IR drop, and RTL freeze.
 
 ## Using the repository
 
@@ -86,6 +108,8 @@ Open, each in `signoff/pending` with its figure:
 | `make sim-reset-x` | four-state reset simulation of the RTL in Icarus |
 | `make sim-scan-slice`, `make sim-scan-top` | scan shift through every chain of the final netlists |
 | `make flat-timing`, `make partition-contexts`, `make layout-figures` | flat timing over both levels, the partition budgets in all eight contexts, and utilization, Vt shares and channel widths, on sign-off's outputs |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, with a manifest, into `build/handoff` |
+| `make signoff` | both levels from RTL to GDS, the `signoff` command at each level, then our own checks |
 | `make slice-picture`, `make top-picture` | the layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | rewrites the testbench's cases from the reference model |
 
