@@ -268,3 +268,88 @@ for an assumed lag) had the same kind of review.
      - Arming needs the write's handshake out of reset; the case is in the
        collision table.
      - bench run ``core_reset``
+
+Partition budgets per port group
+--------------------------------
+
+The budgets per port group and the pin register of the samples' valid were
+reviewed in the same way, from the requirements, the plan and the changed
+section of the specification alone, with cases worked in ps and um. The
+reviewer found the valid change sound (both pin registers take the same edge,
+and loop and phase latencies stay as they were). Most findings hold and stay
+open until the top of the current RTL is routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The partial sums need 858 ps outside and get 800, so the two levels
+       together take 1,058 ps of the cycle. Only a later clock at the combine
+       registers covers it, which the partition's own checks do not see.
+     - serious
+     - Open. The combine could register column pairs in the spine (about
+       320 ps outside), which is an RTL change after the freeze and needs a
+       failing flat path first.
+     - flat timing of the routed top (not yet run on this RTL)
+   * - B2
+     - The placed figures were taken with ideal clocks and leave 10 to 49 ps
+       in four groups, less than the clock's on-chip variation between the
+       spine and a column (about 25 ps).
+     - serious
+     - Open. Measure the contexts again on the routed top with its clock tree.
+     - ``make partition-contexts`` on sign-off's outputs
+   * - B3
+     - The placed figures are two to four times what the floorplan and the
+       wire model give (690 against 310 ps for ``ctrl_*``), which points at
+       the top's buffering and pin order, not at the budgets.
+     - moderate
+     - Open, together with B2.
+     - as B2
+   * - B4
+     - Minimum delays of zero on both sides leave a receiving partition about
+       15 ps of late clock for hold at FF, while the text quotes 405 ps of skew
+       for setup only.
+     - moderate
+     - Open. The skew allowance for hold is to be stated and checked at the top.
+     - flat hold of the routed top
+   * - B5
+     - ``samples_out_valid`` would be unconstrained, and ``interp_east_out``
+       matches no port of the plan.
+     - moderate
+     - None needed: the partition has no valid output (the spine makes
+       ``eq_valid``) and does have ``interp_east_out``. Sign-off's sdc and
+       constrained checks pass on the partition.
+     - ``signoff`` sdc and constrained
+   * - B6
+     - The partial sums leave the partition 20 ps beyond its 150 ps path.
+     - minor
+     - Goes with B1.
+     - as B1
+   * - B7
+     - The table leaves out ``halo_west2_in`` over partition 1 (about 330 ps
+       against 700) and the registered links 2 to 0 and 3 to 1.
+     - minor
+     - Open (text).
+     - none yet
+   * - B8
+     - The specification does not say that the mask comes before every reader
+       of the word, that the valid register is reset, or which cycle after
+       reset first takes ``cd_valid``.
+     - minor
+     - Open (text and a bench case with ``cd_valid`` in the first cycle after
+       reset).
+     - none yet
+   * - B9
+     - In shift mode the setup exception on ``scan_en`` is not needed, and the
+       chip drives test_mode high there.
+     - minor
+     - The exception and test_mode held low belong to the partition's flow SDC
+       only, where the 1 GHz functional period would otherwise apply; the
+       sign-off modes time shift at 10 ns with their own case analysis.
+     - ``signoff`` slack in mode shift

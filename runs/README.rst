@@ -178,11 +178,11 @@ Figures that rest on the SRAM abstracts are estimates.
    * - timing_recovery on the second routed partition's views
      - this landing
      - timing_recovery
-     - detailed placement
-     - -6.7
-     - -0.01
-     - 13.0
+     - clock tree (placement: -6.7 ps)
+     - -31.2
+     - -0.05
+     - -88.3
      - -
      - -
-     - 4,208
+     - 4,208 (placement)
      - timing_recovery_sixth.rst

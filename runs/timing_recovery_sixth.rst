@@ -128,5 +128,13 @@ endpoint (``u_axi_regs.miss_count[31]``). A first try wrote the views with
 test_mode free, and the arc of each partition's ``rst`` then held the test
 bypass to every synchronous reset (295 ps of setup), which missed by 101.6 ps
 at placement; the bypass only runs in the shift mode's 10 ns period, so the
-views now leave test_mode low. This run was still in its clock tree stage at
-the landing.
+views now leave test_mode low.
+
+After the clock tree and its repair this run reads -31.2 ps setup at SS on 6
+endpoints, the worst the ``cd_valid`` broadcast into ``u_slice_y3``: with the
+partition's arc now that of one flop, what remains is the top's own wire from
+the pin to the east end. The tree has 220.0 ps of skew over the top's
+registers at SS (598 / 662 / 818 ps), against 89.9 ps on the earlier views,
+the late end being a few registers of ``u_axi_regs``, and hold repair left
+-88.3 ps at ``u_axi_regs.drop_count[25]`` (scan input). Neither cause was
+found before the landing, at which this run was in global routing.
