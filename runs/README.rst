@@ -178,11 +178,11 @@ Figures that rest on the SRAM abstracts are estimates.
    * - timing_recovery on the second routed partition's views
      - this landing
      - timing_recovery
-     - clock tree (placement: -6.7 ps)
-     - -31.2
-     - -0.05
-     - -88.3
-     - -
+     - global route (placement -6.7 ps, clock tree -31.2 ps, hold -88.3 ps)
+     - -43.0
+     - -0.07
+     - +20.0
+     - 0
      - -
      - 4,208 (placement)
      - timing_recovery_sixth.rst

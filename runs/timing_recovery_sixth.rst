@@ -137,4 +137,10 @@ the pin to the east end. The tree has 220.0 ps of skew over the top's
 registers at SS (598 / 662 / 818 ps), against 89.9 ps on the earlier views,
 the late end being a few registers of ``u_axi_regs``, and hold repair left
 -88.3 ps at ``u_axi_regs.drop_count[25]`` (scan input). Neither cause was
-found before the landing, at which this run was in global routing.
+found before the landing.
+
+Global routing then ran in 788 s with no overflow (M2 27.3%, M4 30.9%, M6
+21.8% in use). Its repair ended at -43.0 ps setup on 2 endpoints, both the
+group 3 to 0 link into ``u_slice_y0/halo_west2_in[5]``, and met hold with its
+20 ps margin (196 buffers), so the register file's hold miss after the tree
+is repaired there. The run was in detailed routing at the landing.

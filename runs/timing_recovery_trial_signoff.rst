@@ -85,5 +85,48 @@ not apply. The figures rest on the partition's abstract and timing views and
 on the SRAM models, so power, drop and the timing through the partitions are
 estimates.
 
-Not done on this run: flat timing (its partition is of an older RTL), the scan
-shift simulation of the routed top, and the top's own ECO.
+Flat timing
+-----------
+
+Flat timing over both levels (``make flat-timing`` with CHECKS_SIGNOFF on this
+run's sign-off outputs and those of its own partition, extracted parasitics,
+propagated clocks) agrees with the top's sign-off on the worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup worst (ps)
+     - Failing
+     - Hold worst (ps)
+     - Failing
+   * - func, SS
+     - -163.5
+     - 364
+     - -73.0
+     - 40
+   * - func, FF
+     - +146.0
+     - 0
+     - -9.2
+     - 24
+   * - shift, SS
+     - +760.7
+     - 0
+     - -73.0
+     - 40
+   * - shift, FF
+     - +886.0
+     - 0
+     - -9.2
+     - 24
+
+Of the setup misses at SS, 217 lie in the top, 128 end on a partition (worst
+-90.0 ps) and 19 start in one (worst -121.3 ps); none lies inside a partition
+or runs between two. The hold misses are in the top but for three at FF into a
+partition (worst -1.5 ps). Flat timing counts 364 failing setup endpoints at
+SS where the top's sign-off, timed through the partition views, counted 244.
+All rest on a top without repair after global routing.
+
+Not done on this run: the scan shift simulation of the routed top and the
+top's own ECO.

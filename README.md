@@ -20,7 +20,8 @@ The design is not signed off. The partition is routed and signed off but for
 one setup miss of 26.5 ps at SS (SIGNOFF OPEN with its pending row). The top
 has been routed once, on the previous RTL and without repair after global
 routing, and that run's sign-off (SIGNOFF FAIL) lists every class of
-violation that the top still has; the top of the current RTL is placed. The
+violation that the top still has; the top of the current RTL is through
+global routing. The
 figures below come from commit `ceec435` (RTL) and the flow of this landing,
 with the runs named beside them.
 
@@ -34,9 +35,9 @@ with the runs named beside them.
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst | `model/test_acquisition.py` |
 | Core clock 1.0 GHz at SS, partition, routed | WNS 0 | -26.5 ps after the ECO, 5 endpoints (sign-off; miss) | runs/recovery_slice_second_routed.rst |
 | Hold at FF, partition, routed | 0 | +14.6 ps (sign-off) | runs/recovery_slice_second_routed.rst |
-| Core clock 1.0 GHz at SS, top | WNS 0 | -6.7 ps after placement (current RTL); -161.7 ps on the first routed top, which had no repair after global routing | runs/README.rst, runs/timing_recovery_trial_signoff.rst |
+| Core clock 1.0 GHz at SS, top | WNS 0 | -6.7 ps after placement, -31.2 ps after the clock tree and -43.0 ps after global routing (current RTL, not yet routed); -161.7 ps on the first routed top, which had no repair after global routing | runs/timing_recovery_sixth.rst, runs/timing_recovery_trial_signoff.rst |
 | Hold, top, routed | 0 | -73.0 ps at SS, -7.5 ps at FF (first routed top) | runs/timing_recovery_trial_signoff.rst |
-| Clock skew over the top's registers at SS | | 89.9 ps (clock tree on M5's resistance) | runs/timing_recovery_sixth.rst |
+| Clock skew over the top's registers at SS | | 220.0 ps on the current views, 89.9 ps on the earlier ones (clock tree on M5's resistance) | runs/timing_recovery_sixth.rst |
 | Partition cells | about 25,000 | 40,992 after synthesis (four taps), 47,253 routed | runs/recovery_slice_second_routed.rst |
 | Top's own cells | about 14,000 | 26,568 after synthesis | runs/timing_recovery_sixth.rst |
 | Partition utilization, routed | 53% | 50.7% | runs/recovery_slice_second_routed.rst |
@@ -88,7 +89,8 @@ Open, each in `signoff/pending` with its figure:
 
 - Partition: setup at SS misses by 26.5 ps on 5 endpoints (the `ctrl_offset`
   pin register into the interpolator), and 28.3% of its cells are SLVT.
-- Top: the current RTL and partition are placed but not yet routed, so the top
+- Top: the current RTL and partition are through global routing (-43.0 ps on
+  the group 3 to 0 link, hold met) but not yet routed in detail, so the top
   has no sign-off of its own. The first routed top (previous RTL) showed every
   remaining class: setup and hold and slew from the missing repair after
   global routing, a static drop of 7.11% on VSS against 2.6%, and M6.W.2
