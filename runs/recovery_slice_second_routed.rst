@@ -55,8 +55,10 @@ now runs without that pass.
 Sign-off
 --------
 
-SIGNOFF FAIL, 25 checks pass. The drop now passes on both rails, so the
-pending row for VSS is removed. The one miss is setup at SS, -26.5 ps on 5 of
+The first run of the command gave SIGNOFF FAIL with 25 checks passing: the
+drop now passes on both rails, and its pending row for VSS had to go. With
+that row removed and the setup miss listed, the second run gave SIGNOFF OPEN,
+26 checks passing and slack open. The one miss is setup at SS, -26.5 ps on 5 of
 4,063 endpoints (TNS -0.039 ns), from the pin register of ``ctrl_offset``
 through the coefficient select into the interpolator's products::
 
