@@ -21,9 +21,8 @@ one setup miss of 26.5 ps at SS (SIGNOFF OPEN with its pending row). The top
 has been routed once, on the previous RTL and without repair after global
 routing, and that run's sign-off (SIGNOFF FAIL) lists every class of
 violation that the top still has; the top of the current RTL is through
-global routing. The
-figures below come from commit `ceec435` (RTL) and the flow of this landing,
-with the runs named beside them.
+global routing. The figures below come from commit `ceec435` (RTL) and the
+flow of this landing, with the runs named beside them.
 
 ## Targets and results
 
@@ -61,8 +60,9 @@ test or a report that calls for them. The last two changes came from the top's
 runs: the valid of the samples has its own pin register in each partition
 (it reaches all eight partitions from one top input and missed setup by 89.7
 ps), and the window queue's pop compare is a prefix difference (the ripple
-chain missed by 108.2 ps after placement). Both were shown cycle-equivalent to
-the previous RTL (runs/timing_recovery_sixth.rst).
+chain missed by 108.2 ps after placement). Both were checked against the
+previous RTL by equivalence proofs, the window queue in full and the partition
+at its changed word (runs/timing_recovery_sixth.rst).
 
 The routed partition of that RTL (runs/recovery_slice_second_routed.rst) holds
 5,630 um2 of standard cells and 562 um2 of SRAM (two 128 x 64 banks). At 53%
