@@ -103,7 +103,7 @@ Open, each in `signoff/pending` with its figure:
 
 | Command | What it does |
 | --- | --- |
-| `make -j3 ci` | the test command that `.ci/run` calls (about 18 minutes) |
+| `make -j3 ci` | the test command that `.ci/run` calls (about 20 minutes) |
 | `make slice-final` | the partition from RTL to GDS with its ECO, into `build/recovery_slice/results` |
 | `make top-partition-views`, `make top-final` | the partition's views for the top, then the top from RTL to GDS |
 | `make slice-clock-report` | insertion delay and skew of the partition's clock tree |
