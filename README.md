@@ -44,7 +44,7 @@ flow of this landing, with the runs named beside them.
 | Strip aspect ratio | about 4.5 | 4.40 (761.1 x 172.9 um, 20 um spine) | runs/timing_recovery_congestion.rst |
 | SLVT share, partition | at most 25% | 28.3% of the cells, routed (miss) | `make layout-figures`, runs/recovery_slice_second_routed.rst |
 | Static IR drop, partition | 0.4% | 0.317% VDD, 0.284% VSS, estimate | runs/recovery_slice_second_routed.rst |
-| Static IR drop, top | 2.6% | 7.11% on VSS (miss), VDD not analysed, estimate | runs/timing_recovery_trial_signoff.rst |
+| Static IR drop, top | 2.6% | 7.11% on VSS (miss), VDD not analysed, estimate; a grid study found the causes | runs/timing_recovery_trial_signoff.rst, runs/timing_recovery_grid_study.rst |
 | DRC, LVS, partition | clean | clean | runs/recovery_slice_second_routed.rst |
 | DRC, LVS, top | clean | LVS clean; 541 M6.W.2 markers at the grid's via stacks (first routed top) | runs/timing_recovery_trial_signoff.rst |
 | Setup and hold, flat, extracted, both corners | no violation | first routed top: -163.5 ps setup, -73.0 ps hold at SS | runs/timing_recovery_trial_signoff.rst |
@@ -93,8 +93,10 @@ Open, each in `signoff/pending` with its figure:
   the group 3 to 0 link, hold met) but not yet routed in detail, so the top
   has no sign-off of its own. The first routed top (previous RTL) showed every
   remaining class: setup and hold and slew from the missing repair after
-  global routing, a static drop of 7.11% on VSS against 2.6%, and M6.W.2
-  markers at the grid's via stacks (mended in the flow, not yet rerun).
+  global routing, a static drop of 7.11% on VSS against 2.6% (a grid with
+  twice the M9 straps and bumps read 1.7% in our own analysis, not yet in the
+  flow), and M6.W.2 markers at the grid's via stacks (mended in the flow, not
+  yet rerun).
 - The partition budget contexts and flat timing on the current RTL.
 - Partition and top cell counts are over the plan; no tap count between 3 and
   6 reaches 25,000 cells, and three taps fail the loop tests.
