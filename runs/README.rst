@@ -186,3 +186,58 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - 4,208 (placement)
      - timing_recovery_sixth.rst
+   * - timing_recovery, pop compare a cycle early per queue entry (dropped)
+     - uncommitted
+     - timing_recovery
+     - detailed placement
+     - -359.0
+     - -1.80
+     - 12.8
+     - -
+     - -
+     - 4,312
+     - timing_recovery_sixth.rst
+   * - timing_recovery, clock tree settings on the fifth run's placement (six trees, no repair)
+     - b1886d8 and settings
+     - timing_recovery
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_sixth.rst
+   * - recovery_slice, 700 ps inputs with test_mode and scan_en free (stopped)
+     - 2bea0fe, df144cf
+     - recovery_slice
+     - global route (stopped in repair)
+     - -88.1 (clock tree)
+     - -1.00
+     - 20.0
+     - -
+     - -
+     - -
+     - recovery_slice_second_routed.rst
+   * - recovery_slice, scan_en setup false, test_mode still free (stopped)
+     - uncommitted flow SDC
+     - recovery_slice
+     - clock tree
+     - -69.0
+     - -0.09
+     - 6.5
+     - -
+     - -
+     - -
+     - recovery_slice_second_routed.rst
+   * - timing_recovery on the new views written with test_mode free (stopped)
+     - 1050d7f (views as before 78022f3)
+     - timing_recovery
+     - detailed placement
+     - -101.6
+     - -0.22
+     - 13.0
+     - -
+     - -
+     - 4,208
+     - timing_recovery_sixth.rst

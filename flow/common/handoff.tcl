@@ -39,8 +39,9 @@ close $copy
 read_sdc $stripped
 
 # The scan ports keep their arcs in the view, since the chip's shift mode times its chains through them.
+# test_mode stays low, as in the partition's views: with it free, rst_n's arcs would hold the test
+# bypass, which only the shift mode's period applies to.
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 # The functional file also leaves setup through the scan ports untimed, which would drop their setup
 # arcs from the view.
 unset_path_exceptions -setup -from [get_ports {scan_in[*]}]

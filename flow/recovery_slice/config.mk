@@ -46,7 +46,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLICE_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 20
 export SKIP_REPORT_METRICS    = 1
-# Repair works on the worst 20% of the failing endpoints: with all of them, setup
-# repair after global routing took 42 minutes for 1,600 passes, and the
-# scripted ECO on the routed database takes the rest.
+# Repair works on the worst 20% of the failing endpoints: with all of them,
+# repair after global routing took 42 minutes (1,600 setup passes, then 140
+# hold passes), and the scripted ECO on the routed database takes the rest.
 export TNS_END_PERCENT        = 20

@@ -101,6 +101,15 @@ Open, each in `signoff/pending` with its figure:
 - Partition and top cell counts are over the plan; no tap count between 3 and
   6 reaches 25,000 cells, and three taps fail the loop tests.
 
+Not run yet: the detailed route, GDS and sign-off of the top of the current
+RTL, and with it flat timing, the partition budgets in the eight contexts with
+real clocks, the top's scan shift simulation and the top's ECO on current
+data; `make handoff` with a routed top (the partition's half was assembled,
+the top's views only from a placed database); `make signoff` as one target
+from a clean checkout; the new top grid of the grid study. Two comments in the partition's flow
+files were corrected after its build, which changes its stage inputs, so
+`make slice-final` rebuilds the partition from its synthesis database step.
+
 ## Using the repository
 
 | Command | What it does |
