@@ -13,9 +13,19 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 # Every M8 strap takes a band of M6 tracks as wide as itself over the partitions, where the stacks to their
-# M5 straps stand every 4.32 um. At 1.6 um those bands overflowed M6 over the middle columns.
-add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 10.0 -pitch 21.6 -offset 2.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 20 -pitch 43.2 -offset 4
+# M5 straps stand every 4.32 um. At 1.6 um those bands overflowed M6 over the middle columns. Straps of
+# 0.4 um at 10.8 um take the same share of M6 as 0.8 um at 21.6 um and halve the run along the
+# partitions' M5 straps to the nearest stack.
+add_pdn_stripe -grid top -layer M8 -width 0.4 -spacing 5.0 -pitch 10.8 -offset 2.4
+# The static analysis hangs each partition strap's current at the strap's middle (y = 39.72 and 133.2 um),
+# so one pair per partition row crosses there. A pair that comes within 1 um of a regular strap loses its stacks and is dropped by
+# pdngen, which is why the two rows have their own offsets.
+add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 0.4 -pitch 93.48 -offset 36.42 -number_of_straps 1
+add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 0.4 -pitch 93.48 -offset 129.1 -number_of_straps 1
+# M9 carries no signals and is at most 2 um wide (M9.W.5), so it is a dense set of 2 um straps 1 um
+# apart (M9.S.8): each bump's pad lands on two or three straps of its rail wherever the bump grid falls,
+# and the straps between bump columns spread the current along the strip.
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
@@ -27,5 +37,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITION GRID
 # The partitions bring their own straps on M5. Stacks join them to the M8 straps above.
-define_pdn_grid -name partition -macro -cells recovery_slice -voltage_domains CORE -halo {1 1 1 1}
+# With a 1 um halo above and below, the spine's VDD M5 straps stopped short of the VDD rail at y = 77.49 um,
+# which was then fed only from the west region and the channels (379 mV in our own analysis). A 0.5 um
+# halo lets them reach it.
+define_pdn_grid -name partition -macro -cells recovery_slice -voltage_domains CORE -halo {1 0.5 1 0.5}
 add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
