@@ -93,3 +93,54 @@ partitions rises from 7.6% to 9.8%. With the bump count kept, no variant met
 2.6% in the pin model. Not checked: the new grid's DRC, global routing with
 16 narrower M6 bands per partition row, and whether the package takes twice
 the bumps at 21.6 um between rails.
+
+Second study: a grid within the rules and a bump plan
+------------------------------------------------------
+
+The variants above with M9 of 3.2, 4.8 or 8 um break the deck's maximum
+width of M9 (M9.W.5, 2 um), and their bumps follow the straps (one bump
+every 50 um along each strap of a rail), so that more M9 straps meant more
+bumps. The second study used the same analysis and database (the first
+routed top), with two changes to the feed points: each bump's 16 um pad feeds
+its strap at nine points 2 um apart, and in the last rows the bumps stand on
+a fixed grid of their own, 50 um apart in x and y for each rail, whatever
+the straps' pitch (``scripts/power_sources.tcl`` as committed: the rails on
+alternate points of a 25 um lattice centred on the strip, every pad inside
+it, VDD on the first point; 60 VDD and 45 VSS bumps). All runs have the
+0.5 um partition halo. Figures are estimates from our own analysis, with the
+partitions' power at the middle of their M5 pins (sign-off's model; it read
+49.8 mV where this analysis read 53.7 mV on the first routed top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Bumps
+     - VDD / VSS (mV)
+   * - current grid, 0.5 um halo
+     - on the straps
+     - 49.0 / 53.3
+   * - M8 0.4 um at 10.8 um, M9 2 um at 10.8 um (3.4 um apart)
+     - on every fourth strap of a rail
+     - 27.7 / 23.3
+   * - the same with an M8 pair over each partition row's middle
+     - on every fourth strap of a rail
+     - 18.6 / 13.6
+   * - the same
+     - 50 um grid, VDD first, its rows at y = 12.5 um and every 50 um (1.06 um off the script's)
+     - 18.6 / 20.6
+   * - M8 as above with the pairs, M9 2 um at 6 um (1 um apart)
+     - 50 um grid, VDD first
+     - 15.9 / 16.9
+   * - the same
+     - 50 um grid, VSS first
+     - 21.0 / 14.5
+
+The flow's grid is now the fifth row (``flow/timing_recovery/pdn.tcl``):
+2.3% on VDD and 2.4% on VSS against the top's 2.6%, with the worst points at
+the strip's ends (VDD at the east end, VSS at the west end), the farthest
+from a bump of their rail. M9 covers 64% of the strip; the M6 share over the
+partitions is 9.8% (7.6% before). Which rail takes the lattice's first point
+changes the result by 5 mV, so the bump plan is an assumption for the
+integration notes, and the sign-off figure comes from the routed top with the
+feed points that the script writes from that top's floorplan.
