@@ -732,12 +732,24 @@ Power
 The partition's grid has M1 and M2 rails and M5 straps of 0.12 um at a 4.32 um
 pitch, which cross the SRAMs' M4 supply bars and are the partition's supply
 pins. It has no M4 straps over the rows, since pdngen then finds no room for the
-M2 to M5 via stacks near them (PDN-0179). The top adds M8 straps of 0.8 um at
-a 21.6 um pitch and M9 straps of 1.6 um at a 43.2 um pitch over the whole strip,
-and stacks down to the partitions' M5 straps. Each M8 strap closes a band of M6
-tracks of its own width over the partitions, so the M8 straps are kept narrow.
-The top's drop is judged with one bump per rail every 50 um along each M9 strap
-of that rail, each feeding its strap over a 16 um pad
-(``scripts/power_sources.tcl``). Of the 3% static drop
+M2 to M5 via stacks near them (PDN-0179). The top adds M8 straps of 0.4 um at
+a 10.8 um pitch for each pair of rails, one pair of 0.8 um M8 straps over the
+middle of each partition row, M9 straps of 2 um with 1 um between them (VDD and
+VSS alternating, a 6 um pitch for each rail) over the whole strip, and stacks
+down to the partitions' M5 straps. Each M8 strap closes a band of M6 tracks of
+its own width over the partitions, so the M8 straps are kept narrow; M9 carries
+no signals but may be at most 2 um wide, so it is many narrow straps. A 0.5 um
+grid halo above and below each partition lets the spine's M5 straps reach the
+rails at the spine's edges.
+
+The top's drop is judged with the bump plan that this block proposes to the
+chip: a 25 um lattice centred on the strip with as many points as fit with
+every pad inside the strip, VDD bumps where a point's column and row are both
+even (the first point among them), VSS bumps where both are odd, so that each
+rail's bumps are 50 um apart in x and y (60 VDD and 45 VSS bumps). Each 16 um
+pad feeds every M9 strap of its rail under it, at points 2 um apart
+(``scripts/power_sources.tcl``). This is an assumption for the integration
+notes: which rail takes the lattice's first point moved the drop by 5 mV in
+our own analysis (runs/timing_recovery_grid_study.rst). Of the 3% static drop
 allowed per rail, the partition takes 0.4% and the top 2.6%, since their drops
 add.

@@ -104,9 +104,10 @@ bumps. The second study used the same analysis and database (the first
 routed top), with two changes to the feed points: each bump's 16 um pad feeds
 its strap at nine points 2 um apart, and in the last rows the bumps stand on
 a fixed grid of their own, 50 um apart in x and y for each rail, whatever
-the straps' pitch (``scripts/power_sources.tcl`` as committed: the rails on
-alternate points of a 25 um lattice centred on the strip, every pad inside
-it, VDD on the first point; 60 VDD and 45 VSS bumps). All runs have the
+the straps' pitch (``scripts/power_sources.tcl`` as committed: a 25 um
+lattice centred on the strip with every pad inside it, VDD where a point's
+column and row are both even, VSS where both are odd; 60 VDD and 45 VSS
+bumps). All runs have the
 0.5 um partition halo. Figures are estimates from our own analysis, with the
 partitions' power at the middle of their M5 pins (sign-off's model; it read
 49.8 mV where this analysis read 53.7 mV on the first routed top).
