@@ -137,7 +137,36 @@ the pin to the east end. The tree has 220.0 ps of skew over the top's
 registers at SS (598 / 662 / 818 ps), against 89.9 ps on the earlier views,
 the late end being a few registers of ``u_axi_regs``, and hold repair left
 -88.3 ps at ``u_axi_regs.drop_count[25]`` (scan input). Neither cause was
-found before the landing.
+found before that landing.
+
+Both come from one register. The tree builder hung
+``u_axi_regs.drop_count[25]``, placed in the west region at (13.2, 125.0) um,
+on the leaf ``clkbuf_leaf_64_clk_regs`` at (205.7, 139.9) um, and the clock
+net repair then put a buffer (``wire12277``) halfway along the 190 um wire.
+The register's clock arrives at 817.8 ps at SS, 90 ps after any other, and
+its scan input from ``burst_count[25]`` on a near leaf misses hold. In a
+scratch copy of the clock tree database, moving that one sink onto the
+nearest leaf (``clkbuf_leaf_63_clk_regs``, 3.4 um away) and removing the
+buffer gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk at the top's registers
+     - SS min / mean / max (ps)
+     - SS skew (ps)
+     - FF skew (ps)
+   * - as built
+     - 597.7 / 661.8 / 817.8
+     - 220.0
+     - 166.4
+   * - far sink moved
+     - 597.7 / 661.8 / 728.2
+     - 130.5
+     - 83.2
+
+The flow does not yet move such sinks; the routed tops of this landing carry
+the 220 ps tree.
 
 Global routing then ran in 788 s with no overflow (M2 27.3%, M4 30.9%, M6
 21.8% in use). Its repair ended at -43.0 ps setup on 2 endpoints, both the

@@ -45,7 +45,7 @@ TOP_SLICE_ODB ?= $(firstword $(wildcard $(TOP_SLICE_RESULTS)/../eco/6_final.odb 
 TOP_VIEWS := $(TOP_WORK)/partition
 
 .PHONY: top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final \
-  top-gpl-check top-floorplan-check top-pin-order top-power-sources top-clean
+  top-gpl-check top-floorplan-check top-pin-order top-power-sources top-clean top-clock-report
 
 # One corner a session (partition_views.tcl).
 top-partition-views:
@@ -108,6 +108,20 @@ top-final: top-route
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/results/final.odb && \
 	  $(PYTHON_EXE) $(TOP_ROOT)/scripts/merge_gds.py $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/results/final.gds \
 	    --block recovery_slice=$(TOP_SLICE_GDS))
+
+# Insertion delay and skew at the top's registers, and at the west end's, on the routed database with
+# sign-off's parasitics.
+TOP_REPORT_SPEF ?= $(TOP_ROOT)/build/signoff/timing_recovery/parasitics/SS.spef
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/timing_recovery/base
+
+top-clock-report:
+	@test -f $(TOP_REPORT_SPEF) || { echo "no parasitics in $(TOP_REPORT_SPEF): run signoff first"; exit 1; }
+	$(call TOP_RUN,clock_tree_report,$(TOP_ROOT)/flow/common/clock_tree_report.tcl) \
+	  REPORT_ODB=$(TOP_WORK)/results/final.odb REPORT_SDC=$(TOP_FLOW)/flow.sdc REPORT_SPEF=$(TOP_REPORT_SPEF) \
+	  REPORT_FILE=$(TOP_REPORTS)/clock_tree_routed.txt
+	$(call TOP_RUN,clock_tree_report_west,$(TOP_ROOT)/flow/common/clock_tree_report.tcl) \
+	  REPORT_ODB=$(TOP_WORK)/results/final.odb REPORT_SDC=$(TOP_FLOW)/flow.sdc REPORT_SPEF=$(TOP_REPORT_SPEF) \
+	  REPORT_FILE=$(TOP_REPORTS)/clock_tree_routed_west.txt REPORT_PATTERN='u_axi_regs.*'
 
 # Global placement runs afresh, so that the check always judges the current floorplan.
 top-gpl-check: top-floorplan
