@@ -1,8 +1,10 @@
-# After the clock tree: axi_clk is brought to the clk registers of the register
+# After the clock tree: outlying sinks move onto their nearest leaf
+# (far_sinks.tcl), axi_clk is brought to the clk registers of the register
 # file, the port budgets follow the mean clock arrival at the registers, so the
 # constraints are read again with the tree built, and timing is repaired
 # against them.
 set ::clock_tree_built 1
+source $::env(TOP_HOOKS)/far_sinks.tcl
 source $::env(TOP_HOOKS)/balance_axi_clock.tcl
 
 read_sdc $::env(TOP_FLOW_SDC)

@@ -3,7 +3,7 @@ TOP_FLOW := $(TOP_ROOT)/flow/timing_recovery
 TOP_WORK := $(TOP_ROOT)/build/timing_recovery
 TOP_RESULTS := $(TOP_WORK)/results/asap7/timing_recovery/base
 TOP_STAMPS := $(TOP_WORK)/stamps
-TOP_THREADS ?= 8
+TOP_THREADS ?= 12
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin.
 # Synthesis maps no scan flop; the scan flops that the swap after the floorplan brings in are free for
@@ -84,7 +84,7 @@ top-place: top-gpl
 	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb $(call TOP_RUN,check_floorplan_top,$(TOP_ROOT)/scripts/check_floorplan_top.tcl))
 
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_STAMPS)/place $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl \
+	$(call top_stage,cts,$(TOP_STAMPS)/place $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/far_sinks.tcl \
 	  $(TOP_FLOW)/balance_axi_clock.tcl $(TOP_ROOT)/flow/common/clock_report.tcl $(TOP_SDC),\
 	  $(TOP_ORFS) do-cts)
 
