@@ -96,7 +96,8 @@ slice-eco: slice-finish
 	  mkdir -p $(SLICE_ECO) && \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_ODB=$(SLICE_RESULTS)/6_final.odb ECO_SDC=$(SLICE_FLOW)/flow.sdc \
-	    ECO_OUTPUT=$(SLICE_ECO)/6_1_fill.odb ECO_SETUP_MARGIN=5 && \
+	    ECO_OUTPUT=$(SLICE_ECO)/6_1_fill.odb ECO_SETUP_MARGIN=5 \
+	    ECO_CLOCK_FLAVOURS=1 ECO_HOLD_FLOOR=10 ECO_SLVT_SHARE=24 && \
 	  cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO)/6_1_fill.sdc && \
 	  cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO)/6_final.sdc && \
 	  $(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds)

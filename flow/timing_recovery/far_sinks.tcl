@@ -1,16 +1,3 @@
-# Far sinks of the clock tree. The tree builder clusters sinks by location but
-# can hang an outlying register on a leaf far from it: on the sixth run's top,
-# u_axi_regs.drop_count[25] in the west region sat 190 um from its leaf, the
-# clock net repair put a buffer halfway along the wire, and the register's clock
-# came 90 ps after any other (runs/timing_recovery_sixth.rst). The tree keeps its
-# buffers at most CTS_BUF_DISTANCE apart, so a sink further than that from its
-# leaf is moved onto the nearest leaf of the same clock net, where that leaf
-# lies within half the distance, and repair buffers left without loads go.
-#
-# Leaves are the tree builder's clkbuf_leaf_N_NET buffers; NET names the clock
-# net that the tree was built for, so a sink only ever moves between leaves of
-# one clock and one clock gate. Partitions and other blocks never move.
-
 namespace eval far_sinks {
   proc centre {inst} {
     set box [$inst getBBox]
@@ -56,6 +43,11 @@ namespace eval far_sinks {
     return $found
   }
 
+  # The tree builder can hang an outlying register on a distant leaf, and the
+  # clock net repair then buffers the long wire, so that register's clock comes
+  # late (90 ps on the sixth run's top). Sinks further than CTS_BUF_DISTANCE
+  # from their leaf move to a leaf of the same clock net at under half the
+  # distance.
   proc run {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

@@ -8,4 +8,15 @@ dict for {index names} $chains {
   puts $record "chain $index [llength $names] [join $names { }]"
 }
 close $record
+
+# TEST_MODE BUFFER
+# buffer_ports passes over inputs under case analysis, which left the port
+# driving the whole test_mode net (0.906 ns of slew at SS on an earlier top).
+set port [[ord::get_db_block] findBTerm test_mode]
+set box [$port getBBox]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$port getNet] getName] \
+  -location [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]] \
+  -buffer_name test_mode_input -net_name test_mode_buffered
+
 source $::env(TOP_HOOKS)/connect_supplies.tcl
