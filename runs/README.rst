@@ -241,3 +241,14 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - 4,208
      - timing_recovery_sixth.rst
+   * - recovery_slice, clock buffer flavours and SLVT share in the ECO
+     - be7969f
+     - recovery_slice
+     - GDS, sign-off (PASS)
+     - +3.2
+     - 0.00
+     - 12.6
+     - 0
+     - 0
+     - 5,630
+     - recovery_slice_third_routed.rst

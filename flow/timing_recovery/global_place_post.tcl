@@ -15,6 +15,9 @@ close $record
 set port [[ord::get_db_block] findBTerm test_mode]
 set box [$port getBBox]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
+# The chains above changed the netlist after the placer's estimate, which
+# insert_buffer refuses (EST-0104).
+estimate_parasitics -placement
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$port getNet] getName] \
   -location [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]] \
   -buffer_name test_mode_input -net_name test_mode_buffered
