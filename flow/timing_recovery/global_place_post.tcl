@@ -1,5 +1,7 @@
-# After global placement: stitch the top's own chains by location (32 and 33
-# on clk, 34 on axi_clk), and write their order for the scan shift simulation.
+# After global placement: the link registers move to their links' middles,
+# then the top's own chains are stitched by location (32 and 33 on clk, 34 on
+# axi_clk), and their order is written for the scan shift simulation.
+source $::env(TOP_HOOKS)/link_registers.tcl
 source $::env(SCAN_TCL)
 set chains [scan::stitch {{32 clk} {33 clk} {34 axi_clk}}]
 scan::place_buffers

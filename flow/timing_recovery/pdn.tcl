@@ -22,6 +22,10 @@ add_pdn_stripe -grid top -layer M8 -width 0.4 -spacing 5.0 -pitch 10.8 -offset 2
 # pdngen, which is why the two rows have their own offsets.
 add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 0.4 -pitch 93.48 -offset 36.42 -number_of_straps 1
 add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 0.4 -pitch 93.48 -offset 129.1 -number_of_straps 1
+# The regular straps leave VDD 8 um short of the core's top and bottom rows, where the channels' input
+# buffers sit, and the first signed-off top dropped 2.965% there. One VDD strap at each end closes the gap.
+add_pdn_stripe -grid top -layer M8 -width 0.4 -pitch 10.8 -offset 166.8 -number_of_straps 1 -nets VDD
+add_pdn_stripe -grid top -layer M8 -width 0.4 -pitch 10.8 -offset 0.4 -number_of_straps 1 -nets VDD
 # M9 carries no signals and is at most 2 um wide (M9.W.5), so it is a dense set of 2 um straps 1 um
 # apart (M9.S.8): each bump's pad lands on two or three straps of its rail wherever the bump grid falls,
 # and the straps between bump columns spread the current along the strip.

@@ -73,7 +73,7 @@ top-floorplan: top-synth
 
 top-gpl: top-floorplan
 	$(call top_stage,gpl,$(TOP_STAMPS)/floorplan $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_place_post.tcl \
-	  $(TOP_FLOW)/connect_supplies.tcl $(TOP_SCAN),\
+	  $(TOP_FLOW)/link_registers.tcl $(TOP_FLOW)/connect_supplies.tcl $(TOP_SCAN),\
 	  $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 top-place: top-gpl

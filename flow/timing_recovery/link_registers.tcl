@@ -1,0 +1,129 @@
+# The registers of the links from a high group to a low one (group 3 to 0, 2 to
+# 0, 3 to 1) are placed by the global placer beside their source partition, so
+# the whole 550 to 730 um falls into the cycle after them; on the first
+# signed-off top the link from u_slice_x3 missed setup by 80.5 ps. Each one
+# moves, with the inverters on its output, to the row nearest the middle of
+# its link before the chains are stitched.
+
+namespace eval link_registers {
+  proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  proc is_block {iterm} {
+    return [[[$iterm getInst] getMaster] isBlock]
+  }
+
+  # Partition input pins behind a cell, or {} where it drives anything else.
+  proc block_loads {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        if {![is_block $load]} {
+          return {}
+        }
+        lappend loads $load
+      }
+    }
+    return $loads
+  }
+
+  proc nearest_row {x y} {
+    set best {}
+    set best_distance {}
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
+      set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best [list $row_x [$box yMin]]
+        set best_distance $distance
+      }
+    }
+    return $best
+  }
+
+  proc run {} {
+    set block [ord::get_db_block]
+    set moved 0
+    set total_before 0.0
+    set total_after 0.0
+    foreach inst [$block getInsts] {
+      set data [$inst findITerm D]
+      if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        continue
+      }
+      set source {}
+      foreach iterm [[$data getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [is_block $iterm]} {
+          set source [centre [$iterm getBBox]]
+        }
+      }
+      if {$source eq {}} {
+        continue
+      }
+
+      # The register's output reaches the partitions through inverters only.
+      set followers {}
+      set targets {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {$load eq $iterm} {
+            continue
+          }
+          if {[is_block $load]} {
+            lappend targets $load
+            continue
+          }
+          set pins [block_loads [$load getInst]]
+          if {$pins eq {}} {
+            set targets {}
+            break
+          }
+          lappend followers [$load getInst]
+          lappend targets {*}$pins
+        }
+      }
+      if {$targets eq {}} {
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach pin $targets {
+        lassign [centre [$pin getBBox]] pin_x pin_y
+        set x [expr {$x + double($pin_x) / [llength $targets]}]
+        set y [expr {$y + double($pin_y) / [llength $targets]}]
+      }
+      lassign $source source_x source_y
+      set link [expr {abs($x - $source_x) + abs($y - $source_y)}]
+      lassign [$inst getLocation] old_x old_y
+      set total_before [expr {$total_before + max(abs($old_x - $source_x) + abs($old_y - $source_y),
+        abs($old_x - $x) + abs($old_y - $y))}]
+      lassign [nearest_row [expr {int(($x + $source_x) / 2)}] [expr {int(($y + $source_y) / 2)}]] new_x new_y
+      foreach cell [concat [list $inst] $followers] {
+        $cell setLocation $new_x $new_y
+        $cell setPlacementStatus PLACED
+      }
+      set total_after [expr {$total_after + max(abs($new_x - $source_x) + abs($new_y - $source_y),
+        abs($new_x - $x) + abs($new_y - $y))}]
+      incr moved
+    }
+    if {!$moved} {
+      utl::error FLW 990 "link_registers: no register between two partitions"
+    }
+    set units [$block getDbUnitsPerMicron]
+    utl::info FLW 991 [format "link_registers: %d registers moved, longer side %.1f um on average before, %.1f um after" \
+      $moved [expr {$total_before / $moved / $units}] [expr {$total_after / $moved / $units}]]
+  }
+}
+
+link_registers::run
