@@ -3,9 +3,15 @@
 # detailed placer's default reach (DPL-0036). Each repair is legalized here
 # with a reach of 60 um across and 100 um up and down, which spans a
 # partition's height, before the flow's own detailed_placement.
+#
+# Repair passes over a net under case analysis, which left the 12 loads of
+# test_mode behind its port buffer on one 700 um net (1.489 ns of slew at SS on
+# the first signed-off top). The case is lifted for this repair only.
 rename repair_design_helper flow_repair_design_helper
 proc repair_design_helper {} {
+  unset_case_analysis [get_ports test_mode]
   flow_repair_design_helper
+  set_case_analysis 0 [get_ports test_mode]
   detailed_placement -max_displacement {60 100}
 }
 
