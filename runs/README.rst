@@ -252,3 +252,14 @@ Figures that rest on the SRAM abstracts are estimates.
      - 0
      - 5,630
      - recovery_slice_third_routed.rst
+   * - timing_recovery, first routed top of the frozen RTL
+     - 9a77a57
+     - timing_recovery
+     - GDS, sign-off (FAIL: slack, electrical, ir)
+     - -80.5
+     - -0.29
+     - -17.0 (SS)
+     - 0
+     - 0
+     - 4,637
+     - timing_recovery_seventh.rst
