@@ -14,24 +14,73 @@ namespace eval link_registers {
     return [[[$iterm getInst] getMaster] isBlock]
   }
 
-  # Partition input pins behind a cell, or {} where it drives anything else.
-  proc block_loads {inst} {
-    set loads {}
+  proc is_repeater {inst} {
+    return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+  }
+
+  proc output {inst} {
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if {$load eq $iterm} {
-          continue
-        }
-        if {![is_block $load]} {
-          return {}
-        }
-        lappend loads $load
+      if {[$iterm isOutputSignal]} {
+        return $iterm
       }
     }
-    return $loads
+    return NULL
+  }
+
+  # The partition pin that drives a net, through buffers and inverters.
+  proc block_source {net} {
+    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} {
+        return {}
+      }
+      if {[is_block $driver]} {
+        return $driver
+      }
+      set inst [$driver getInst]
+      if {![is_repeater $inst]} {
+        return {}
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    return {}
+  }
+
+  # The partition pins that an output reaches through buffers and inverters,
+  # and those repeaters, or {} where it reaches anything else. Scan inputs are
+  # left out, since the chains are stitched again afterwards.
+  proc block_loads {iterm} {
+    set pins {}
+    set repeaters {}
+    set front [list $iterm]
+    while {[llength $front]} {
+      set next {}
+      foreach driver $front {
+        foreach load [[$driver getNet] getITerms] {
+          if {$load eq $driver || [[$load getMTerm] getName] eq "SI"} {
+            continue
+          }
+          if {[is_block $load]} {
+            lappend pins $load
+            continue
+          }
+          set inst [$load getInst]
+          set out [output $inst]
+          if {![is_repeater $inst] || $out eq "NULL" || [$out getNet] eq "NULL" || [llength $repeaters] > 20} {
+            return {}
+          }
+          lappend repeaters $inst
+          lappend next $out
+        }
+      }
+      set front $next
+    }
+    return [list $pins $repeaters]
   }
 
   proc nearest_row {x y} {
@@ -59,40 +108,18 @@ namespace eval link_registers {
       if {$data eq "NULL" || [$data getNet] eq "NULL"} {
         continue
       }
-      set source {}
-      foreach iterm [[$data getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [is_block $iterm]} {
-          set source [centre [$iterm getBBox]]
-        }
-      }
-      if {$source eq {}} {
+      set driver [block_source [$data getNet]]
+      if {$driver eq {}} {
         continue
       }
+      set source [centre [$driver getBBox]]
 
-      # The register's output reaches the partitions through inverters only.
-      set followers {}
-      set targets {}
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-          if {$load eq $iterm} {
-            continue
-          }
-          if {[is_block $load]} {
-            lappend targets $load
-            continue
-          }
-          set pins [block_loads [$load getInst]]
-          if {$pins eq {}} {
-            set targets {}
-            break
-          }
-          lappend followers [$load getInst]
-          lappend targets {*}$pins
-        }
+      # The register's output reaches the partitions through repeaters only.
+      set out [output $inst]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+        continue
       }
+      lassign [block_loads $out] targets followers
       if {$targets eq {}} {
         continue
       }
@@ -104,7 +131,6 @@ namespace eval link_registers {
         set y [expr {$y + double($pin_y) / [llength $targets]}]
       }
       lassign $source source_x source_y
-      set link [expr {abs($x - $source_x) + abs($y - $source_y)}]
       lassign [$inst getLocation] old_x old_y
       set total_before [expr {$total_before + max(abs($old_x - $source_x) + abs($old_y - $source_y),
         abs($old_x - $x) + abs($old_y - $y))}]
