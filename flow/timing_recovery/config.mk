@@ -85,11 +85,6 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 20
-# Repair overfixes slew and load. On the eighth run 114 pins that repair after global routing had
-# passed came out up to 1.63 times over the 320 ps slew limit once extracted, all on long links
-# buffered at placement, and one net 3% over its load limit (runs/timing_recovery_eighth.rst).
-export SLEW_MARGIN = 50
-export CAP_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 # Repair works on the worst 5% of the failing endpoints, since with all of them
 # setup repair after global routing ran for over an hour
