@@ -263,3 +263,25 @@ Figures that rest on the SRAM abstracts are estimates.
      - 0
      - 4,637
      - timing_recovery_seventh.rst
+   * - timing_recovery, link registers at their links' middles
+     - 78d0277
+     - timing_recovery
+     - GDS, sign-off (FAIL: electrical; open: slack, ir)
+     - -7.7
+     - -0.02
+     - -2.5 (FF)
+     - 0
+     - 0
+     - 4,599
+     - timing_recovery_eighth.rst
+   * - timing_recovery, repair margins of 50% slew and 10% load (stopped)
+     - 33a463c
+     - timing_recovery
+     - detailed placement (DPL-0036)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_eighth.rst

@@ -14,15 +14,15 @@ mirrored pairs on a top spine (`timing_recovery`).
 
 ![routed partition](runs/recovery_slice.png)
 
-![first routed top](runs/timing_recovery.png)
+![routed top](runs/timing_recovery.png)
 
-The design is not signed off. The partition is routed and signed off but for
-one setup miss of 26.5 ps at SS (SIGNOFF OPEN with its pending row). The top
-has been routed once, on the previous RTL and without repair after global
-routing, and that run's sign-off (SIGNOFF FAIL) lists every class of
-violation that the top still has; the top of the current RTL is through
-global routing. The figures below come from commit `ceec435` (RTL) and the
-flow of this landing, with the runs named beside them.
+The partition is signed off (SIGNOFF PASS). The top of the frozen RTL is
+routed and has run the whole sign-off twice; the second run (SIGNOFF FAIL)
+misses setup by 7.7 ps, hold by 2.5 ps, the drop share by 0.03 points, and
+the slew limit on 114 pins of long top nets. Flat timing over both levels
+shows setup and hold misses that the budgets hide. The figures below come
+from the RTL of commit `ceec435`, the partition flow of commit `be7969f` and
+the top flow of commit `78d0277`, with the runs named beside them.
 
 ## Targets and results
 
@@ -32,22 +32,24 @@ flow of this landing, with the runs named beside them.
 | Loop latency | at most 20 cycles | 18 | bench `loop_step`, measured at the ports |
 | Initial phase latency | at most 26 cycles | 23 | bench `acquire_edges`, measured at the ports |
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst | `model/test_acquisition.py` |
-| Core clock 1.0 GHz at SS, partition, routed | WNS 0 | -26.5 ps after the ECO, 5 endpoints (sign-off; miss) | runs/recovery_slice_second_routed.rst |
-| Hold at FF, partition, routed | 0 | +14.6 ps (sign-off) | runs/recovery_slice_second_routed.rst |
-| Core clock 1.0 GHz at SS, top | WNS 0 | -6.7 ps after placement, -31.2 ps after the clock tree and -43.0 ps after global routing (current RTL, not yet routed); -161.7 ps on the first routed top, which had no repair after global routing | runs/timing_recovery_sixth.rst, runs/timing_recovery_trial_signoff.rst |
-| Hold, top, routed | 0 | -73.0 ps at SS, -7.5 ps at FF (first routed top) | runs/timing_recovery_trial_signoff.rst |
-| Clock skew over the top's registers at SS | | 220.0 ps on the current views, 89.9 ps on the earlier ones (clock tree on M5's resistance) | runs/timing_recovery_sixth.rst |
-| Partition cells | about 25,000 | 40,992 after synthesis (four taps), 47,253 routed | runs/recovery_slice_second_routed.rst |
-| Top's own cells | about 14,000 | 26,568 after synthesis | runs/timing_recovery_sixth.rst |
-| Partition utilization, routed | 53% | 50.7% | runs/recovery_slice_second_routed.rst |
-| Channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures` on the first routed top |
+| Core clock 1.0 GHz at SS, partition, routed | WNS 0 | +3.2 ps after the ECO (sign-off) | runs/recovery_slice_third_routed.rst |
+| Hold at FF, partition, routed | 0 | +12.6 ps (sign-off) | runs/recovery_slice_third_routed.rst |
+| Core clock 1.0 GHz at SS, top | WNS 0 | -7.7 ps on 3 endpoints (sign-off; miss) | runs/timing_recovery_eighth.rst |
+| Hold, top, routed | 0 | -2.5 ps at FF on 3 endpoints, +7.9 ps at SS (sign-off; miss) | runs/timing_recovery_eighth.rst |
+| Clock skew over the top's registers at SS | | 88.7 ps routed (sign-off), 98.9 ps after the tree | runs/timing_recovery_eighth.rst |
+| axi_clk against the west-end clk registers | within 30 ps | +39.5 ps at SS, -21.2 ps at FF, routed (miss) | `make top-clock-report`, runs/timing_recovery_eighth.rst |
+| Partition cells | about 25,000 | 40,992 after synthesis (four taps), 47,253 routed | runs/recovery_slice_third_routed.rst |
+| Top's own cells | about 14,000 | 25,727 after synthesis, 33,595 placed | runs/timing_recovery_eighth.rst |
+| Partition utilization, routed | 53% | 50.7% | runs/recovery_slice_third_routed.rst |
+| Channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures` on the eighth top |
 | Strip aspect ratio | about 4.5 | 4.40 (761.1 x 172.9 um, 20 um spine) | runs/timing_recovery_congestion.rst |
-| SLVT share, partition | at most 25% | 28.3% of the cells, routed (miss) | `make layout-figures`, runs/recovery_slice_second_routed.rst |
-| Static IR drop, partition | 0.4% | 0.317% VDD, 0.284% VSS, estimate | runs/recovery_slice_second_routed.rst |
-| Static IR drop, top | 2.6% | 7.11% on VSS (miss), VDD not analysed, estimate; a grid study found the causes | runs/timing_recovery_trial_signoff.rst, runs/timing_recovery_grid_study.rst |
-| DRC, LVS, partition | clean | clean | runs/recovery_slice_second_routed.rst |
-| DRC, LVS, top | clean | LVS clean; 541 M6.W.2 markers at the grid's via stacks (first routed top) | runs/timing_recovery_trial_signoff.rst |
-| Setup and hold, flat, extracted, both corners | no violation | first routed top: -163.5 ps setup, -73.0 ps hold at SS | runs/timing_recovery_trial_signoff.rst |
+| SLVT share, partition | at most 25% | 24.0% of the cells after the ECO | runs/recovery_slice_third_routed.rst |
+| Static IR drop, partition | 0.4% | 0.336%, estimate | runs/recovery_slice_third_routed.rst |
+| Static IR drop, top | 2.6% | 2.629% on VDD (miss), VSS within it, estimate | runs/timing_recovery_eighth.rst |
+| DRC, LVS, partition | clean | clean | runs/recovery_slice_third_routed.rst |
+| DRC, LVS, top | clean | clean (sign-off) | runs/timing_recovery_eighth.rst |
+| Slew and load, top | Liberty's | 114 pins over 320 ps at SS, worst 520 ps; one load 3% over (miss) | runs/timing_recovery_eighth.rst |
+| Setup and hold, flat, extracted, both corners | no violation | setup -146.4 ps at SS (41 endpoints), hold -10.8 ps at FF (19 endpoints), both modes (miss) | `make flat-timing`, runs/timing_recovery_eighth.rst |
 
 Figures that rest on the SRAM models (the partition views, every path through
 a bank, and power and IR drop) are estimates, since the banks have a typical
@@ -76,39 +78,37 @@ Closed: the specification with its review, the reference model and its tests,
 the RTL of both levels (frozen), the self-checking testbench with mutants and
 coverage, constraints of both modes at both levels with per-group partition
 budgets, scan insertion by our own scripts (4 chains in each partition, 2 on
-`clk` and 1 on `axi_clk` in the top), the four-state reset simulation and the
-gate-level scan shift simulation, the partition through GDS with a scripted
-ECO stage and its whole sign-off, a first routed top with its whole sign-off
-and flat timing, and targets for the hand-off views and for the whole
-sign-off. CI runs the function checks with coverage and mutants at both
-levels, the model's tests, the partition through global placement with its
-gate (which also traces the four scan chains), the early checks of both levels
-and the four-state reset run.
+`clk` and 1 on `axi_clk` in the top), the four-state reset simulation, the
+gate-level scan shift through all 35 chains of both levels, the partition
+through GDS with its ECO stage and SIGNOFF PASS, and the top of the frozen RTL
+through GDS with its whole sign-off, flat timing over both levels and the
+partition budgets in all eight contexts. CI runs the function checks with
+coverage and mutants at both levels, the model's tests, the partition through
+global placement with its gate (which also traces the four scan chains), the
+early checks of both levels and the four-state reset run.
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure (top runs in
+runs/timing_recovery_eighth.rst):
 
-- Partition: setup at SS misses by 26.5 ps on 5 endpoints (the `ctrl_offset`
-  pin register into the interpolator), and 28.3% of its cells are SLVT.
-- Top: the current RTL and partition are through global routing (-43.0 ps on
-  the group 3 to 0 link, hold met) but not yet routed in detail, so the top
-  has no sign-off of its own. The first routed top (previous RTL) showed every
-  remaining class: setup and hold and slew from the missing repair after
-  global routing, a static drop of 7.11% on VSS against 2.6% (a grid with
-  twice the M9 straps and bumps read 1.7% in our own analysis, not yet in the
-  flow), and M6.W.2 markers at the grid's via stacks (mended in the flow, not
-  yet rerun).
-- The partition budget contexts and flat timing on the current RTL.
+- Top sign-off (SIGNOFF FAIL on electrical): 114 pins over the slew limit on
+  long top nets and one load 3% over its limit, setup -7.7 ps at SS on 3
+  endpoints, hold -2.5 ps at FF on 3 endpoints, and a VDD drop of 2.629%
+  against the 2.6% share. A repair margin from placement on stopped
+  legalization and was reverted; a margin for the repair after global routing
+  alone is the next step.
+- Flat timing misses setup by 146.4 ps at SS (41 endpoints, the group 3 to 0
+  link into `u_slice_x0`) and hold by 10.8 ps at FF (19 endpoints), and 38
+  partition pins at SS and 91 at FF miss their budgets in the eight contexts.
+- axi_clk reaches its registers 39.5 ps after the west-end clk registers at
+  SS on the routed top, against 30 ps.
 - Partition and top cell counts are over the plan; no tap count between 3 and
   6 reaches 25,000 cells, and three taps fail the loop tests.
 
-Not run yet: the detailed route, GDS and sign-off of the top of the current
-RTL, and with it flat timing, the partition budgets in the eight contexts with
-real clocks, the top's scan shift simulation and the top's ECO on current
-data; `make handoff` with a routed top (the partition's half was assembled,
-the top's views only from a placed database); `make signoff` as one target
-from a clean checkout; the new top grid of the grid study. Two comments in the partition's flow
-files were corrected after its build, which changes its stage inputs, so
-`make slice-final` rebuilds the partition from its synthesis database step.
+Not run yet: `make handoff` with a routed top (the partition's half was
+assembled in an earlier run), `make signoff` as one target from a clean
+checkout, and a routed-database ECO stage for the top. The build folder's top
+stages stand at the stopped margin run, so `make top-final` rebuilds the top
+from its floorplan.
 
 ## Using the repository
 
@@ -117,7 +117,7 @@ files were corrected after its build, which changes its stage inputs, so
 | `make -j3 ci` | the test command that `.ci/run` calls (about 20 minutes) |
 | `make slice-final` | the partition from RTL to GDS with its ECO, into `build/recovery_slice/results` |
 | `make top-partition-views`, `make top-final` | the partition's views for the top, then the top from RTL to GDS |
-| `make slice-clock-report` | insertion delay and skew of the partition's clock tree |
+| `make slice-clock-report`, `make top-clock-report` | insertion delay and skew of the partition's clock tree, and of the routed top's registers and west-end registers on sign-off's parasitics |
 | `make sim-reset-x` | four-state reset simulation of the RTL in Icarus |
 | `make sim-scan-slice`, `make sim-scan-top` | scan shift through every chain of the final netlists |
 | `make flat-timing`, `make partition-contexts`, `make layout-figures` | flat timing over both levels, the partition budgets in all eight contexts, and utilization, Vt shares and channel widths, on sign-off's outputs |
