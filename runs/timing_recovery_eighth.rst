@@ -47,7 +47,11 @@ SIGNOFF FAIL, 26 checks pass, among them drc (no judged marker in the 278 of
 1,386 windows that the deck ran on), lvs, levels, clocks and routing. The
 setup miss fell from -80.5 to -7.7 ps and the hold miss from -17.0 to -2.5
 ps, both now on other paths, and the VDD drop from 2.965% to 2.629%.
-Electrical still fails:
+Electrical still fails. With the rows of this record in the pending list, a
+second run of the command on the same database
+(``signoff run signoff/timing_recovery.toml -j 12 --record``) gave SIGNOFF
+OPEN, 26 checks passing and electrical, slack and ir open, with the same
+figures.
 
 .. list-table::
    :header-rows: 1
