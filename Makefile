@@ -29,10 +29,10 @@ SLICE_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) $(SLICE_SETTINGS)
 
 # A stage runs again only when the hash of its inputs, which include the stamp
 # of the stage before, differs from its own stamp.
-# $(1) stage, $(2) input files, $(3) command
+# $(1) stage, $(2) input files, $(3) command, $(4) settings of the stage alone
 define slice_stage
 	@mkdir -p $(SLICE_STAMPS)
-	@hash=$$( { echo '$(SLICE_SETTINGS)'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( { echo '$(SLICE_SETTINGS)$(if $(4), $(4))'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$hash" = "$$(cat $(SLICE_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "recovery_slice $(1): inputs unchanged"; \
 	else \
@@ -91,16 +91,16 @@ slice-finish: slice-route
 # The last timing misses are repaired on the routed database (flow/common/eco.tcl)
 # in the flow variant eco, which then gets its own final report and GDS.
 SLICE_ECO := $(SLICE_WORK)/results/asap7/recovery_slice/eco
+SLICE_ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_CLOCK_FLAVOURS=1 ECO_HOLD_FLOOR=10 ECO_SLVT_SHARE=24
 slice-eco: slice-finish
 	$(call slice_stage,eco,$(SLICE_STAMPS)/final $(CURDIR)/flow/common/eco.tcl $(SLICE_SDC),\
 	  mkdir -p $(SLICE_ECO) && \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_ODB=$(SLICE_RESULTS)/6_final.odb ECO_SDC=$(SLICE_FLOW)/flow.sdc \
-	    ECO_OUTPUT=$(SLICE_ECO)/6_1_fill.odb ECO_SETUP_MARGIN=5 \
-	    ECO_CLOCK_FLAVOURS=1 ECO_HOLD_FLOOR=10 ECO_SLVT_SHARE=24 && \
+	    ECO_OUTPUT=$(SLICE_ECO)/6_1_fill.odb $(SLICE_ECO_SETTINGS) && \
 	  cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO)/6_1_fill.sdc && \
 	  cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO)/6_final.sdc && \
-	  $(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
+	  $(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds,$(SLICE_ECO_SETTINGS))
 
 # The files that sign-off reads: the synthesized netlist, the final database
 # and the GDS.

@@ -285,3 +285,25 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - -
      - timing_recovery_eighth.rst
+   * - timing_recovery, test_mode buffer without a fresh estimate (stopped)
+     - be7969f
+     - timing_recovery
+     - global placement (EST-0104)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_seventh.rst
+   * - timing_recovery, link registers traced without repeaters (stopped)
+     - 74529b1
+     - timing_recovery
+     - global placement (FLW-0990)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_eighth.rst

@@ -40,6 +40,12 @@ from the seventh run's sign-off (runs/timing_recovery_seventh.rst) are in:
      - 143
      -
 
+One build stopped before this one with FLW-0990 at the end of global
+placement: the timing-driven placer keeps the buffers of its virtual repair,
+so no link register's data came straight from a partition pin. The step now
+traces the source and the loads through buffers and inverters (commit
+78d0277).
+
 Sign-off
 --------
 

@@ -42,6 +42,11 @@ buffer of commit 9a77a57, and runs the whole sign-off on it
      - 163
      -
 
+One build stopped before this one: at the end of global placement,
+``insert_buffer`` refused the test_mode buffer with EST-0104, since the chains
+stitched just before had changed the netlist after the placer's estimate. An
+estimate ahead of it mends that (commit 9a77a57).
+
 The far-sink step moved 14 registers onto nearer leaves, among them two of
 ``u_window_queue.queue_length`` that hung 120 um from their leaf, and the
 skew over the top's registers fell from the sixth run's 220.0 ps to 98.2 ps

@@ -1,10 +1,3 @@
-# The registers of the links from a high group to a low one (group 3 to 0, 2 to
-# 0, 3 to 1) are placed by the global placer beside their source partition, so
-# the whole 550 to 730 um falls into the cycle after them; on the first
-# signed-off top the link from u_slice_x3 missed setup by 80.5 ps. Each one
-# moves, with the inverters on its output, to the row nearest the middle of
-# its link before the chains are stitched.
-
 namespace eval link_registers {
   proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -83,6 +76,8 @@ namespace eval link_registers {
     return [list $pins $repeaters]
   }
 
+  # The point is kept 2 um inside the row's end, which leaves room for the
+  # register and its inverter.
   proc nearest_row {x y} {
     set best {}
     set best_distance {}
@@ -98,6 +93,10 @@ namespace eval link_registers {
     return $best
   }
 
+  # The global placer leaves each register of a link from a high group to a
+  # low one beside its source partition, so the whole 550 to 730 um falls into
+  # the next cycle (-80.5 ps on the seventh run's top). Each moves, with the
+  # repeaters behind it, to the row nearest its link's middle.
   proc run {} {
     set block [ord::get_db_block]
     set moved 0
