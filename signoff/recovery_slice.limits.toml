@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+min = 11700
+max = 12300

@@ -65,3 +65,7 @@ max = 20
 [[goal]]
 figure = "bench_phase_latency_cycles"
 max = 26
+
+[[goal]]
+figure = "die_area_um2"
+max = 128000
