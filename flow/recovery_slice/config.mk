@@ -8,9 +8,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Sized in runs/recovery_slice_first_place.rst.
-export DIE_AREA  = 0 0 174.528 73.440
-export CORE_AREA = 1.080 1.080 173.448 72.360
+# 53% of the core for the routed partition's cells and banks (the specification's floorplan).
+export DIE_AREA  = 0 0 173.664 69.120
+export CORE_AREA = 1.080 1.080 172.584 68.040
 
 export FOOTPRINT_TCL  = $(SLICE_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(SLICE_FLOW)/pin_place.tcl

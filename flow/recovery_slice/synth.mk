@@ -14,6 +14,7 @@ export SLICE_FUNC_SDC     = $(SLICE_HOME)/constraints/recovery_slice.func.sdc
 export SLICE_FLOW_SDC     = $(SLICE_HOME)/flow/recovery_slice/flow.sdc
 export SDC_FILE           = $(SLICE_FLOW_SDC)
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(SLICE_HOME)/flow/recovery_slice/synth_canonicalize.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # With the stock adder map (FAx1, HAxp5) the multipliers are too slow for
