@@ -50,7 +50,7 @@ endef
 # The netlist does not depend on the SDC, since ABC takes its period from
 # synth.mk, so an SDC change only redoes the database step of synthesis.
 slice-synth:
-	$(call slice_stage,yosys,$(SLICE_RTL) $(SLICE_FLOW)/synth.mk,\
+	$(call slice_stage,yosys,$(SLICE_RTL) $(SLICE_FLOW)/synth.mk $(SLICE_FLOW)/synth_canonicalize.tcl,\
 	  rm -f $(SLICE_RESULTS)/clock_period.txt && $(SLICE_ORFS) do-yosys-canonicalize do-yosys)
 	$(call slice_stage,synth,$(SLICE_STAMPS)/yosys $(SLICE_SDC),\
 	  cp $(SLICE_FLOW)/flow.sdc $(SLICE_RESULTS)/1_2_yosys.sdc && $(SLICE_ORFS) do-1_synth)
@@ -153,6 +153,21 @@ slice-picture: slice-final
 
 top-picture: top-final
 	$(call layout_picture,$(TOP_RESULTS)/6_final.odb,runs/timing_recovery.png)
+
+# UNIT TABLES
+# The specification's tables of cells by unit, from a synthesis of each level that keeps every module.
+UNITS_WORK := $(CURDIR)/build/units
+UNITS_HIERARCHY := SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
+
+.PHONY: unit-tables
+
+unit-tables:
+	$(SLICE_ORFS) WORK_HOME=$(UNITS_WORK)/recovery_slice $(UNITS_HIERARCHY) \
+	  SYNTH_CANONICALIZE_TCL=$(SLICE_FLOW)/synth_canonicalize_hier.tcl do-yosys-canonicalize do-yosys
+	$(TOP_SYNTH_ORFS) WORK_HOME=$(UNITS_WORK)/timing_recovery $(UNITS_HIERARCHY) \
+	  SLICE_VIEWS=$(UNITS_WORK)/no_views do-yosys-canonicalize do-yosys
+	$(PYTHON) scripts/unit_table.py $(UNITS_WORK)/recovery_slice/reports/asap7/recovery_slice/base/synth_stat.txt
+	$(PYTHON) scripts/unit_table.py $(UNITS_WORK)/timing_recovery/reports/asap7/timing_recovery/base/synth_stat.txt
 
 # TIMING_RECOVERY
 include flow/timing_recovery/rules.mk
