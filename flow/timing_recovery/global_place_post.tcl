@@ -24,4 +24,7 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$port getNet] getName] \
   -location [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]] \
   -buffer_name test_mode_input -net_name test_mode_buffered
 
+# LONG NETS
+source $::env(TOP_HOOKS)/repeaters.tcl
+
 source $::env(TOP_HOOKS)/connect_supplies.tcl

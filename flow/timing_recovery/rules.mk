@@ -18,10 +18,10 @@ TOP_RUN = $(TOP_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(2)
 
 # A stage runs again only when the hash of its inputs, which include the stamp of the stage before,
 # differs from its own stamp.
-# $(1) stage, $(2) input files, $(3) command
+# $(1) stage, $(2) input files, $(3) command, $(4) settings of the stage alone
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
-	@hash=$$( { echo "$(TOP_SETTINGS) $(TOP_DONT_USE) $(TOP_PNR_DONT_USE)"; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( { echo "$(TOP_SETTINGS) $(TOP_DONT_USE) $(TOP_PNR_DONT_USE)$(if $(4), $(4))"; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$hash" = "$$(cat $(TOP_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "timing_recovery $(1): inputs unchanged"; \
 	else \
@@ -44,7 +44,7 @@ TOP_SLICE_RESULTS := $(TOP_ROOT)/build/recovery_slice/results/asap7/recovery_sli
 TOP_SLICE_ODB ?= $(firstword $(wildcard $(TOP_SLICE_RESULTS)/../eco/6_final.odb $(TOP_SLICE_RESULTS)/3_place.odb))
 TOP_VIEWS := $(TOP_WORK)/partition
 
-.PHONY: top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final \
+.PHONY: top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-eco top-final \
   top-gpl-check top-floorplan-check top-pin-order top-power-sources top-clean top-clock-report
 
 # One corner a session (partition_views.tcl).
@@ -73,7 +73,7 @@ top-floorplan: top-synth
 
 top-gpl: top-floorplan
 	$(call top_stage,gpl,$(TOP_STAMPS)/floorplan $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_place_post.tcl \
-	  $(TOP_FLOW)/link_registers.tcl $(TOP_FLOW)/connect_supplies.tcl $(TOP_SCAN),\
+	  $(TOP_FLOW)/link_registers.tcl $(TOP_FLOW)/repeaters.tcl $(TOP_FLOW)/connect_supplies.tcl $(TOP_SCAN),\
 	  $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 top-place: top-gpl
@@ -96,17 +96,34 @@ top-route: top-grt
 	$(call top_stage,route,$(TOP_STAMPS)/grt $(TOP_FLOW)/config.mk,\
 	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+top-finish: top-route
+	$(call top_stage,finish,$(TOP_STAMPS)/route $(TOP_FLOW)/config.mk $(TOP_FLOW)/final_report_pre.tcl,\
+	  $(TOP_ORFS) do-finish)
+
+# The last timing misses are repaired on the routed database by flavour swaps (flow/common/eco.tcl), in
+# the flow variant eco, which then gets its own final report and GDS.
+TOP_ECO := $(TOP_WORK)/results/asap7/timing_recovery/eco
+TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_CLOCK_FLAVOURS=1 ECO_HOLD_FLOOR=5 ECO_SLVT_SHARE=25
+
+top-eco: top-finish
+	$(call top_stage,eco,$(TOP_STAMPS)/finish $(TOP_ROOT)/flow/common/eco.tcl $(TOP_SDC),\
+	  mkdir -p $(TOP_ECO) && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_FLOW)/flow.sdc \
+	    ECO_OUTPUT=$(TOP_ECO)/6_1_fill.odb $(TOP_ECO_SETTINGS) && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds,$(TOP_ECO_SETTINGS))
+
 # The files that sign-off reads: the synthesized netlist, the final database and the GDS, into which
 # the partition's own GDS is merged.
 TOP_SLICE_GDS := $(TOP_ROOT)/build/recovery_slice/results/final.gds
 
-top-final: top-route
-	$(call top_stage,final,$(TOP_STAMPS)/route $(TOP_FLOW)/config.mk $(TOP_FLOW)/final_report_pre.tcl \
-	  $(TOP_SLICE_GDS) $(TOP_ROOT)/scripts/merge_gds.py,\
-	  $(TOP_ORFS) do-finish do-gds && \
+top-final: top-eco
+	$(call top_stage,final,$(TOP_STAMPS)/eco $(TOP_SLICE_GDS) $(TOP_ROOT)/scripts/merge_gds.py,\
 	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/results/synth.v && \
-	  cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/results/final.odb && \
-	  $(PYTHON_EXE) $(TOP_ROOT)/scripts/merge_gds.py $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/results/final.gds \
+	  cp $(TOP_ECO)/6_final.odb $(TOP_WORK)/results/final.odb && \
+	  $(PYTHON_EXE) $(TOP_ROOT)/scripts/merge_gds.py $(TOP_ECO)/6_final.gds $(TOP_WORK)/results/final.gds \
 	    --block recovery_slice=$(TOP_SLICE_GDS))
 
 # Insertion delay and skew at the top's registers, and at the west end's, on the routed database with
