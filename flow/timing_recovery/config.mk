@@ -90,6 +90,9 @@ export SKIP_REPORT_METRICS = 1
 # setup repair after global routing ran for over an hour
 # (runs/timing_recovery_fifth_place.rst).
 export TNS_END_PERCENT = 5
+# Setup repair would take out the repeater stations (repeaters.tcl) wherever a path has slack. Marked
+# dont_touch instead, they stopped repair_design at placement (RSZ-3006 on a net that they load).
+export SKIP_BUFFER_REMOVAL = 1
 
 # CLOCK TREE
 # Repair waits for the tree, so that it sees the port budgets at the mean clock arrival (cts_post.tcl).

@@ -103,8 +103,6 @@ namespace eval repeaters {
     lassign [station_point $x] location_x location_y
     $inst setLocation $location_x $location_y
     $inst setPlacementStatus PLACED
-    # Setup repair removes buffers that it finds unneeded.
-    $inst setDoNotTouch 1
     incr count
     return [list $inst $output]
   }
