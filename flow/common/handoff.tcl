@@ -1,28 +1,31 @@
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
-set partition_lib $::env(HANDOFF_SLICE_VIEWS)/recovery_slice_$corner.lib
 set spef $::env(HANDOFF_SPEF)
+set macro_libraries [string map [list "{corner}" $corner] $::env(HANDOFF_LIBS)]
 
 # INPUTS
-foreach input [list $::env(HANDOFF_ODB) $::env(HANDOFF_SDC) $partition_lib] {
+if {[file isdirectory $spef]} {
+  set spef $spef/[dict get {slow SS typical TT fast FF} $corner].spef
+}
+set inputs [list $::env(HANDOFF_ODB) $::env(HANDOFF_SDC) {*}$macro_libraries]
+if {$spef ne "placement"} {
+  lappend inputs $spef
+}
+foreach input $inputs {
   if {![file isfile $input] || [file size $input] == 0} {
     error "handoff: $input is missing or empty"
   }
 }
-if {$spef ne "placement" && (![file isfile $spef] || [file size $spef] == 0)} {
-  error "handoff: $spef is missing or empty"
-}
 file mkdir $out
 
 # LIBRARIES
-# One corner a session, as for the partition's views: with several loaded, write_timing_model gives
-# every view the slow clock to output.
+# One corner a session: with several loaded, write_timing_model gives every view the slow clock to
+# output, which hides hold at the level above.
 set libraries [dict get [list slow $::env(WC_NLDM_LIB_FILES) typical $::env(TC_NLDM_LIB_FILES) \
   fast $::env(BC_NLDM_LIB_FILES)] $corner]
-foreach library $libraries {
+foreach library [concat $libraries $macro_libraries] {
   read_liberty $library
 }
-read_liberty $partition_lib
 read_db $::env(HANDOFF_ODB)
 set design [[ord::get_db_block] getName]
 
@@ -38,31 +41,25 @@ puts $copy [join $lines "\n"]
 close $copy
 read_sdc $stripped
 
-# The scan ports keep their arcs in the view, since the chip's shift mode times its chains through them.
-# test_mode stays low, as in the partition's views: with it free, rst_n's arcs would hold the test
-# bypass, which only the shift mode's period applies to.
+# The functional file holds scan_en low, which would leave the scan ports without arcs in the view, and
+# the level above times its chains through them in the shift mode. test_mode stays low: with it free,
+# the arc of rst would hold the test bypass to every synchronous reset (295 ps of setup against 142 in
+# the partition), which only the shift mode's 10 ns period applies to.
 unset_case_analysis [get_ports scan_en]
-# The functional file also leaves setup through the scan ports untimed, which would drop their setup
-# arcs from the view.
+# The top's functional file also leaves setup through its scan ports untimed, which would drop their
+# setup arcs from the view.
 unset_path_exceptions -setup -from [get_ports {scan_in[*]}]
 unset_path_exceptions -setup -to [get_ports {scan_out[*]}]
 
 # PARASITICS
-# HANDOFF_SPEF=placement takes the placement estimate, for a database that has not been routed yet.
+# placement takes the placement estimate, for a database that has no routes yet.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$spef eq "placement"} {
-  if {$corner eq "slow"} {
-    estimate_parasitics -placement -spef_file $out/$design.spef
-  } else {
-    estimate_parasitics -placement
-  }
+  estimate_parasitics -placement
 } else {
   read_spef $spef
-  if {$corner eq "slow"} {
-    file copy -force $spef $out/$design.spef
-  }
+  set_propagated_clock [all_clocks]
 }
-set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
