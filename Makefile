@@ -221,7 +221,7 @@ signoff: slice-final top-partition-views top-final
 	failed=""; \
 	signoff run signoff/recovery_slice.toml -j $(SIGNOFF_CORES) || failed="$$failed recovery_slice"; \
 	signoff run signoff/timing_recovery.toml -j $(SIGNOFF_CORES) || failed="$$failed timing_recovery"; \
-	for check in flat-timing partition-contexts layout-figures sim-reset-x sim-scan-slice sim-scan-top; do \
+	for check in flat-timing partition-contexts pin-registers layout-figures sim-reset-x sim-scan-slice sim-scan-top; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

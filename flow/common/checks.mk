@@ -36,7 +36,7 @@ define flat_sessions
 	cat $(FLAT_OUT)/flat_summary.txt
 endef
 
-.PHONY: flat-timing partition-contexts layout-figures flat-placed
+.PHONY: flat-timing partition-contexts layout-figures flat-placed pin-registers
 
 flat-timing:
 	rm -f $(FLAT_OUT)/flat_summary.txt
@@ -48,6 +48,15 @@ FLAT_CONTEXT_CORNERS ?= slow fast
 partition-contexts:
 	$(call flat_sessions,func,$(FLAT_CONTEXT_CORNERS),1)
 	for corner in $(FLAT_CONTEXT_CORNERS); do head -12 $(FLAT_OUT)/contexts_func_$$corner.txt; done
+
+# PIN REGISTERS
+# Every port of the partition reaches a register of its own, on the layout that sign-off read.
+PIN_ODB ?= $(CHECKS_SIGNOFF)/recovery_slice/layout/final.odb
+
+pin-registers:
+	@mkdir -p $(CHECKS_OUT)
+	PIN_ODB=$(PIN_ODB) PIN_REPORT=$(CHECKS_OUT)/pin_registers.txt \
+	  openroad -no_splash -no_init -threads $(CHECKS_THREADS) -exit $(CHECKS_ROOT)/scripts/pin_registers.tcl
 
 # LAYOUT FIGURES
 LAYOUT_SLICE_ODB ?= $(CHECKS_SIGNOFF)/recovery_slice/layout/final.odb
