@@ -42,7 +42,8 @@
       "+test=loop_step +measure=loop_latency",
       "+test=core_reset +case=workload",
       "+test=axi_reset +case=workload",
-      "+test=registers +case=workload"
+      "+test=registers +case=workload",
+      "+test=first_word"
     ]
   },
   "spec": "doc/specification.rst",

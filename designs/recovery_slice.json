@@ -31,8 +31,9 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "instance": "dut.u_slice_x0",
+    "defines": ["SLICE_PORTS"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=first_word", "+test=slice_ports"]
   },
   "spec": "doc/specification.rst",
   "model": "model/recovery_model.py",

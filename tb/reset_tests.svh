@@ -307,3 +307,52 @@ task automatic run_axi_reset();
   $display("axi reset: rearmed %0d cycles after the reset", tick - reset_tick);
   finish_case();
 endtask
+
+// FIRST WORD AFTER RESET
+// Noise words are valid on cd_data from two cycles before the release on.
+// The partitions drop every word up to cnt = 1, so eq_valid must stay low for
+// them, and the words from cnt = 2, the first input cycle that the partitions
+// write, are compared against the reset set.
+localparam int FIRST_WORD_ROWS = 24;
+
+task automatic run_first_word();
+  int release_tick;
+  int first_tick;
+
+  axi_lock();
+  @(negedge clk);
+  rst_n = 1'b0;
+  axi_rst_n = 1'b0;
+  check_from_tick = MAX_TICKS;
+  set_ready_rule(tick + 4, MAX_TICKS, READY_LOW);
+  repeat (6) @(negedge clk);
+
+  // words planned before the release
+  release_tick = tick + 2;
+  first_tick = release_tick + 4;
+  for (int t = release_tick - 2; t < first_tick + FIRST_WORD_ROWS; t++) row_at_tick[t] = NOISE_ROW;
+  for (int t = first_tick; t < first_tick + FIRST_WORD_ROWS; t++) data_rule[t] = RULE_RESET_SET;
+  wait_tick(release_tick);
+  rst_n = 1'b1;
+  axi_rst_n = 1'b1;
+  check_from_tick = first_tick;
+  for (int t = check_from_tick; t < check_from_tick + LATENCY; t++) valid_mode[t] = MODE_LOW;
+  set_ready_rule(release_tick + 2, release_tick + 3, READY_ANY);
+  set_ready_rule(release_tick + 4, MAX_TICKS, READY_HIGH);
+  while (!core_sync_out) @(negedge clk);
+  cnt_base_tick = tick;
+  if (tick_of_cnt(2) != first_tick)
+    fail($sformatf("first word: cnt 2 falls in tick %0d, planned %0d", tick_of_cnt(2), first_tick));
+  while (!axi_sync_out) axi_slot();
+  axi_unlock();
+
+  // The reference interpolator reads sent_valid, and the dropped words must
+  // count as zero there.
+  while (tick <= first_tick) @(negedge clk);
+  for (int t = release_tick - 2; t < first_tick; t++) sent_valid[t] = 1'b0;
+
+  wait_tick(first_tick + FIRST_WORD_ROWS + LATENCY + 8);
+  if (compared_words != FIRST_WORD_ROWS)
+    fail($sformatf("first word: %0d output words compared, expected %0d", compared_words, FIRST_WORD_ROWS));
+  $display("first word: %0d words from cnt 2 compared against the reset set", compared_words);
+endtask

@@ -785,6 +785,9 @@ module timing_recovery_tb;
   `include "reset_tests.svh"
   `include "register_tests.svh"
   `include "detector_tests.svh"
+`ifdef SLICE_PORTS
+  `include "slice_port_tests.svh"
+`endif
 
   // MAIN
   initial begin
@@ -813,6 +816,10 @@ module timing_recovery_tb;
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "registers": run_registers();
+      "first_word": run_first_word();
+`ifdef SLICE_PORTS
+      "slice_ports": run_slice_ports();
+`endif
       "workload": begin
         start_case();
         finish_case();
