@@ -102,14 +102,30 @@ slice-eco: slice-finish
 	  cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO)/6_final.sdc && \
 	  $(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds,$(SLICE_ECO_SETTINGS))
 
+# A short or spacing error that the detailed router left gets new wires for its nets on the ECO's
+# database (flow/common/route_eco.tcl), in the flow variant reroute. With nothing left to mend, the
+# database passes through unchanged.
+SLICE_REROUTE := $(SLICE_WORK)/results/asap7/recovery_slice/reroute
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/recovery_slice/base
+
+slice-reroute: slice-eco
+	$(call slice_stage,reroute,$(SLICE_STAMPS)/eco $(CURDIR)/flow/common/route_eco.tcl,\
+	  mkdir -p $(SLICE_REROUTE) && \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=reroute \
+	    ROUTE_ECO_ODB=$(SLICE_ECO)/6_final.odb ROUTE_ECO_DRC=$(SLICE_REPORTS)/5_route_drc.rpt \
+	    ROUTE_ECO_OUTPUT=$(SLICE_REROUTE)/6_1_fill.odb ROUTE_ECO_REPORT=$(SLICE_REPORTS)/reroute_drc.rpt && \
+	  cp $(SLICE_ECO)/6_final.sdc $(SLICE_REROUTE)/6_1_fill.sdc && \
+	  cp $(SLICE_ECO)/6_final.sdc $(SLICE_REROUTE)/6_final.sdc && \
+	  $(SLICE_ORFS) FLOW_VARIANT=reroute do-6_report do-gds)
+
 # The files that sign-off reads: the synthesized netlist, the final database
 # and the GDS.
-slice-final: slice-eco
+slice-final: slice-reroute
 	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/results/synth.v
-	cp $(SLICE_ECO)/6_final.odb $(SLICE_WORK)/results/final.odb
-	cp $(SLICE_ECO)/6_final.gds $(SLICE_WORK)/results/final.gds
+	cp $(SLICE_REROUTE)/6_final.odb $(SLICE_WORK)/results/final.odb
+	cp $(SLICE_REROUTE)/6_final.gds $(SLICE_WORK)/results/final.gds
 
-.PHONY: slice-cts slice-grt slice-route slice-finish slice-eco slice-final slice-clock-report
+.PHONY: slice-cts slice-grt slice-route slice-finish slice-eco slice-reroute slice-final slice-clock-report
 
 slice-clock-report: slice-cts
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_report \

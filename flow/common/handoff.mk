@@ -7,9 +7,9 @@ HANDOFF_THREADS ?= 2
 # sign-off's parasitics folder does). The top's GDS is the flow's own, with the partition cells empty.
 # Each level's final database is its ECO variant's where the flow has one.
 HANDOFF_TOP_FINAL := $(or $(TOP_ECO),$(TOP_RESULTS))
-HANDOFF_SLICE_ODB ?= $(SLICE_ECO)/6_final.odb
-HANDOFF_SLICE_SPEF ?= $(SLICE_ECO)/6_final.spef
-HANDOFF_SLICE_GDS ?= $(SLICE_ECO)/6_final.gds
+HANDOFF_SLICE_ODB ?= $(SLICE_REROUTE)/6_final.odb
+HANDOFF_SLICE_SPEF ?= $(SLICE_REROUTE)/6_final.spef
+HANDOFF_SLICE_GDS ?= $(SLICE_REROUTE)/6_final.gds
 HANDOFF_TOP_ODB ?= $(HANDOFF_TOP_FINAL)/6_final.odb
 HANDOFF_TOP_SPEF ?= $(HANDOFF_TOP_FINAL)/6_final.spef
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_FINAL)/6_final.gds

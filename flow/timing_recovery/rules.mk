@@ -38,10 +38,10 @@ TOP_SDC := $(TOP_FLOW)/flow.sdc $(TOP_ROOT)/constraints/timing_recovery.func.sdc
 TOP_SCAN := $(TOP_ROOT)/flow/common/scan.tcl
 
 # PARTITION VIEWS
-# Written from the partition's final database after its ECO, or from its placed one while no routed one
+# Written from the partition's final database after its ECOs, or from its placed one while no routed one
 # exists.
 TOP_SLICE_RESULTS := $(TOP_ROOT)/build/recovery_slice/results/asap7/recovery_slice/base
-TOP_SLICE_ODB ?= $(firstword $(wildcard $(TOP_SLICE_RESULTS)/../eco/6_final.odb $(TOP_SLICE_RESULTS)/3_place.odb))
+TOP_SLICE_ODB ?= $(firstword $(wildcard $(TOP_SLICE_RESULTS)/../reroute/6_final.odb $(TOP_SLICE_RESULTS)/3_place.odb))
 TOP_VIEWS := $(TOP_WORK)/partition
 
 .PHONY: top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-eco top-final \
@@ -85,7 +85,7 @@ top-place: top-gpl
 
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_STAMPS)/place $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/far_sinks.tcl \
-	  $(TOP_FLOW)/balance_axi_clock.tcl $(TOP_ROOT)/flow/common/clock_report.tcl $(TOP_SDC),\
+	  $(TOP_FLOW)/balance_axi_clock.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_ROOT)/flow/common/clock_report.tcl $(TOP_SDC),\
 	  $(TOP_ORFS) do-cts)
 
 top-grt: top-cts
