@@ -98,7 +98,15 @@ export SKIP_BUFFER_REMOVAL = 1
 # Repair waits for the tree, so that it sees the port budgets at the mean clock arrival (cts_post.tcl).
 # With M5's wire resistance and buffers at most 60 um apart, the tree on the placed top of the fifth run
 # had 81 ps of skew at SS, against 140 with the platform's estimate (runs/timing_recovery_sixth.rst).
+# clock_trunk.tcl places buffered trunks for clk and axi_clk, the tree builder grows only the leaves
+# below their taps, and every tap is then delayed to the partitions. A BUFx16f stage every 89 um of M5
+# took 53 ps at SS on the eighth run's placed top, and BUFx24 every 118 or 177 um took the same 0.6 ps
+# per um, so the pitch stays at 100 um. On that database the trunk took the skew from 98.9 to 63.8 ps
+# at SS and axi_clk to within 7.1 ps of the west clk registers at both corners (the specification's
+# clock plan). CLOCK_TRUNK = 0 gives the stock tree.
 export PRE_CTS_TCL = $(HOOKS)/cts_pre.tcl
+export CLOCK_TRUNK ?= 1
+export CLOCK_TRUNK_PITCH = 100
 export CTS_BUF_DISTANCE = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/cts_post.tcl
