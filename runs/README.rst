@@ -307,3 +307,36 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - -
      - timing_recovery_eighth.rst
+   * - clock trunk, first attempt (CTS stage only)
+     - scratch copy
+     - timing_recovery
+     - clock tree
+     - -139.2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_clock_trunk.rst
+   * - clock trunk, second attempt (CTS stage only)
+     - scratch copy
+     - timing_recovery
+     - clock tree
+     - +0.4
+     - -
+     - -12.8
+     - -
+     - -
+     - -
+     - timing_recovery_clock_trunk.rst
+   * - timing_recovery, new outline with repeater stations (stopped)
+     - 909881a
+     - timing_recovery
+     - global routing
+     - -64.4
+     - -
+     - -
+     - -
+     - -
+     - 4,288 placed
+     - timing_recovery_ninth.rst
