@@ -353,3 +353,72 @@ open until the top of the current RTL is routed.
        only, where the 1 GHz functional period would otherwise apply; the
        sign-off modes time shift at 10 ns with their own case analysis.
      - ``signoff`` slack in mode shift
+
+Review of the clock trunk
+-------------------------
+
+The top's clock plan was changed from the stock tree to buffered trunks with a
+tap per column (specification, "Clocks, resets and test"). A reviewer with only
+the requirements, the plan and the new clock plan worked cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the trunk off by default, a clean ``make signoff`` builds the
+       stock tree, and sign-off judges a tree that is not the planned one.
+     - serious
+     - The trunk is the flow's default (``CLOCK_TRUNK = 1``); the stock tree
+       needs an explicit override.
+     - the tenth top run's CTS log and clock report
+   * - C2
+     - Shared trunk buffers drive two or three 89 um branches at different
+       depths, about 19 ps at SS per extra branch, so columns 2 and 3 can
+       reach their partitions up to 38 ps after column 0 (21 ps at FF), which
+       a budget that takes the columns as equal hides on the links.
+     - moderate
+     - Open. The partition taps get no delay buffers, so the spread is
+       measured after routing rather than corrected.
+     - ``make top-clock-report`` and flat hold on the link inputs at FF
+   * - C3
+     - A spine tap's path scales by 1.8 from FF to SS and the partition's
+       insertion delay by 1.4, so column 2 lands 6 ps early at SS and 26 ps
+       late at FF, and the ``ctrl_*`` and ``rst`` inputs need about 48 ps of
+       hold margin at FF against the 22 ps a shared latency assumes.
+     - moderate
+     - Open. Delay by wire instead of buffers was proposed and not tried.
+     - ``make partition-contexts`` and flat hold at FF
+   * - C4
+     - The gate branches split from the trunk after two stages and are
+       delayed by cells, so at FF their registers can arrive up to 34 ps
+       early against column 0's spine registers, with 50 ps of OCV at SS.
+     - moderate
+     - Open. Splitting the gate branches off deeper was proposed and not
+       tried.
+     - flat hold at FF
+   * - C5
+     - The delay-buffer count can be read as the smallest single-corner
+       error, which would leave axi_clk 59.7 ps from the west clk registers.
+     - moderate
+     - The count minimizes the larger of the two corners' errors, and the
+       measured offset is reported after routing.
+     - ``make top-clock-report``
+   * - C6
+     - The trunk is costed with M5's resistance, but M5 runs north to south,
+       so the trunk routes on M4 or M6, and a 10% difference in RC over 353
+       um moves a column by about 21 ps.
+     - moderate
+     - Open. The routed latency per tap is the measure.
+     - ``make top-clock-report``
+   * - C7
+     - The chip team is not told the latency at which the port budgets count
+       (about 650 ps at SS, 390 to 437 ps at FF).
+     - minor
+     - The integration notes give the routed mean arrival per corner.
+     - integration notes
