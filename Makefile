@@ -165,10 +165,10 @@ endef
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 slice-picture: slice-final
-	$(call layout_picture,$(SLICE_RESULTS)/6_final.odb,runs/recovery_slice.png)
+	$(call layout_picture,$(SLICE_WORK)/results/final.odb,runs/recovery_slice.png)
 
 top-picture: top-final
-	$(call layout_picture,$(TOP_RESULTS)/6_final.odb,runs/timing_recovery.png)
+	$(call layout_picture,$(TOP_WORK)/results/final.odb,runs/timing_recovery.png)
 
 # UNIT TABLES
 # The specification's tables of cells by unit, from a synthesis of each level that keeps every module.

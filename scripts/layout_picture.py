@@ -10,9 +10,14 @@ STYLE = {
     "die": (0x000000, 0, "die"),
     "tap": (0xb0b0b0, 1, "taps"),
     "cell": (0x3a78c3, 1, "standard cells"),
+    "repeater": (0x16a085, 0, "repeater stations"),
+    "clock": (0x8e44ad, 0, "clock tree"),
+    "trunk": (0xff00ff, 0, "clock trunk and taps"),
     "macro": (0xc0392b, 1, "macros"),
     "pin": (0xe6a100, 1, "pins"),
 }
+
+MARKED = {"repeater", "clock", "trunk"}
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -24,6 +29,10 @@ with open(boxes_file) as handle:
         kind, *numbers = line.split()
         x0, y0, x1, y1 = (float(value) for value in numbers)
         box = db.DBox(x0, y0, x1, y1)
+        # Buffers of the clock and the stations are a few um wide, so they are drawn at least 3 um
+        # across to show at the picture's scale.
+        if kind in MARKED:
+            box = box.enlarged(max(0.0, (3.0 - box.width()) / 2), max(0.0, (3.0 - box.height()) / 2))
         if kind == "die":
             top.shapes(layers[kind]).insert(db.DPath([db.DPoint(x0, y0), db.DPoint(x1, y0), db.DPoint(x1, y1),
                                                       db.DPoint(x0, y1), db.DPoint(x0, y0)], 0.4))
