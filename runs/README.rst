@@ -340,3 +340,14 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - 4,288 placed
      - timing_recovery_ninth.rst
+   * - recovery_slice, 53% outline and own pin registers
+     - ca5d0ac
+     - recovery_slice
+     - GDS, ECO and reroute, sign-off
+     - +2.6
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 5,713
+     - recovery_slice_fourth_routed.rst
