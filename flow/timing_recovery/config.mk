@@ -102,10 +102,13 @@ export SKIP_BUFFER_REMOVAL = 1
 # below their taps, and every tap is then delayed to the partitions. A BUFx16f stage every 89 um of M5
 # took 53 ps at SS on the eighth run's placed top, and BUFx24 every 118 or 177 um took the same 0.6 ps
 # per um, so the pitch stays at 100 um. On that database the trunk took the skew from 98.9 to 63.8 ps
-# at SS and axi_clk to within 7.1 ps of the west clk registers at both corners (the specification's
-# clock plan). CLOCK_TRUNK = 0 gives the stock tree.
+# at SS and axi_clk to within 7.1 ps of the west clk registers at both corners. On the tenth run's
+# new outline, after global routing, its stages took 70 to 100 ps and hold repair filled the combine
+# paths from the partitions with buffers (setup -205 ps against -64 ps with the stock tree), so the
+# stock tree is the default again (runs/timing_recovery_clock_trunk.rst). CLOCK_TRUNK = 1 gives the
+# trunk.
 export PRE_CTS_TCL = $(HOOKS)/cts_pre.tcl
-export CLOCK_TRUNK ?= 1
+export CLOCK_TRUNK ?= 0
 export CLOCK_TRUNK_PITCH = 100
 export CTS_BUF_DISTANCE = 60
 export SKIP_CTS_REPAIR_TIMING = 1
