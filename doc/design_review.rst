@@ -374,9 +374,10 @@ the requirements, the plan and the new clock plan worked cases through it.
      - With the trunk off by default, a clean ``make signoff`` builds the
        stock tree, and sign-off judges a tree that is not the planned one.
      - serious
-     - The trunk is the flow's default (``CLOCK_TRUNK = 1``); the stock tree
-       needs an explicit override.
-     - the tenth top run's CTS log and clock report
+     - Open. The trunk was the flow's default for the tenth top run, which
+       missed setup by 205 ps after global routing, so the stock tree is the
+       default again and the top is signed off with it.
+     - runs/timing_recovery_clock_trunk.rst
    * - C2
      - Shared trunk buffers drive two or three 89 um branches at different
        depths, about 19 ps at SS per extra branch, so columns 2 and 3 can

@@ -351,3 +351,14 @@ Figures that rest on the SRAM abstracts are estimates.
      - 0
      - 5,713
      - recovery_slice_fourth_routed.rst
+   * - timing_recovery, clock trunk on the new outline (stopped)
+     - 8a8740d
+     - timing_recovery
+     - global routing
+     - -205.4
+     - -54.1
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_clock_trunk.rst

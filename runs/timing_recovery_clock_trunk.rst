@@ -105,7 +105,8 @@ stronger and fewer stages do not move the taps. The changes:
      - 343
      - 388
 
-The trunk is now the flow's default (``CLOCK_TRUNK``). What it leaves:
+The trunk then became the flow's default (``CLOCK_TRUNK``) for the tenth
+run. What it left on the eighth run's database:
 
 - A delay buffer adds 1.8 times as much at SS as at FF, and the view's
   insertion delay only 1.4 times, so whole buffers can't hold a partition
@@ -116,4 +117,52 @@ The trunk is now the flow's default (``CLOCK_TRUNK``). What it leaves:
   hold at FF.
 - The mean latency is 53 ps longer than the stock tree's at SS.
 
-The routed figures are in the tenth run's record.
+Third attempt: the tenth top run
+--------------------------------
+
+The tenth run built the new outline (757.656 x 164.240 um) with the repeater
+stations and the second attempt's trunk. After the tree the figures looked
+like the trial's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree, SS / FF (ps)
+     - ninth run, stock tree
+     - tenth run, trunk
+   * - clk mean, skew (top registers)
+     - 685.1, 110.8 / 458.5, 89.5
+     - 721.8, 81.9 / 453.8, 55.5
+   * - axi_clk mean minus the west clk registers' mean
+     - 
+     - +18.8 / +4.9
+
+After global routing the trunk's stages took 70 to 100 ps each at SS with the
+global route's parasitics, against 53 ps at placement, and hold repair put 743
+buffers into paths at the partitions' outputs, among them the carry chains of
+the combine tree. Setup after the repair at global routing was -205.4 ps
+(``u_detector.power[35]``), against -64.4 ps in the ninth run with the stock
+tree. The worst path, with placement parasitics on the globally routed
+database:
+
+::
+
+   Startpoint: u_slice_y2 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_combine_line_a.column[59]$_DFF_P_
+     753.4 ^ clk_tap_partition_2/Y
+    1072.9 v u_slice_y2/sums_line[0] (recovery_slice)
+    ... 9 hold buffers among 18 MAJx2 of the carry chain ...
+    1996.4   data arrival time
+    1790.2 ^ u_combine_line_a.column[59]$_DFF_P_/CLK
+    -239.8   slack (VIOLATED)
+
+The partitions' sums launch at the column's partition tap and are captured by
+combine registers behind the column's spine tap, five delay buffers and a
+three-level leaf tree. Paths from the nearest partitions were then short
+against that capture clock, and their hold buffers lengthened the carry chain
+that the far partitions' sums also use.
+
+The run was stopped at the start of detailed routing, and the stock tree is
+the default again. What a fourth attempt needs: the combine registers on the
+partitions' own tap level (or the partition taps delayed with them), and the
+trunk's stage delay measured with the global route's parasitics.
