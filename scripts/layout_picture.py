@@ -29,10 +29,13 @@ with open(boxes_file) as handle:
         kind, *numbers = line.split()
         x0, y0, x1, y1 = (float(value) for value in numbers)
         box = db.DBox(x0, y0, x1, y1)
-        # Buffers of the clock and the stations are a few um wide, so they are drawn at least 3 um
-        # across to show at the picture's scale.
+        if kind == "die":
+            marked_size = max(x1 - x0, y1 - y0) / 250
+        # Buffers of the clock and the stations are a few um wide, so they are drawn at least a
+        # 250th of the die across to show at the picture's scale.
         if kind in MARKED:
-            box = box.enlarged(max(0.0, (3.0 - box.width()) / 2), max(0.0, (3.0 - box.height()) / 2))
+            box = box.enlarged(max(0.0, (marked_size - box.width()) / 2),
+                               max(0.0, (marked_size - box.height()) / 2))
         if kind == "die":
             top.shapes(layers[kind]).insert(db.DPath([db.DPoint(x0, y0), db.DPoint(x1, y0), db.DPoint(x1, y1),
                                                       db.DPoint(x0, y1), db.DPoint(x0, y0)], 0.4))
