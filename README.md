@@ -18,7 +18,7 @@ mirrored pairs on a top spine (`timing_recovery`).
 
 The partition is signed off (SIGNOFF PASS, and PASS with `--release`) on its
 53% outline of 173.664 x 69.120 um. The top on the new outline of 757.656 x
-164.240 um @TOPSTATE@ The figures below come from the RTL of commit `ceec435`,
+164.240 um has been placed, its clock tree built and globally routed (runs/timing_recovery_ninth.rst); the latest top with a whole sign-off is still the eighth run on the old outline (SIGNOFF OPEN), whose figures stand below where no newer one exists. The figures below come from the RTL of commit `ceec435`,
 the partition flow of commit `ca5d0ac` and the top flow of commit
 `e2afb59`, with the runs named beside them.
 
@@ -37,11 +37,11 @@ the partition flow of commit `ca5d0ac` and the top flow of commit
 | Clock skew over the top's registers at SS | | 88.7 ps routed (sign-off), 98.9 ps after the tree | runs/timing_recovery_eighth.rst |
 | axi_clk against the west-end clk registers | within 30 ps | +39.5 ps at SS, -21.2 ps at FF, routed (miss) | `make top-clock-report`, runs/timing_recovery_eighth.rst |
 | Partition cells | about 25,000 (planned size now 41,000) | 40,845 after synthesis (four taps), 47,466 routed | runs/recovery_slice_fourth_routed.rst |
-| Top's own cells | about 14,000 (planned size now 26,000) | 25,727 after synthesis, @TOPCELLS@ | @TOPREC@ |
+| Top's own cells | about 14,000 (planned size now 26,000) | 25,727 after synthesis, 33,595 placed (eighth run) | runs/timing_recovery_eighth.rst |
 | Partition outline | 11,700 to 12,300 um2 | 12,004 um2 (173.664 x 69.120 um) | runs/recovery_slice_fourth_routed.rst |
-| Top outline | at most 128,000 um2 | 124,437 um2 (757.656 x 164.240 um) | @TOPREC@ |
+| Top outline | at most 128,000 um2 | 124,437 um2 (757.656 x 164.240 um), placed and globally routed; the last signed-off top had 131,580 um2 | runs/timing_recovery_ninth.rst |
 | Partition utilization, routed | 53% | 55.0% (sign-off), 54.5% (`make layout-figures`) | runs/recovery_slice_fourth_routed.rst |
-| Channels between partitions | at most 12 um | @CHANNELS@ | `make layout-figures` on @TOPRUN@ |
+| Channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures` on the eighth top |
 | Strip aspect ratio | about 4.5 | 4.61 (757.7 x 164.2 um, 20 um spine) | specification, floorplan |
 | SLVT share, partition | at most 25% | 24.0% of the cells after the ECO (11,391 of 47,466) | runs/recovery_slice_fourth_routed.rst |
 | Static IR drop, partition | 0.4% | 0.333%, estimate | runs/recovery_slice_fourth_routed.rst |
@@ -91,11 +91,14 @@ model's tests, the partition through global placement with its gate (which
 also traces the four scan chains), the early checks of both levels and the
 four-state reset run.
 
-@TOPSTATUS@
-
 Open, each in `signoff/pending` with its figure:
 
-@TOPOPEN@
+- Top sign-off on the eighth run (SIGNOFF OPEN with every miss listed): 114
+  pins over the slew limit on long top nets, one load 3% over its limit, setup
+  -7.7 ps at SS, hold -2.5 ps at FF and a VDD drop of 2.629% against 2.6%; the
+  outline goal is met only by the new outline, which is not yet routed.
+- Flat timing and the budgets in the eight contexts, and axi_clk against the
+  west-end clk registers, as measured on the eighth run.
 - The partition's budgets were not derived again from a routed top and closed
   against: its inputs still take hold buffers, because the budgets count from
   a reference register near the mean clock while the pin registers are clocked
