@@ -21,15 +21,19 @@ Figures below name the run that gave them:
    * - third partition run
      - "recovery_slice: clock buffer flavours and the SLVT share in the ECO",
        with its sign-off
+   * - fourth partition run
+     - "recovery_slice: the 53% outline with a register of its own at every
+       pin", with its sign-off
    * - hand-off views
      - ``make handoff`` on the saved databases of those two runs, with the
        top's SPEF and GDS remade from its database by the flow's own
        extraction and GDS step, since the run kept neither
 
-The coming runs shrink the partition to 173.664 x 69.120 um and the strip to
-about 757.7 x 164.2 um, and bring a new clock trunk. Every figure of outline,
-pin position, clock latency, power and drop below is therefore from the run
-named beside it and will change.
+The partition now has its 53% outline of 173.664 x 69.120 um (fourth
+partition run), and the strip follows at 757.656 x 164.240 um. The top on that
+outline has no sign-off yet, so every figure of the top's timing, clocks,
+power and drop below is from the eighth top run on the old outline and will
+change.
 
 Hand-off files
 --------------
@@ -77,15 +81,15 @@ Placement
      - Value
      - Run
    * - strip outline
-     - 761.112 x 172.880 um
-     - eighth top run
+     - 757.656 x 164.240 um (761.112 x 172.880 um in the eighth top run)
+     - the new outline, from the partition's
    * - orientation
      - R0, north edge to CD compensation, south edge to the MIMO equalizer,
        no pins on the east edge
      -
    * - partition outline
-     - 174.528 x 73.440 um
-     - third partition run
+     - 173.664 x 69.120 um
+     - fourth partition run
    * - partitions
      - ``u_slice_x0`` .. ``u_slice_x3`` R0 above the spine, ``u_slice_y0`` ..
        ``u_slice_y3`` MX below it, column 0 at the west end
@@ -318,8 +322,8 @@ period outside the strip on each side.
      - chain i of partition k, in the order ``x0`` .. ``x3``, ``y0`` ..
        ``y3``
      - ``clk``
-     - 487 or 488 (1,951 per partition)
-     - third partition run
+     - 527 or 528 (2,111 per partition)
+     - fourth partition run
    * - 32, 33
      - the top's ``clk`` flops
      - ``clk``
