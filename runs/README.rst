@@ -362,3 +362,14 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - -
      - timing_recovery_clock_trunk.rst
+   * - timing_recovery, new outline with the stock tree, signed off
+     - e2afb59
+     - timing_recovery
+     - GDS, ECO, sign-off
+     - -46.4
+     - -5.50
+     - -6.5
+     - 0
+     - 0
+     - 4,895
+     - timing_recovery_eleventh.rst
