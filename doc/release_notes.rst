@@ -10,10 +10,10 @@ partitions on a top spine in ASAP7 at 1.0 GHz, with the hand-off files of both
 levels. The figures below are those of the latest runs and will be replaced by
 the final run's. Each names its run:
 
-- eighth top run: the record "timing_recovery: link registers at their links'
-  middles" and its sign-off
-- third partition run: the record "recovery_slice: clock buffer flavours and
-  the SLVT share in the ECO" and its sign-off
+- eleventh top run: the record "timing_recovery: the new outline, routed and
+  signed off with the stock tree" and its sign-off
+- fourth partition run: the record "recovery_slice: the 53% outline with a
+  register of its own at every pin" and its sign-off
 
 Contents
 ~~~~~~~~
@@ -26,9 +26,9 @@ Contents
    * - RTL of both levels
      - frozen at commit ``ceec435``, four taps, 169 cycles of latency
    * - partition layout
-     - flow of commit ``be7969f``, third partition run
+     - flow of commit ``ca5d0ac``, fourth partition run
    * - top layout
-     - flow of commit ``78d0277``, eighth top run
+     - flow of commit ``e2afb59``, eleventh top run
    * - hand-off files of both levels
      - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of the
        functional and shift modes, and a manifest (``make handoff``)
@@ -51,15 +51,17 @@ Sign-off state
      - Verdict
      - Run
    * - ``recovery_slice``
-     - SIGNOFF PASS, 27 checks passing; setup +3.2 ps at SS, hold +12.6 ps
-       at FF
-     - third partition run
+     - SIGNOFF PASS, 28 checks, and PASS with ``--release`` (29 checks);
+       setup +2.6 ps at SS, hold +16.3 ps at FF, on the 53% outline of
+       173.664 x 69.120 um
+     - fourth partition run
    * - ``timing_recovery``
-     - SIGNOFF OPEN, 26 checks passing (among them drc, lvs, levels, clocks
-       and routing), electrical, slack and ir open
-     - eighth top run
+     - routed on 757.656 x 164.240 um and run through the whole sign-off,
+       with setup, hold, slew and port skew open
+     - eleventh top run
 
-Only SIGNOFF PASS is signed off, so the top is not yet signed off.
+Only SIGNOFF PASS is signed off, so the top is not yet signed off, and no
+release commit has been tagged.
 
 Open items
 ~~~~~~~~~~
@@ -70,47 +72,37 @@ Open items
    * - Item
      - Figure
      - Run
-   * - partition outline
-     - 12,817 um2 (174.528 x 73.440 um) against 11,700 to 12,300 um2; the
-       next run builds 173.664 x 69.120 um (12,004 um2)
-     - third partition run
-   * - top outline
-     - 131,580 um2 (761.112 x 172.880 um) against at most 128,000 um2; the
-       new partition gives 757.656 x 164.240 um (124,437 um2)
-     - eighth top run
    * - setup at SS
-     - -7.7 ps on 3 of 9,272 endpoints (``u_slice_x1/sums_line[19]`` into
-       ``u_combine_line_b.column[39]``)
-     - eighth top run
+     - -46.4 ps on 161 of 9,272 endpoints (``bw_data[29]`` into
+       ``u_window_queue.queue_length[21]``)
+     - eleventh top run
    * - hold at FF
-     - -2.5 ps on 3 of 9,302 endpoints (``bw_valid`` into
-       ``u_window_queue.queue_length[50]``)
-     - eighth top run
-   * - slew and load
-     - 114 pins over the 320 ps limit at SS (36 at TT, 20 at FF), worst 520
-       ps; ``place10668/Y`` at 94.74 fF against 92.16 fF
-     - eighth top run
-   * - static drop of the top
-     - VDD 2.629% (18.4 mV) against the top's 2.6% share
-     - eighth top run
+     - -6.5 ps on 6 of 9,302 endpoints in both modes (inside the detector)
+     - eleventh top run
+   * - slew
+     - 35 pins over the 320 ps limit at SS, worst 783 ps at a repeater
+       station's input
+     - eleventh top run
+   * - port skew
+     - 56.0 ps against 50 ps at one register of the valid delay line
+     - eleventh top run
    * - flat timing over both levels
-     - setup -146.4 ps at SS on 41 endpoints, hold -10.8 ps at FF on 19
+     - setup -41.7 ps at SS on 162 endpoints, hold -10.8 ps at FF on 7
        endpoints (``make flat-timing``)
-     - eighth top run
-   * - partition budgets in the eight contexts
-     - 38 pins miss at SS (worst -78.2 ps), 91 at FF (worst input hold -35.8
-       ps) (``make partition-contexts``)
-     - eighth top run
+     - eleventh top run
    * - axi_clk against the west-end ``clk`` registers
-     - +39.5 ps at SS and -21.2 ps at FF against 30 ps (``make
+     - -13.8 ps at SS and -61.5 ps at FF against 30 ps (``make
        top-clock-report``)
-     - eighth top run
+     - eleventh top run
+   * - partition budgets in the eight contexts
+     - see the eleventh run's record (``make partition-contexts``)
+     - eleventh top run
 
 Limits of the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAM banks have a typical timing view and a LEF abstract only. Paths
-  through them, power (37.4 mW per partition, 318.5 mW for the strip) and the
+  through them, power (38.0 mW per partition, 326.2 mW for the strip) and the
   static drop are estimates, and the banks are empty cells in both GDS files.
 - The drop rests on the bump plan that the integration notes propose.
 - The timing views hold ``test_mode`` low, so the reset bypass of the shift
@@ -122,13 +114,9 @@ Limits of the hand-off
 Not run
 ~~~~~~~
 
-- ``make handoff`` on a top routed by the flow. It ran on the saved databases
-  of the eighth top run and the third partition run, with the top's SPEF and
-  GDS remade from its database, since the run kept neither.
+- ``make handoff`` on the eleventh top. It ran on the saved databases of the
+  eighth top run and the third partition run.
 - ``make signoff`` as one target from a clean checkout.
-- The top's ECO stage on the routed database.
-- ``signoff run --release`` (the release bars) at either level.
-- The new outlines and the new clock trunk, which change every outline, pin
-  position, clock, power and drop figure above.
+- ``signoff run --release`` at the top, which cannot pass while items are open.
 - A drop analysis with the chip's own bump map, and DRC and LVS with the
   banks' layout.

@@ -153,3 +153,29 @@ flat and hierarchical setup now differ by less than 5 ps at the worst
 endpoint. Flat hold at FF reads 4.3 ps worse than sign-off's on a path from a
 partition's partial sums into a combine register, which the partition's fast
 view does not show.
+
+Mutants at the top
+------------------
+
+The top's mutant run keeps 28 of 30 (control 20 of 20). The two survivors are
+equivalent at the top's ports in functional mode:
+
+- Mutant 7 makes ``primed`` of the delay line in ``u_slice_y1`` compare the
+  write pointer with 161 instead of 160, so slot 0 is read as zero one cycle
+  later. Slot 0 is written in the first cycle after reset from the input
+  register, which the same reset clears together with ``in_valid``, so the word
+  in slot 0 is zero in every input sequence, with or without ``test_mode``, and
+  the mutant replaces zero with zero. The equivalence proof could not show it
+  because the register-file instance is cut out and its read data is free.
+  A build with ``primed`` late in all eight partitions passed every bench run,
+  ``first_word`` included.
+- Mutant 20 drops the carry into bit 18 of the adder for ``x + (y>>>9)`` in
+  stage 4, iteration 9 of the estimator's CORDIC. That changes ``x`` only when
+  the sum reaches 2^18 = 262,144 with both operands non-negative. Per cycle the
+  combined partials are bounded by 2 x 8 x 32,768 and 2 x 16 x 32,768, so
+  their magnitude is at most 1,172,344, and after 128 cycles and the shift by
+  10, at most 146,545. After nine iterations the worst case of
+  ``x9 + (y9>>>9)`` is 1.6468 x 146,545 plus rounding, about 241,350, and a
+  sweep of the iterations gave at most 241,327. This holds in functional mode,
+  where the accumulation stops after 128 cycles; with ``scan_en`` high the
+  gates stay open and the specification defines no function.
