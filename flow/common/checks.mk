@@ -48,6 +48,12 @@ FLAT_CONTEXT_CORNERS ?= slow fast
 partition-contexts:
 	$(call flat_sessions,func,$(FLAT_CONTEXT_CORNERS),1)
 	for corner in $(FLAT_CONTEXT_CORNERS); do head -12 $(FLAT_OUT)/contexts_func_$$corner.txt; done
+	for corner in $(FLAT_CONTEXT_CORNERS); do \
+	  grep -q '^Pins outside their budget' $(FLAT_OUT)/contexts_func_$$corner.txt || \
+	    { echo "partition-contexts: no list of pins in contexts_func_$$corner.txt"; exit 1; }; \
+	  if grep -A1 '^Pins outside their budget' $(FLAT_OUT)/contexts_func_$$corner.txt | grep -q '^  u_slice'; then \
+	    echo "partition-contexts: pins outside their budget at $$corner"; failed=1; fi; \
+	done; test -z "$$failed"
 
 # PIN REGISTERS
 # Every port of the partition reaches a register of its own, on the layout that sign-off read.
