@@ -50,7 +50,12 @@ The first run of the command gave SIGNOFF FAIL with 24 checks passing.
    OPEN  ir           1 of 2 items passed
            error drop/VDD: power.sources: ['M9', 15.7, 163.44] lies on no wire of VDD
 
-The drop check read the bump plan of the old outline, since
+With the bump plan written again and the pending list brought to this run,
+a second run of the command with ``--record`` gave SIGNOFF OPEN, 26 checks
+passing (drc, lvs, levels, goals and ir among them) and slack, clocks and
+electrical open, and renewed the recorded figures.
+
+The drop check of the first run read the bump plan of the old outline, since
 ``signoff/timing_recovery.power.toml`` is written by ``make
 top-power-sources`` from the floorplan and had not been written again. With
 the new plan the drop on VDD is 2.517% (17.6 mV, estimate), within the top's

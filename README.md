@@ -18,7 +18,10 @@ mirrored pairs on a top spine (`timing_recovery`).
 
 The partition is signed off (SIGNOFF PASS, and PASS with `--release`) on its
 53% outline of 173.664 x 69.120 um. The top on the new outline of 757.656 x
-164.240 um has been placed, its clock tree built and globally routed (runs/timing_recovery_ninth.rst); the latest top with a whole sign-off is still the eighth run on the old outline (SIGNOFF OPEN), whose figures stand below where no newer one exists. The figures below come from the RTL of commit `ceec435`,
+164.240 um is routed and has run the whole sign-off (SIGNOFF OPEN with
+every miss listed): setup -46.4 ps at SS, hold -6.5 ps at FF, 35 pins over the
+slew limit and one port register 6 ps over the port skew limit, with the
+outline goal and the drop now met. The figures below come from the RTL of commit `ceec435`,
 the partition flow of commit `ca5d0ac` and the top flow of commit
 `e2afb59`, with the runs named beside them.
 
@@ -32,24 +35,24 @@ the partition flow of commit `ca5d0ac` and the top flow of commit
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst | `model/test_acquisition.py` |
 | Core clock 1.0 GHz at SS, partition, routed | WNS 0 | +2.6 ps after the ECO (sign-off) | runs/recovery_slice_fourth_routed.rst |
 | Hold at FF, partition, routed | 0 | +16.3 ps (sign-off) | runs/recovery_slice_fourth_routed.rst |
-| Core clock 1.0 GHz at SS, top | WNS 0 | -7.7 ps on 3 endpoints (sign-off; miss) | runs/timing_recovery_eighth.rst |
-| Hold, top, routed | 0 | -2.5 ps at FF on 3 endpoints, +7.9 ps at SS (sign-off; miss) | runs/timing_recovery_eighth.rst |
-| Clock skew over the top's registers at SS | | 88.7 ps routed (sign-off), 98.9 ps after the tree | runs/timing_recovery_eighth.rst |
-| axi_clk against the west-end clk registers | within 30 ps | +39.5 ps at SS, -21.2 ps at FF, routed (miss) | `make top-clock-report`, runs/timing_recovery_eighth.rst |
+| Core clock 1.0 GHz at SS, top | WNS 0 | -46.4 ps on 161 endpoints (sign-off; miss) | runs/timing_recovery_eleventh.rst |
+| Hold, top, routed | 0 | -6.5 ps at FF on 6 endpoints (sign-off; miss) | runs/timing_recovery_eleventh.rst |
+| Clock skew over the top's registers at SS | | 199.6 ps routed (sign-off and `make top-clock-report`), 93.0 ps after the tree | runs/timing_recovery_eleventh.rst |
+| axi_clk against the west-end clk registers | within 30 ps | -13.8 ps at SS, -61.5 ps at FF, routed (miss) | `make top-clock-report`, runs/timing_recovery_eleventh.rst |
 | Partition cells | about 25,000 (planned size now 41,000) | 40,845 after synthesis (four taps), 47,466 routed | runs/recovery_slice_fourth_routed.rst |
-| Top's own cells | about 14,000 (planned size now 26,000) | 25,727 after synthesis, 33,595 placed (eighth run) | runs/timing_recovery_eighth.rst |
+| Top's own cells | about 14,000 (planned size now 26,000) | 25,727 after synthesis, 36,869 routed | runs/timing_recovery_eleventh.rst |
 | Partition outline | 11,700 to 12,300 um2 | 12,004 um2 (173.664 x 69.120 um) | runs/recovery_slice_fourth_routed.rst |
-| Top outline | at most 128,000 um2 | 124,437 um2 (757.656 x 164.240 um), placed and globally routed; the last signed-off top had 131,580 um2 | runs/timing_recovery_ninth.rst |
+| Top outline | at most 128,000 um2 | 124,437 um2 (757.656 x 164.240 um) | runs/timing_recovery_eleventh.rst |
 | Partition utilization, routed | 53% | 55.0% (sign-off), 54.5% (`make layout-figures`) | runs/recovery_slice_fourth_routed.rst |
-| Channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures` on the eighth top |
+| Channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures` on the eleventh top |
 | Strip aspect ratio | about 4.5 | 4.61 (757.7 x 164.2 um, 20 um spine) | specification, floorplan |
 | SLVT share, partition | at most 25% | 24.0% of the cells after the ECO (11,391 of 47,466) | runs/recovery_slice_fourth_routed.rst |
 | Static IR drop, partition | 0.4% | 0.333%, estimate | runs/recovery_slice_fourth_routed.rst |
-| Static IR drop, top | 2.6% | 2.629% on VDD (miss), VSS within it, estimate | runs/timing_recovery_eighth.rst |
+| Static IR drop, top | 2.6% | 2.517% on VDD, estimate | runs/timing_recovery_eleventh.rst |
 | DRC, LVS, partition | clean | clean after the reroute stage | runs/recovery_slice_fourth_routed.rst |
-| DRC, LVS, top | clean | clean (sign-off) | runs/timing_recovery_eighth.rst |
-| Slew and load, top | Liberty's | 114 pins over 320 ps at SS, worst 520 ps; one load 3% over (miss) | runs/timing_recovery_eighth.rst |
-| Setup and hold, flat, extracted, both corners | no violation | setup -146.4 ps at SS (41 endpoints), hold -10.8 ps at FF (19 endpoints), both modes (miss) | `make flat-timing`, runs/timing_recovery_eighth.rst |
+| DRC, LVS, top | clean | clean (sign-off) | runs/timing_recovery_eleventh.rst |
+| Slew and load, top | Liberty's | 35 pins over 320 ps at SS, worst 783 ps at a repeater's input (miss); loads within their limits | runs/timing_recovery_eleventh.rst |
+| Setup and hold, flat, extracted, both corners | no violation | setup -41.7 ps at SS (162 endpoints), hold -10.8 ps at FF (7 endpoints), both modes (miss) | `make flat-timing`, runs/timing_recovery_eleventh.rst |
 
 Figures that rest on the SRAM models (the partition views, every path through
 a bank, and power and IR drop) are estimates, since the banks have a typical
@@ -93,12 +96,18 @@ four-state reset run.
 
 Open, each in `signoff/pending` with its figure:
 
-- Top sign-off on the eighth run (SIGNOFF OPEN with every miss listed): 114
-  pins over the slew limit on long top nets, one load 3% over its limit, setup
-  -7.7 ps at SS, hold -2.5 ps at FF and a VDD drop of 2.629% against 2.6%; the
-  outline goal is met only by the new outline, which is not yet routed.
-- Flat timing and the budgets in the eight contexts, and axi_clk against the
-  west-end clk registers, as measured on the eighth run.
+- Top sign-off on the eleventh run (runs/timing_recovery_eleventh.rst): setup
+  -46.4 ps at SS on 161 endpoints, hold -6.5 ps at FF on 6 endpoints, 35 pins
+  over the slew limit (worst 783 ps at a repeater station's input), and a port
+  skew of 56.0 ps against 50 ps at one register of the valid delay line.
+- axi_clk reaches its registers 61.5 ps before the west-end clk registers at
+  FF on the routed top (13.8 ps at SS), against 30 ps.
+- Flat timing over both levels misses setup by 41.7 ps at SS (162 endpoints)
+  and hold by 10.8 ps at FF (7 endpoints); the gap to the hierarchical
+  sign-off, 139 ps on the eighth run, is under 5 ps now that the long nets
+  have repeater stations. In the eight routed contexts 48 partition pins miss
+  their budgets at SS (worst -79.9 ps) and 183 at FF (worst -25.0 ps); the
+  derivation table is in the specification.
 - The partition's budgets were not derived again from a routed top and closed
   against: its inputs still take hold buffers, because the budgets count from
   a reference register near the mean clock while the pin registers are clocked
