@@ -114,6 +114,10 @@ Causes
 - The port skew miss is one register of the valid delay line at the spine's
   west end, 56 ps ahead of the mean of the port registers.
 
+The gate-level scan shift of the final netlists (``make sim-scan-slice
+sim-scan-top``) flushed the partition's four chains of 527 and 528 flops and
+all 35 chains of the top.
+
 Flat timing
 -----------
 

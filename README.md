@@ -84,7 +84,9 @@ budgets, scan insertion by our own scripts (4 chains in each partition, 2 on
 `clk` and 1 on `axi_clk` in the top), the four-state reset simulation, the
 gate-level scan shift through all 35 chains of both levels, and the partition
 on its 53% outline through GDS with its ECO and reroute stages, SIGNOFF PASS
-and a register of its own at every pin (`make pin-registers`). The planned
+and a register of its own at every pin (`make pin-registers`), and the top on
+its new outline through GDS with its ECO stage and its whole sign-off (SIGNOFF
+OPEN with every miss listed). The planned
 sizes in the specification are corrected to about 41,000 cells per partition
 and 26,000 for the top, with tables of cells by unit (`make unit-tables`).
 The top flow has repeater stations on its long nets, an ECO stage of flavour
