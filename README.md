@@ -96,7 +96,8 @@ model's tests, the partition through global placement with its gate (which
 also traces the four scan chains), the early checks of both levels and the
 four-state reset run.
 
-Open, each in `signoff/pending` with its figure:
+Open (the first three stand in `signoff/pending` with their figures, the
+last two are the causes and attempts behind them):
 
 - Top sign-off on the eleventh run (runs/timing_recovery_eleventh.rst): setup
   -46.4 ps at SS on 161 endpoints, hold -6.5 ps at FF on 6 endpoints, 35 pins
@@ -110,8 +111,8 @@ Open, each in `signoff/pending` with its figure:
   have repeater stations. In the eight routed contexts 48 partition pins miss
   their budgets at SS (worst -79.9 ps) and 183 at FF (worst -25.0 ps); the
   derivation table is in the specification.
-- The partition's budgets were not derived again from a routed top and closed
-  against: its inputs still take hold buffers, because the budgets count from
+- The partition's budgets were not set from that table, nor the partition
+  closed against them: its inputs still take hold buffers, because the budgets count from
   a reference register near the mean clock while the pin registers are clocked
   9 ps after it at FF, and the minimum input delay is zero
   (runs/recovery_slice_fourth_routed.rst).
@@ -120,8 +121,18 @@ Open, each in `signoff/pending` with its figure:
   keeps the stock tree (runs/timing_recovery_clock_trunk.rst, review findings
   C1 to C7).
 
+The worst slew pins are repeater inputs whose stations landed off their
+nets' straight paths (each station takes the next spine row in turn); the
+margin on the repair after global routing treats the symptom, and placing
+the stations on the row nearest the path is the fix still to try.
+
 Not run yet: `make signoff` as one target from a clean checkout, `make
-handoff` on the new outline's routed top, and the release (no tag `v1.0`).
+handoff` on the new outline's routed top, the release (no tag `v1.0`), and an
+SLVT count of the top by our own script (`make layout-figures` counts the
+partition's only; the top's ECO found 14.19%). `make partition-contexts`
+fails since this change while a pin lies outside its budget; that rule was
+tried on copies of the eleventh run's reports, not through a whole run of the
+target.
 
 ## Using the repository
 
