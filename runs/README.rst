@@ -329,6 +329,28 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - -
      - timing_recovery_clock_trunk.rst
+   * - timing_recovery, repeater stations marked dont_touch (stopped)
+     - 3cc5e36
+     - timing_recovery
+     - placement (RSZ-3006)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_ninth.rst
+   * - ECO with a hold step on the eighth top's database (trial)
+     - scratch copy
+     - timing_recovery
+     - ECO (crash, then hold read -2,234 ps)
+     - +6.5
+     - -
+     - -33.2
+     - -
+     - -
+     - -
+     - timing_recovery_ninth.rst
    * - timing_recovery, new outline with repeater stations (stopped)
      - 909881a
      - timing_recovery
