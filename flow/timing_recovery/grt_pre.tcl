@@ -1,3 +1,15 @@
+# M6 keeps more of its tracks than the platform's flat 25% adjustment gives it.
+# On the thirteenth top M4 in the spine was full at x = 240 to 300 um (321
+# wires across x = 260 um against 312 tracks after the adjustment), while M6
+# carried 176 of its 312 tracks there and 14.5% of its tracks over the whole
+# strip. The router detoured the group 3 to 0 link over the partitions and
+# along the die's edges instead, at 2.5 to 4 times its span, and those nets
+# broke the slew limit and missed setup by 45.9 ps
+# (runs/timing_recovery_repair_trial.rst, runs/timing_recovery_thirteenth.rst).
+# The partitions route up to M5, so M6 is the top's own horizontal layer over
+# them and in the spine.
+set_global_routing_layer_adjustment M6 0.10
+
 # Repair after global routing buffers long nets at their middle, which for a
 # net across a partition lies over the partition, with no row within the
 # detailed placer's default reach (DPL-0036). Each repair is legalized here

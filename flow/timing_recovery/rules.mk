@@ -44,7 +44,7 @@ TOP_SLICE_RESULTS := $(TOP_ROOT)/build/recovery_slice/results/asap7/recovery_sli
 TOP_SLICE_ODB ?= $(firstword $(wildcard $(TOP_SLICE_RESULTS)/../reroute/6_final.odb $(TOP_SLICE_RESULTS)/3_place.odb))
 TOP_VIEWS := $(TOP_WORK)/partition
 
-.PHONY: top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-eco top-repair top-final \
+.PHONY: top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-eco top-repair top-repair2 top-final \
   top-gpl-check top-floorplan-check top-pin-order top-power-sources top-clean top-clock-report
 
 # One corner a session (partition_views.tcl).
@@ -85,7 +85,7 @@ top-place: top-gpl
 	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb $(call TOP_RUN,check_floorplan_top,$(TOP_ROOT)/scripts/check_floorplan_top.tcl))
 
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_STAMPS)/place $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/far_sinks.tcl \
+	$(call top_stage,cts,$(TOP_STAMPS)/place $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/far_sinks.tcl $(TOP_FLOW)/block_clock_pins.tcl \
 	  $(TOP_FLOW)/balance_axi_clock.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_ROOT)/flow/common/clock_report.tcl $(TOP_SDC),\
 	  $(TOP_ORFS) do-cts)
 
@@ -119,11 +119,13 @@ top-eco: top-finish
 # The last slew, clock and timing misses are repaired with buffers and new sizes on the routed database,
 # which sign-off's own extraction annotates, and the nets on new or resized cells are routed again
 # (flow/common/route_repair.tcl), in the flow variant repair. The chain at the axi_clk port is sized
-# there for both corners. Hold keeps 10 ps, since flat timing read hold 4.3 ps worse than the partition's
-# fast view on the eleventh run (runs/timing_recovery_eleventh.rst).
+# there for both corners. Hold keeps 25 ps: on the thirteenth run sign-off read the worst hold path,
+# a launch behind the estimator's accumulate clock gate, 20.7 ps worse than the repair session had
+# (runs/timing_recovery_thirteenth.rst), and flat timing read hold 4.3 ps worse than the partition's fast
+# view on the eleventh run (runs/timing_recovery_eleventh.rst).
 TOP_REPAIR := $(TOP_WORK)/results/asap7/timing_recovery/repair
 TOP_REPAIR_PARASITICS := $(TOP_WORK)/repair_parasitics
-TOP_REPAIR_SETTINGS := REPAIR_SLEW_MARGIN=20 REPAIR_CAP_MARGIN=10 REPAIR_SETUP_MARGIN=5 REPAIR_HOLD_MARGIN=10 \
+TOP_REPAIR_SETTINGS := REPAIR_SLEW_MARGIN=20 REPAIR_CAP_MARGIN=10 REPAIR_SETUP_MARGIN=5 REPAIR_HOLD_MARGIN=25 \
   REPAIR_SKEW_TARGET=40 REPAIR_SKEW_BUFFER=BUFx2_ASAP7_75t_R REPAIR_BALANCE_CELLS='axi_clk_balance_*' \
   REPAIR_BALANCE_CLOCK=axi_clk REPAIR_BALANCE_REFERENCE='clk u_axi_regs.*' \
   REPAIR_BALANCE_MASTERS='BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL'
@@ -145,15 +147,41 @@ top-repair: top-eco
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR)/6_final.sdc && \
 	  $(TOP_ORFS) FLOW_VARIANT=repair do-6_report do-gds,$(TOP_REPAIR_SETTINGS))
 
+# A second round of the same repair, on the first round's database with sign-off's extraction of it. On
+# the fourteenth run the first round legalized 2,080 new or resized cells and routed 3,932 nets again,
+# and that moved the figures: its session read setup -6.2 ps and hold -3.4 ps with no slew violation,
+# and sign-off of its result setup -20.4 ps, hold +7.6 ps and 13 slew violations
+# (runs/timing_recovery_fourteenth.rst). The chain at the axi_clk port and the port registers' delay
+# buffers are left as the first round set them.
+TOP_REPAIR2 := $(TOP_WORK)/results/asap7/timing_recovery/repair2
+TOP_REPAIR2_PARASITICS := $(TOP_WORK)/repair2_parasitics
+TOP_REPAIR2_SETTINGS := $(filter-out REPAIR_SKEW_TARGET=% REPAIR_BALANCE_CELLS=%,$(TOP_REPAIR_SETTINGS)) \
+  REPAIR_SKEW_TARGET=1000 REPAIR_BALANCE_CELLS=
+
+top-repair2: top-repair
+	$(call top_stage,repair2,$(TOP_STAMPS)/repair $(TOP_ROOT)/flow/common/route_repair.tcl \
+	  $(TOP_ROOT)/flow/common/clock_report.tcl $(TOP_SDC),\
+	  mkdir -p $(TOP_REPAIR2) && \
+	  cd $(TOP_ROOT) && signoff run signoff/timing_recovery.toml --only parasitics -j $(TOP_THREADS) \
+	    -D top_odb=$(patsubst $(TOP_ROOT)/%,%,$(TOP_REPAIR))/6_final.odb --out $(TOP_REPAIR2_PARASITICS) && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=repair2 \
+	    REPAIR_ODB=$(TOP_REPAIR)/6_final.odb REPAIR_SDC=$(TOP_FLOW)/flow.sdc \
+	    REPAIR_SPEF_SLOW=$(TOP_REPAIR2_PARASITICS)/parasitics/SS.spef \
+	    REPAIR_SPEF_FAST=$(TOP_REPAIR2_PARASITICS)/parasitics/FF.spef \
+	    REPAIR_OUTPUT=$(TOP_REPAIR2)/6_1_fill.odb REPAIR_DRC=$(TOP_REPORTS)/repair2_drc.rpt $(TOP_REPAIR2_SETTINGS) && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR2)/6_1_fill.sdc && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR2)/6_final.sdc && \
+	  $(TOP_ORFS) FLOW_VARIANT=repair2 do-6_report do-gds,$(TOP_REPAIR2_SETTINGS))
+
 # The files that sign-off reads: the synthesized netlist, the final database and the GDS, into which
 # the partition's own GDS is merged.
 TOP_SLICE_GDS := $(TOP_ROOT)/build/recovery_slice/results/final.gds
 
-top-final: top-repair
-	$(call top_stage,final,$(TOP_STAMPS)/repair $(TOP_SLICE_GDS) $(TOP_ROOT)/scripts/merge_gds.py,\
+top-final: top-repair2
+	$(call top_stage,final,$(TOP_STAMPS)/repair2 $(TOP_SLICE_GDS) $(TOP_ROOT)/scripts/merge_gds.py,\
 	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/results/synth.v && \
-	  cp $(TOP_REPAIR)/6_final.odb $(TOP_WORK)/results/final.odb && \
-	  $(PYTHON_EXE) $(TOP_ROOT)/scripts/merge_gds.py $(TOP_REPAIR)/6_final.gds $(TOP_WORK)/results/final.gds \
+	  cp $(TOP_REPAIR2)/6_final.odb $(TOP_WORK)/results/final.odb && \
+	  $(PYTHON_EXE) $(TOP_ROOT)/scripts/merge_gds.py $(TOP_REPAIR2)/6_final.gds $(TOP_WORK)/results/final.gds \
 	    --block recovery_slice=$(TOP_SLICE_GDS))
 
 # Insertion delay and skew at the top's registers, and at the west end's, on the routed database with
