@@ -152,11 +152,13 @@ top-repair: top-eco
 # and that moved the figures: its session read setup -6.2 ps and hold -3.4 ps with no slew violation,
 # and sign-off of its result setup -20.4 ps, hold +7.6 ps and 13 slew violations
 # (runs/timing_recovery_fourteenth.rst). The chain at the axi_clk port and the port registers' delay
-# buffers are left as the first round set them.
+# buffers are left as the first round set them. Hold is only kept at zero here: with the 25 ps of the
+# first round, the second round put 31 hold buffers on the input paths of bw_valid, whose new nets the
+# session timed without wires, and sign-off then read setup -43.5 ps on 55 endpoints there.
 TOP_REPAIR2 := $(TOP_WORK)/results/asap7/timing_recovery/repair2
 TOP_REPAIR2_PARASITICS := $(TOP_WORK)/repair2_parasitics
-TOP_REPAIR2_SETTINGS := $(filter-out REPAIR_SKEW_TARGET=% REPAIR_BALANCE_CELLS=%,$(TOP_REPAIR_SETTINGS)) \
-  REPAIR_SKEW_TARGET=1000 REPAIR_BALANCE_CELLS=
+TOP_REPAIR2_SETTINGS := $(filter-out REPAIR_SKEW_TARGET=% REPAIR_BALANCE_CELLS=% REPAIR_HOLD_MARGIN=%,$(TOP_REPAIR_SETTINGS)) \
+  REPAIR_SKEW_TARGET=1000 REPAIR_BALANCE_CELLS= REPAIR_HOLD_MARGIN=0
 
 top-repair2: top-repair
 	$(call top_stage,repair2,$(TOP_STAMPS)/repair $(TOP_ROOT)/flow/common/route_repair.tcl \
