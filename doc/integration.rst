@@ -39,6 +39,14 @@ figure against the recorded -8.6 ps. The electrical check stays open with 15
 pins over the slew limit at SS (worst 514 ps). The hand-off files were written
 from that run's databases.
 
+Since release 1.0 the top's flow buffers each partition's ``clk`` pin beside
+the pin and repairs the routed top in two rounds. Its fourteenth run, from the
+tree stage on the thirteenth run's placement, is not signed off either (setup
+-19.5 ps on 2 endpoints, 2 slew pins; hold passes); its figures are in the
+README and its record ("timing_recovery: the fourteenth run, buffered
+partition clock pins and more of M6"). The figures in this note remain those
+of release 1.0.
+
 Hand-off files
 --------------
 

@@ -461,3 +461,58 @@ Figures that rest on the SRAM abstracts are estimates.
      - 0
      - 4,864 (top), 5,713 (partition)
      - timing_recovery_thirteenth.rst, timing_recovery_flat_timing.rst
+   * - timing_recovery, tree builder with macro sinks clustered one by one (trial)
+     - scratch copy of the tree stage
+     - timing_recovery
+     - tree stage on the thirteenth run's placement: crashed (signal 11 in writeClockNetsToDb)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_fourteenth.rst
+   * - timing_recovery, tree builder with macro sinks in pairs within 40 um (trial)
+     - scratch copy of the tree stage
+     - timing_recovery
+     - tree stage on the thirteenth run's placement (one leaf still drove two pins 184 um apart; skew at SS 192.2 ps against 91.1)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_fourteenth.rst
+   * - timing_recovery, fourteenth run: partition clock pins buffered, M6 adjustment 0.10, first repair round
+     - d3615e5 (from the tree stage, on the thirteenth run's placement)
+     - timing_recovery
+     - GDS, ECO, repair, sign-off
+     - -20.4 (13 endpoints, ``bw_valid``)
+     - -0.08
+     - +7.6
+     - 0
+     - 0
+     - 4,929
+     - timing_recovery_fourteenth.rst
+   * - timing_recovery, fourteenth run, second repair round with a 25 ps hold margin (not kept)
+     - d3615e5
+     - timing_recovery
+     - second repair round, sign-off
+     - -43.5 (55 endpoints, ``bw_valid``)
+     - -1.27
+     - +22.2
+     - 0
+     - 0
+     - 4,942
+     - timing_recovery_fourteenth.rst
+   * - timing_recovery, fourteenth run, second repair round keeping hold at zero (kept)
+     - d3615e5 and the next commit
+     - timing_recovery
+     - second repair round, sign-off, hand-off, flat timing and contexts
+     - -19.5 (2 endpoints, ``cd_valid``)
+     - -0.03
+     - +9.2
+     - 0
+     - 0
+     - 4,931
+     - timing_recovery_fourteenth.rst

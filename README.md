@@ -30,6 +30,33 @@ names another, from the RTL of commit `ceec435` and the flow of `f3c1845`.
 
 The partition is signed off; the top is not.
 
+## Main after release 1.0: the fourteenth run
+
+Main changes the top's flow since `v1.0` (commit `d3615e5` and the next,
+record runs/timing_recovery_fourteenth.rst). After the tree is built, each
+partition's `clk` pin gets a buffer of the tree's own cell beside it, so that
+the long legs to those pins are clock nets inside the tree and route on the
+clock layers (four pins had 101 to 277 ps of slew on M2 and M4 before), and
+the delay chain ahead of the register tree gets one more stage so that the
+top's registers keep their place against the partitions'. Global routing keeps
+90% of M6 instead of 75%, since M4 in the spine was full and M6 was not. The
+repair stage keeps 25 ps of hold, and a second repair round (`top-repair2`)
+on sign-off's extraction of the first round's database repairs slew and setup
+and keeps hold at zero.
+
+The fourteenth run ran these stages from the tree stage on, on the thirteenth
+run's placement and partition, whose inputs were unchanged, in the release
+build's folder; it is not a build from an empty folder. Its top:
+
+| Level | Verdict |
+| --- | --- |
+| `recovery_slice` | unchanged since release 1.0 (SIGNOFF PASS in the thirteenth run) |
+| `timing_recovery` | SIGNOFF FAIL with 27 checks passing: setup misses by 19.5 ps on 2 endpoints (`cd_valid` into `u_slice_y3`) and 2 pins break the slew limit, both open items; hold passes (+9.2 ps), so the pending row for hold failed as obsolete; the record check failed against the thirteenth run's figures and was then written again (`--only slack,routing --record`) |
+
+With the pending list and record of this commit, sign-off's slack and
+electrical checks on this database read OPEN (`--only
+parasitics,slack,electrical`). The top is not signed off.
+
 ## Targets and results
 
 | Target | Limit | Result | Source |
@@ -40,28 +67,28 @@ The partition is signed off; the top is not.
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst | `model/test_acquisition.py` |
 | Core clock 1.0 GHz at SS, partition | WNS 0 | +0.1 ps (sign-off) | thirteenth run |
 | Hold at FF, partition | 0 | +16.2 ps (sign-off) | thirteenth run |
-| Core clock 1.0 GHz at SS, top | WNS 0 | -45.9 ps on 4 endpoints of the group 3 to 0 link into `u_slice_x0` (miss) | thirteenth run |
-| Hold, top | 0 | -10.6 ps at FF on one endpoint (miss), +6.3 ps at SS | thirteenth run |
+| Core clock 1.0 GHz at SS, top | WNS 0 | -19.5 ps on 2 endpoints, `cd_valid` into `u_slice_y3` (miss); -45.9 ps on 4 endpoints in the thirteenth run | fourteenth run |
+| Hold, top | 0 | +9.2 ps (sign-off); -10.6 ps at FF in the thirteenth run | fourteenth run |
 | Port skew, top | at most 50 ps | within the limit (sign-off clocks check) | thirteenth run |
-| Clock skew over the top's registers at SS | | 131.1 ps | `make top-clock-report`, thirteenth run |
-| axi_clk against the west-end clk registers | within 30 ps | +25.8 ps at SS, -15.9 ps at FF | `make top-clock-report`, thirteenth run |
+| Clock skew over the top's registers at SS | | 117.9 ps (131.1 ps in the thirteenth run) | `make top-clock-report`, fourteenth run |
+| axi_clk against the west-end clk registers | within 30 ps | +22.9 ps at SS, -15.9 ps at FF | `make top-clock-report`, fourteenth run |
 | Partition cells | about 25,000 (planned size now 41,000) | 40,845 after synthesis (four taps), 47,466 routed | thirteenth run |
-| Top's own cells | about 14,000 (planned size now 26,000) | 25,727 after synthesis, 36,406 routed | thirteenth run |
+| Top's own cells | about 14,000 (planned size now 26,000) | 25,727 after synthesis, 37,715 routed (36,406 in the thirteenth run) | fourteenth run |
 | Partition outline | 11,700 to 12,300 um2 | 12,004 um2 (173.664 x 69.120 um) | sign-off goals |
 | Top outline | at most 128,000 um2 | 124,437 um2 (757.656 x 164.240 um) | sign-off goals |
 | Partition utilization, routed | 53% | 55.0% (sign-off) | thirteenth run |
 | Channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, thirteenth run |
 | Strip aspect ratio | about 4.5 | 4.61 (757.7 x 164.2 um, 20 um spine) | specification, floorplan |
 | SLVT share, partition | at most 25% | 24.0% of the cells | `make layout-figures`, thirteenth run |
-| SLVT share, top | at most 25% | 13.5% of the cells | `make layout-figures`, thirteenth run |
+| SLVT share, top | at most 25% | 11.7% of the cells | `make layout-figures`, fourteenth run |
 | Static IR drop, partition | 0.4% | 0.333%, estimate | thirteenth run |
-| Static IR drop, top | 2.6% | 2.516% on VDD, estimate | thirteenth run |
-| Power, strip | | 326.1 mW, estimate (38.0 mW per partition) | thirteenth run |
-| DRC, LVS | clean | clean at both levels (sign-off) | thirteenth run |
-| Slew and load, top | Liberty's | 15 pins over 320 ps at SS, worst 514 ps (miss); loads within their limits | thirteenth run |
-| Setup and hold, flat, extracted, both corners | no violation | setup -79.0 ps at SS (27 endpoints), hold -13.3 ps at FF (46 endpoints) (miss) | `make flat-timing`, runs/timing_recovery_flat_timing.rst |
-| Partition budgets in all eight contexts | every pin within its budget | 71 pins at SS, 384 at FF (miss) | `make partition-contexts`, runs/timing_recovery_flat_timing.rst |
-| Views against the routed databases at the ports | within 10 ps | partition 18 ps, top 86 ps (miss) | `make view-accuracy`, runs/timing_recovery_flat_timing.rst |
+| Static IR drop, top | 2.6% | 2.516% on VDD, estimate | fourteenth run |
+| Power, strip | | 326.2 mW, estimate (38.0 mW per partition) | fourteenth run |
+| DRC, LVS | clean | clean at both levels (sign-off) | thirteenth run (partition), fourteenth run (top) |
+| Slew and load, top | Liberty's | 2 pins over 320 ps at SS and TT, worst 396 ps, none at FF (miss); loads within their limits | fourteenth run |
+| Setup and hold, flat, extracted, both corners | no violation | func: setup -25.0 ps at SS (14 endpoints: 11 from the top into partitions, 3 on the group 3 to 0 link), hold +1.2 ps at FF; shift at SS passes (miss; -79.0 and -13.3 ps in the thirteenth run) | `make flat-timing`, fourteenth run |
+| Partition budgets in all eight contexts | every pin within its budget | 171 pins at SS (worst -76.0 ps), 115 at FF (worst -20.1 ps); column mean clocks at FF within 434.5 to 469.2 ps (miss; 71 and 384 pins in the thirteenth run) | `make partition-contexts`, fourteenth run |
+| Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps (miss) | `make view-accuracy` after `make handoff`, fourteenth run |
 
 Figures that rest on the SRAM models (the partition views, every path through
 a bank, and power and IR drop) are estimates, since the banks have a typical
@@ -99,39 +126,37 @@ checks with coverage and mutants at both levels, the model's tests, the
 partition through global placement with its gate, the early checks of both
 levels and the four-state reset run.
 
-Open (each stands in `signoff/pending` with its figure):
+Open (each stands in `signoff/pending` with its figure), as of the fourteenth
+run:
 
-- Hold at FF on the top: -10.6 ps on one endpoint behind the estimator's
-  accumulate clock gate. The repair session read +10.1 ps; the twelfth run
-  passed hold with +8.3 ps.
-- Setup at SS on the top: -45.9 ps on 4 endpoints of the group 3 to 0 link
-  into `u_slice_x0`. Global routing detours these nets out of the congested
-  spine (runs/timing_recovery_repair_trial.rst), and the repair stage cannot
-  shorten them.
-- Slew on the top: 15 pins over 320 ps at SS on the same detoured nets.
+- Setup at SS on the top: -19.5 ps on 2 endpoints, `cd_valid` into
+  `u_slice_y3`. The input runs about 600 um to the east end, and its input
+  delay counts from the late clock of the reference register, so the derates
+  on the shared clock path (about 80 ps at SS, with no reconvergence credit
+  for an input delay's reference pin) come off its window. The same cause
+  made the `bw_valid` paths trade setup against hold through the repair
+  rounds (runs/timing_recovery_fourteenth.rst). A shorter tree, or the y3 pin
+  buffer in a slower flavour as the ECO did for x3, are the next steps; neither
+  was run.
+- Slew on the top: 2 pins over 320 ps at SS and TT (worst 396 ps).
 - Flat timing, the partition budgets in their contexts, and the views'
-  accuracy (runs/timing_recovery_flat_timing.rst). Four partition clock pins
-  see 101 to 277 ps of slew through leaf nets that the router put on M2 and
-  M4, while the views assume a sharp edge; this spreads the columns' clocks by
-  76 ps at FF and hides hold misses from the top's sign-off. A repair-stage
-  buffer at each pin made it worse (setup -143 ps), because the long net in
-  front of it stayed slow (runs/timing_recovery_clock_pin_trial.rst). The fix
-  belongs in the tree stage: a tap beside each partition clock pin on the
-  clock layers, and views written with the edge that the top delivers.
+  accuracy: see the table above. The budgets were not derived again from the
+  routed top and closed against, and the views are still written with an
+  ideal clock edge.
 - The clock trunk along the spine beat the stock tree on a placed top but
   missed setup by 205 ps after global routing, so the top keeps the stock tree
-  (runs/timing_recovery_clock_trunk.rst).
+  with the partition pin buffers (runs/timing_recovery_clock_trunk.rst).
 
 Not run: `signoff run --release` at the top, which admits no open item; a
 second clean build on an idle machine, to show that the partition's detailed
 routing repeats (it did not repeat the twelfth build exactly under load); a
 drop analysis with the chip's own bump map; DRC and LVS with the banks'
-layout; the proposed tree-stage fix for the partition clock pins.
+layout; `make signoff` of the fourteenth run's flow from an empty build folder.
 
 Since `v1.0`, main adds `make view-accuracy` (scripts/view_accuracy.tcl),
 the top's port budgets in the specification, the budget table of the
-thirteenth run, and the records of this run and its trials. The files that
-the flow's stages read are unchanged since `v1.0`.
+thirteenth run, the records of that run and its trials, and the top flow of
+the fourteenth run (next section).
 
 ## Using the repository
 
@@ -139,7 +164,7 @@ the flow's stages read are unchanged since `v1.0`.
 | --- | --- |
 | `make -j3 ci` | the test command that `.ci/run` calls (about 20 minutes) |
 | `make slice-final` | the partition from RTL to GDS with its ECO and reroute stages, into `build/recovery_slice/results` |
-| `make top-partition-views`, `make top-final` | the partition's views for the top, then the top from RTL to GDS with its ECO stage of flavour swaps and its repair stage on the routed database (`top-repair`) |
+| `make top-partition-views`, `make top-final` | the partition's views for the top, then the top from RTL to GDS with its ECO stage of flavour swaps and its repair stage on the routed database in two rounds (`top-repair`, `top-repair2`) |
 | `make slice-clock-report`, `make top-clock-report` | insertion delay and skew of the partition's clock tree, and of the routed top's registers and west-end registers on sign-off's parasitics |
 | `make sim-reset-x` | four-state reset simulation of the RTL in Icarus |
 | `make sim-scan-slice`, `make sim-scan-top` | scan shift through every chain of the final netlists |
