@@ -346,5 +346,5 @@ of columns 0 and 3. Deriving the budgets from this top, and writing the views
 with the edge that the pin buffers deliver, were not done.
 
 ``make layout-figures`` and ``make sim-scan-top`` (35 chains) pass on this
-database. ``make flat-timing`` in shift mode at FF had not finished when this
-record was written; func at both corners and shift at SS are above.
+database. ``make flat-timing`` fails on func at SS only: shift mode passes at
+SS (setup +708.1 ps, hold +21.0 ps) and at FF (setup +865.1 ps, hold +1.2 ps).

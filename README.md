@@ -86,7 +86,7 @@ parasitics,slack,electrical`). The top is not signed off.
 | Power, strip | | 326.2 mW, estimate (38.0 mW per partition) | fourteenth run |
 | DRC, LVS | clean | clean at both levels (sign-off) | thirteenth run (partition), fourteenth run (top) |
 | Slew and load, top | Liberty's | 2 pins over 320 ps at SS and TT, worst 396 ps, none at FF (miss); loads within their limits | fourteenth run |
-| Setup and hold, flat, extracted, both corners | no violation | func: setup -25.0 ps at SS (14 endpoints: 11 from the top into partitions, 3 on the group 3 to 0 link), hold +1.2 ps at FF; shift at SS passes (miss; -79.0 and -13.3 ps in the thirteenth run) | `make flat-timing`, fourteenth run |
+| Setup and hold, flat, extracted, both corners | no violation | func: setup -25.0 ps at SS (14 endpoints: 11 from the top into partitions, 3 on the group 3 to 0 link), hold +1.2 ps at FF; shift mode passes at both corners (miss; -79.0 and -13.3 ps in the thirteenth run) | `make flat-timing`, fourteenth run |
 | Partition budgets in all eight contexts | every pin within its budget | 171 pins at SS (worst -76.0 ps), 115 at FF (worst -20.1 ps); column mean clocks at FF within 434.5 to 469.2 ps (miss; 71 and 384 pins in the thirteenth run) | `make partition-contexts`, fourteenth run |
 | Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps (miss) | `make view-accuracy` after `make handoff`, fourteenth run |
 
