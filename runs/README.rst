@@ -483,6 +483,17 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - -
      - timing_recovery_fourteenth.rst
+   * - timing_recovery, partition pin buffers with one delay stage taken out of the register tree (trial)
+     - scratch copy of the tree stage
+     - timing_recovery
+     - tree stage on the thirteenth run's placement (the top's registers moved 23.4 ps earlier at SS while the partitions' pins moved 26 to 46 ps later, so the chain gets a stage instead)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_fourteenth.rst
    * - timing_recovery, fourteenth run: partition clock pins buffered, M6 adjustment 0.10, first repair round
      - d3615e5 (from the tree stage, on the thirteenth run's placement)
      - timing_recovery

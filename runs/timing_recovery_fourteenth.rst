@@ -130,8 +130,8 @@ round's result and ran as ``make top-final`` in the same folder.
      - Time (s)
    * - tree, global route, route, finish
      - 280 + 998 + 2,339 + 132
-   * - ECO, repair, second repair round
-     - (eco and repair: 2,343 together with the extraction), see below
+   * - repair, with sign-off's extraction ahead of it
+     - 2,343
 
 Tree stage::
 
