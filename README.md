@@ -46,7 +46,9 @@ and keeps hold at zero.
 
 The fourteenth run ran these stages from the tree stage on, on the thirteenth
 run's placement and partition, whose inputs were unchanged, in the release
-build's folder; it is not a build from an empty folder. Its top:
+build's folder; it is not a build from an empty folder. A later commit only
+keeps the pin buffers out of the `CLOCK_TRUNK = 1` variant, so the default
+flow is the one that ran. Its top:
 
 | Level | Verdict |
 | --- | --- |
