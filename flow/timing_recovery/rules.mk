@@ -44,7 +44,7 @@ TOP_SLICE_RESULTS := $(TOP_ROOT)/build/recovery_slice/results/asap7/recovery_sli
 TOP_SLICE_ODB ?= $(firstword $(wildcard $(TOP_SLICE_RESULTS)/../reroute/6_final.odb $(TOP_SLICE_RESULTS)/3_place.odb))
 TOP_VIEWS := $(TOP_WORK)/partition
 
-.PHONY: top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-eco top-repair top-repair2 top-final \
+.PHONY: top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-eco top-repair top-repair2 top-eco2 top-final \
   top-gpl-check top-floorplan-check top-pin-order top-power-sources top-clean top-clock-report
 
 # One corner a session (partition_views.tcl).
@@ -175,15 +175,39 @@ top-repair2: top-repair
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR2)/6_final.sdc && \
 	  $(TOP_ORFS) FLOW_VARIANT=repair2 do-6_report do-gds,$(TOP_REPAIR2_SETTINGS))
 
+# The last setup misses and slew violations that the repair rounds leave go by flavour swaps on the second
+# round's database, timed with sign-off's extraction of it (flow/common/eco_signoff.tcl), in the flow
+# variant eco2. No cell is added and no wire moves, so sign-off's parasitics stay those of the result. On
+# the fourteenth run, sign-off of the second round's database read setup -19.5 ps on 2 endpoints (cd_valid
+# into u_slice_y3) and 2 pins over the slew limit, where the ECO before the repair rounds had left setup
+# at +4.9 ps in its own extraction (runs/timing_recovery_fourteenth.rst).
+TOP_ECO2 := $(TOP_WORK)/results/asap7/timing_recovery/eco2
+TOP_ECO2_PARASITICS := $(TOP_WORK)/eco2_parasitics
+TOP_ECO2_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_FLOOR=5 ECO_SLVT_SHARE=25
+
+top-eco2: top-repair2
+	$(call top_stage,eco2,$(TOP_STAMPS)/repair2 $(TOP_ROOT)/flow/common/eco_signoff.tcl $(TOP_SDC),\
+	  mkdir -p $(TOP_ECO2) && \
+	  cd $(TOP_ROOT) && signoff run signoff/timing_recovery.toml --only parasitics -j $(TOP_THREADS) \
+	    -D top_odb=$(patsubst $(TOP_ROOT)/%,%,$(TOP_REPAIR2))/6_final.odb --out $(TOP_ECO2_PARASITICS) && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_signoff.tcl RUN_LOG_NAME_STEM=eco2 \
+	    ECO_ODB=$(TOP_REPAIR2)/6_final.odb ECO_SDC=$(TOP_FLOW)/flow.sdc \
+	    ECO_SPEF_SLOW=$(TOP_ECO2_PARASITICS)/parasitics/SS.spef \
+	    ECO_SPEF_FAST=$(TOP_ECO2_PARASITICS)/parasitics/FF.spef \
+	    ECO_OUTPUT=$(TOP_ECO2)/6_1_fill.odb $(TOP_ECO2_SETTINGS) && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO2)/6_final.sdc && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds,$(TOP_ECO2_SETTINGS))
+
 # The files that sign-off reads: the synthesized netlist, the final database and the GDS, into which
 # the partition's own GDS is merged.
 TOP_SLICE_GDS := $(TOP_ROOT)/build/recovery_slice/results/final.gds
 
-top-final: top-repair2
-	$(call top_stage,final,$(TOP_STAMPS)/repair2 $(TOP_SLICE_GDS) $(TOP_ROOT)/scripts/merge_gds.py,\
+top-final: top-eco2
+	$(call top_stage,final,$(TOP_STAMPS)/eco2 $(TOP_SLICE_GDS) $(TOP_ROOT)/scripts/merge_gds.py,\
 	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/results/synth.v && \
-	  cp $(TOP_REPAIR2)/6_final.odb $(TOP_WORK)/results/final.odb && \
-	  $(PYTHON_EXE) $(TOP_ROOT)/scripts/merge_gds.py $(TOP_REPAIR2)/6_final.gds $(TOP_WORK)/results/final.gds \
+	  cp $(TOP_ECO2)/6_final.odb $(TOP_WORK)/results/final.odb && \
+	  $(PYTHON_EXE) $(TOP_ROOT)/scripts/merge_gds.py $(TOP_ECO2)/6_final.gds $(TOP_WORK)/results/final.gds \
 	    --block recovery_slice=$(TOP_SLICE_GDS))
 
 # Insertion delay and skew at the top's registers, and at the west end's, on the routed database with
