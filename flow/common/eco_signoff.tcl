@@ -284,7 +284,7 @@ set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    utl::error FLW 950 "eco_signoff: repair added $name"
+    utl::error FLW 930 "eco_signoff: repair added $name"
   }
   set old [dict get $before $name]
   set new [[$inst getMaster] getName]
@@ -292,12 +292,12 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[with_flavour $old L] ne [with_flavour $new L]} {
-    utl::error FLW 951 "eco_signoff: $name went from $old to $new"
+    utl::error FLW 931 "eco_signoff: $name went from $old to $new"
   }
   dict set swaps $name $new
 }
 if {[dict size $before] != [llength [$block getInsts]]} {
-  utl::error FLW 952 "eco_signoff: repair removed cells"
+  utl::error FLW 932 "eco_signoff: repair removed cells"
 }
 
 # APPLYING THE SWAPS
@@ -310,9 +310,9 @@ dict for {name master_name} $swaps {
   set inst [$copy_block findInst $name]
   set master [$copy findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
-    utl::error FLW 953 "eco_signoff: could not swap $name to $master_name"
+    utl::error FLW 933 "eco_signoff: could not swap $name to $master_name"
   }
   puts "eco_signoff swap: $name [dict get $before $name] $master_name"
 }
-utl::info FLW 954 "eco_signoff: [dict size $swaps] cells swapped to another flavour"
+utl::info FLW 934 "eco_signoff: [dict size $swaps] cells swapped to another flavour"
 odb::write_db $copy $::env(ECO_OUTPUT)

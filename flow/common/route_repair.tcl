@@ -314,7 +314,42 @@ dict for {name net} $nets {
 utl::info FLW 964 "repair: [dict size $nets] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPAIR_DRC) -droute_end_iter 64 -verbose 1
+
+# The router can stop in a search-and-repair pass with DRT-1231, a pin without an access point, on a net
+# that this session did not touch: on the fifteenth run, u_estimator.sum_a[24]/SI in the second
+# optimization pass, after 3,705 nets had been routed again. The nets of the pins that it names lose
+# their wires too, and routing runs again, at most three times in all.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPAIR_DRC) -droute_end_iter 64 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [lsort -unique [regexp -all -inline -line {DRT-1231\] Pin \S+ does not have access point} $text]]
+  if {$message ne "DRT-1231" || $pins eq {} || $attempt >= 3} {
+    error $message
+  }
+  global_route -start_incremental
+  foreach line $pins {
+    regexp {Pin (\S+) does not} $line -> pin
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 904 "repair: no instance for the pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 904 "repair: no net on the pin $pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 903 "repair: routing attempt $attempt stopped at $pin, net [$net getName] loses its wires"
+  }
+  global_route -end_incremental
+}
 
 set left 0
 if {[file exists $::env(REPAIR_DRC)]} {
