@@ -527,3 +527,47 @@ Figures that rest on the SRAM abstracts are estimates.
      - 0
      - 4,931
      - timing_recovery_fourteenth.rst
+   * - recovery_slice, fifteenth run: build from an empty folder
+     - 535c9ca
+     - recovery_slice
+     - GDS, ECO, reroute, sign-off (SIGNOFF PASS, 28 checks), pin registers, scan shift
+     - +2.6
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 5,713
+     - timing_recovery_fifteenth.rst
+   * - timing_recovery, fifteenth run: build from an empty folder
+     - 535c9ca
+     - timing_recovery
+     - ECO stage; the repair stage stopped in detailed routing (DRT-1231 on an untouched net)
+     - -14.5 (repair session, before repair)
+     - -
+     - -10.5 (repair session)
+     - 0
+     - -
+     - -
+     - timing_recovery_fifteenth.rst
+   * - timing_recovery, fifteenth run resumed with the router retry
+     - 4a76135 (from the repair stage)
+     - timing_recovery
+     - repair stage, second routing attempt running at the time of the record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_fifteenth.rst
+   * - eco_signoff.tcl on a copy of the fifteenth run's partition, tightened constraints (trial)
+     - scratch copy, c483df9's script
+     - recovery_slice
+     - flavour ECO only (setup -7.8 to +2.2 ps under 40 ps more uncertainty; 341 swaps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_fifteenth.rst

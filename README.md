@@ -59,6 +59,36 @@ With the pending list and record of this commit, sign-off's slack and
 electrical checks on this database read OPEN (`--only
 parasitics,slack,electrical`). The top is not signed off.
 
+## Main: the fifteenth run, a build from an empty folder
+
+The fifteenth run (runs/timing_recovery_fifteenth.rst) is `make signoff` of
+commit `535c9ca` in a fresh clone whose build folder was empty, on a machine
+that held no earlier build. The partition and the top up to the top's ECO
+stage were built from RTL; the partition reproduced its earlier builds (47,466
+cells, 195,169 um of wire) and its sign-off gives SIGNOFF PASS (28 checks;
+setup +2.6 ps, hold +16.3 ps), with `make pin-registers`, `make sim-reset-x`
+and `make sim-scan-slice` passing. The top's repair stage stopped in detailed
+routing at DRT-1231 (a pin without an access point, on a net that the
+session had not touched), so `make signoff` did not reach the top's
+sign-off.
+
+Main since then has two flow changes, neither of which has yet run through
+to a top sign-off:
+
+- The repair stage catches DRT-1231, takes the wires off the nets of the
+  pins that the router names, and routes again, at most three times
+  (`flow/common/route_repair.tcl`). In the resumed build it caught the
+  error at the same pin and started the second attempt; that attempt was
+  still running when the record was written.
+- A last stage, `top-eco2` (`flow/common/eco_signoff.tcl`), takes the second
+  repair round's database with sign-off's own extraction of it and swaps
+  threshold-voltage flavours only: for setup, at the clock buffers of
+  failing paths, and at the drivers of pins over the slew limit. It adds no
+  cell and moves no wire. It was tried on a copy of the routed partition with
+  tightened constraints, not yet on a top.
+
+The top's figures below therefore stay those of the fourteenth run.
+
 ## Targets and results
 
 | Target | Limit | Result | Source |
@@ -151,9 +181,14 @@ run:
 
 Not run: `signoff run --release` at the top, which admits no open item; a
 second clean build on an idle machine, to show that the partition's detailed
-routing repeats (it did not repeat the twelfth build exactly under load); a
+routing repeats (it did not repeat the twelfth build exactly under load, and
+the fifteenth build gave 195,169 um of wire against 195,174 um in the
+thirteenth); a
 drop analysis with the chip's own bump map; DRC and LVS with the banks'
-layout; `make signoff` of the fourteenth run's flow from an empty build folder.
+layout; a `make signoff` from an empty build folder that reaches the top's
+sign-off (the fifteenth run stopped in the top's repair stage, and the
+router retry and the last flavour ECO have not run through to a top
+sign-off).
 
 Since `v1.0`, main adds `make view-accuracy` (scripts/view_accuracy.tcl),
 the top's port budgets in the specification, the budget table of the
@@ -166,7 +201,7 @@ the fourteenth run (next section).
 | --- | --- |
 | `make -j3 ci` | the test command that `.ci/run` calls (about 20 minutes) |
 | `make slice-final` | the partition from RTL to GDS with its ECO and reroute stages, into `build/recovery_slice/results` |
-| `make top-partition-views`, `make top-final` | the partition's views for the top, then the top from RTL to GDS with its ECO stage of flavour swaps and its repair stage on the routed database in two rounds (`top-repair`, `top-repair2`) |
+| `make top-partition-views`, `make top-final` | the partition's views for the top, then the top from RTL to GDS with its ECO stage of flavour swaps, its repair stage on the routed database in two rounds (`top-repair`, `top-repair2`), and a last flavour ECO timed with sign-off's extraction (`top-eco2`) |
 | `make slice-clock-report`, `make top-clock-report` | insertion delay and skew of the partition's clock tree, and of the routed top's registers and west-end registers on sign-off's parasitics |
 | `make sim-reset-x` | four-state reset simulation of the RTL in Icarus |
 | `make sim-scan-slice`, `make sim-scan-top` | scan shift through every chain of the final netlists |
