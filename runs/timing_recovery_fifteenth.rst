@@ -144,3 +144,18 @@ sim-reset-x`` and ``make sim-scan-slice`` (4 chains) pass on it.
 
 The top has no sign-off in this run yet. Its figures in the README stay those
 of the fourteenth run.
+
+Review of the changes, left as they are
+---------------------------------------
+
+- ``eco_signoff.tcl`` repeats the clock-flavour pass and the code that
+  applies the swaps to a second copy of the database from ``eco.tcl``. One
+  shared file would change the input of the partition's ECO stage and so
+  rerun both levels; it was not done.
+- The routing retry starts detailed routing again from its first pass, which
+  costs as long as the attempt that stopped. It removes the stop, not its
+  cause: why the router had no access point for an untouched pin in a
+  search-and-repair pass was not found.
+- The slew pass of the last ECO counts the violations again after each swap,
+  which took most of the trial's 13.6 minutes on 5,918 violations; the top
+  had 2 in the fourteenth run.
