@@ -305,6 +305,33 @@ foreach net [$block getNets] {
     dict set nets [$net getName] $net
   }
 }
+# The nets of pins that the router of an earlier session of this stage found without an access point
+# (REPAIR_ACCESS_PINS, a file with one pin a line; see DETAILED ROUTING) lose their wires too.
+proc pin_net {pin} {
+  set slash [string last / $pin]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 904 "repair: no instance for the pin $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 904 "repair: no net on the pin $pin"
+  }
+  return [$iterm getNet]
+}
+if {[info exists ::env(REPAIR_ACCESS_PINS)] && $::env(REPAIR_ACCESS_PINS) ne ""} {
+  set file [open $::env(REPAIR_ACCESS_PINS)]
+  set pins [lsearch -all -inline -not [split [read $file] "\n"] {}]
+  close $file
+  if {$pins eq {}} {
+    utl::error FLW 904 "repair: no pins in $::env(REPAIR_ACCESS_PINS)"
+  }
+  foreach pin $pins {
+    set net [pin_net $pin]
+    dict set nets [$net getName] $net
+    utl::info FLW 903 "repair: $pin had no access point in the last session, net [$net getName] is routed again"
+  }
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -315,40 +342,29 @@ utl::info FLW 964 "repair: [dict size $nets] nets to route again"
 
 global_route -end_incremental
 
+# DETAILED ROUTING
 # The router can stop in a search-and-repair pass with DRT-1231, a pin without an access point, on a net
 # that this session did not touch: on the fifteenth run, u_estimator.sum_a[24]/SI in the second
-# optimization pass, after 3,705 nets had been routed again. The nets of the pins that it names lose
-# their wires too, and routing runs again, at most three times in all.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPAIR_DRC) -droute_end_iter 64 -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [lsort -unique [regexp -all -inline -line {DRT-1231\] Pin \S+ does not have access point} $text]]
-  if {$message ne "DRT-1231" || $pins eq {} || $attempt >= 3} {
-    error $message
-  }
-  global_route -start_incremental
-  foreach line $pins {
+# optimization pass, after 3,705 nets had been routed again. Routing again in the same session after
+# taking that net's wires off left 583 violations that 60 passes did not touch, so the session writes
+# the pins that the router names to REPAIR_OUTPUT.access_pins and stops, and the stage runs the session
+# once more with that file as REPAIR_ACCESS_PINS, as the tool notes advise.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(REPAIR_DRC) -droute_end_iter 64 -verbose 1} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  set pins {}
+  foreach line [regexp -all -inline -line {DRT-1231\] Pin \S+ does not have access point} $text] {
     regexp {Pin (\S+) does not} $line -> pin
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 904 "repair: no instance for the pin $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 904 "repair: no net on the pin $pin"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 903 "repair: routing attempt $attempt stopped at $pin, net [$net getName] loses its wires"
+    lappend pins $pin
   }
-  global_route -end_incremental
+  if {$message eq "DRT-1231" && $pins ne {}} {
+    set file [open $::env(REPAIR_OUTPUT).access_pins w]
+    puts $file [join [lsort -unique $pins] "\n"]
+    close $file
+    utl::error FLW 905 "repair: DRT-1231 at [join [lsort -unique $pins] {, }]; the pins are in $::env(REPAIR_OUTPUT).access_pins"
+  }
+  error $message
 }
 
 set left 0

@@ -130,6 +130,18 @@ TOP_REPAIR_SETTINGS := REPAIR_SLEW_MARGIN=20 REPAIR_CAP_MARGIN=10 REPAIR_SETUP_M
   REPAIR_BALANCE_CLOCK=axi_clk REPAIR_BALANCE_REFERENCE='clk u_axi_regs.*' \
   REPAIR_BALANCE_MASTERS='BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL'
 
+# One repair session on a routed database with sign-off's extraction of it (flow/common/route_repair.tcl).
+# A session whose router stops at DRT-1231 writes the pins that it names to 6_1_fill.odb.access_pins, and
+# the session then runs once more, with the nets of those pins routed again too.
+# $(1) log name, $(2) database, $(3) sign-off's output folder with parasitics/, $(4) output folder,
+# $(5) router report, $(6) settings
+top_repair_session = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=$(1) \
+  REPAIR_ODB=$(2) REPAIR_SDC=$(TOP_FLOW)/flow.sdc REPAIR_SPEF_SLOW=$(3)/parasitics/SS.spef \
+  REPAIR_SPEF_FAST=$(3)/parasitics/FF.spef REPAIR_OUTPUT=$(4)/6_1_fill.odb REPAIR_DRC=$(5) $(6)
+top_repair_run = rm -f $(4)/6_1_fill.odb.access_pins && { $(call top_repair_session,$(1),$(2),$(3),$(4),$(5),$(6)) || \
+  { test -s $(4)/6_1_fill.odb.access_pins && \
+    $(call top_repair_session,$(1)_access,$(2),$(3),$(4),$(5),$(6)) REPAIR_ACCESS_PINS=$(4)/6_1_fill.odb.access_pins; }; }
+
 # Sign-off extracts the ECO's database through the configuration's top_odb, so results/final.odb keeps
 # the database that sign-off judged until make top-final replaces it.
 top-repair: top-eco
@@ -138,11 +150,7 @@ top-repair: top-eco
 	  mkdir -p $(TOP_REPAIR) && \
 	  cd $(TOP_ROOT) && signoff run signoff/timing_recovery.toml --only parasitics -j $(TOP_THREADS) \
 	    -D top_odb=$(patsubst $(TOP_ROOT)/%,%,$(TOP_ECO))/6_final.odb --out $(TOP_REPAIR_PARASITICS) && \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=repair \
-	    REPAIR_ODB=$(TOP_ECO)/6_final.odb REPAIR_SDC=$(TOP_FLOW)/flow.sdc \
-	    REPAIR_SPEF_SLOW=$(TOP_REPAIR_PARASITICS)/parasitics/SS.spef \
-	    REPAIR_SPEF_FAST=$(TOP_REPAIR_PARASITICS)/parasitics/FF.spef \
-	    REPAIR_OUTPUT=$(TOP_REPAIR)/6_1_fill.odb REPAIR_DRC=$(TOP_REPORTS)/repair_drc.rpt $(TOP_REPAIR_SETTINGS) && \
+	  $(call top_repair_run,repair,$(TOP_ECO)/6_final.odb,$(TOP_REPAIR_PARASITICS),$(TOP_REPAIR),$(TOP_REPORTS)/repair_drc.rpt,$(TOP_REPAIR_SETTINGS)) && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR)/6_1_fill.sdc && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR)/6_final.sdc && \
 	  $(TOP_ORFS) FLOW_VARIANT=repair do-6_report do-gds,$(TOP_REPAIR_SETTINGS))
@@ -166,11 +174,7 @@ top-repair2: top-repair
 	  mkdir -p $(TOP_REPAIR2) && \
 	  cd $(TOP_ROOT) && signoff run signoff/timing_recovery.toml --only parasitics -j $(TOP_THREADS) \
 	    -D top_odb=$(patsubst $(TOP_ROOT)/%,%,$(TOP_REPAIR))/6_final.odb --out $(TOP_REPAIR2_PARASITICS) && \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=repair2 \
-	    REPAIR_ODB=$(TOP_REPAIR)/6_final.odb REPAIR_SDC=$(TOP_FLOW)/flow.sdc \
-	    REPAIR_SPEF_SLOW=$(TOP_REPAIR2_PARASITICS)/parasitics/SS.spef \
-	    REPAIR_SPEF_FAST=$(TOP_REPAIR2_PARASITICS)/parasitics/FF.spef \
-	    REPAIR_OUTPUT=$(TOP_REPAIR2)/6_1_fill.odb REPAIR_DRC=$(TOP_REPORTS)/repair2_drc.rpt $(TOP_REPAIR2_SETTINGS) && \
+	  $(call top_repair_run,repair2,$(TOP_REPAIR)/6_final.odb,$(TOP_REPAIR2_PARASITICS),$(TOP_REPAIR2),$(TOP_REPORTS)/repair2_drc.rpt,$(TOP_REPAIR2_SETTINGS)) && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR2)/6_1_fill.sdc && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_REPAIR2)/6_final.sdc && \
 	  $(TOP_ORFS) FLOW_VARIANT=repair2 do-6_report do-gds,$(TOP_REPAIR2_SETTINGS))
