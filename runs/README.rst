@@ -549,10 +549,10 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - -
      - timing_recovery_fifteenth.rst
-   * - timing_recovery, fifteenth run resumed with the router retry
+   * - timing_recovery, fifteenth run resumed with the router retry inside the session (not kept)
      - 4a76135 (from the repair stage)
      - timing_recovery
-     - repair stage, second routing attempt running at the time of the record
+     - repair stage: the second routing attempt stalled at 583 violations (FLW-0965)
      - -
      - -
      - -
@@ -564,6 +564,17 @@ Figures that rest on the SRAM abstracts are estimates.
      - scratch copy, c483df9's script
      - recovery_slice
      - flavour ECO only (setup -7.8 to +2.2 ps under 40 ps more uncertainty; 341 swaps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_fifteenth.rst
+   * - timing_recovery, fifteenth run with the retry as a second session
+     - 4f440b5 (from the repair stage, the known pin given by hand)
+     - timing_recovery
+     - repair stage running at the time of the record
      - -
      - -
      - -

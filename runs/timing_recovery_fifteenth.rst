@@ -81,18 +81,39 @@ up nets around the violations that it repairs, and for this one it had no
 access point. The repair script now catches DRT-1231, takes the wires off the
 nets of the pins that the router names (inside an incremental global route,
 so that they get guides), and routes again, at most three times in all
-(``flow/common/route_repair.tcl``, commit ``4a76135``). 
+(``flow/common/route_repair.tcl``, commit ``4a76135``, replaced below). 
 In ``make top-final`` at ``4a76135`` the repair session repeated the first
 attempt figure for figure, stopped at the same pin, and went on::
 
    [ERROR DRT-1231] Pin u_estimator.sum_a\[24\]$_DFF_P_/SI does not have access point
    [INFO FLW-0903] repair: routing attempt 1 stopped at u_estimator.sum_a\[24\]$_DFF_P_/SI, net _01286_ loses its wires
 
-The second attempt starts detailed routing again from its first pass, so it
-costs about as long as the first (its first pass reached 90% after 12.8
-minutes with 9,938 violations). It was still running when this record was
-written: whether it ends clean, and the second repair round, the last ECO and
-the top's sign-off after it, are not known here.
+The second attempt started detailed routing again from its first pass and
+then stalled::
+
+   [INFO DRT-0199]   Number of violations = 15460.     (first pass)
+   [INFO DRT-0199]   Number of violations = 584.       (fourth optimization pass)
+   [INFO DRT-0199]   Number of violations = 583.       (fifth to 64th pass, each in under a second)
+   [ERROR FLW-0965] repair: 583 routing violations left
+
+583 is the count at which the first attempt had stopped, and the passes after
+the fifth did no work on them, so routing again inside the stopped session is
+not a remedy (284 shorts, 117 metal spacing, 91 end-of-line keep-out, 68 cut
+spacing, 20 end-of-line spacing and 3 cut shorts in the router's report).
+Commit ``4f440b5`` replaces it with the remedy of the tool notes: a session
+that stops at DRT-1231 writes the pins that the router names to
+``6_1_fill.odb.access_pins`` and fails, and the stage runs the session once
+more with that file as ``REPAIR_ACCESS_PINS``, whose pins' nets lose their
+wires with the repaired nets, ahead of the incremental global route. One make
+macro (``top_repair_run``) now runs the sessions of both repair rounds.
+
+To save the 40 minutes of a first session that would stop at the same pin
+again (the session repeated the first one figure for figure), the repair
+stage was then run once by hand as ``REPAIR_ACCESS_PINS=FILE make
+top-repair`` with that one pin in FILE, which is what the stage's second
+session reads, and ``make top-final`` after it without the setting. That run
+was in detailed routing when this record was written; its result, the second
+repair round, the last ECO and the top's sign-off are not known here.
 
 The last flavour ECO
 --------------------
@@ -152,10 +173,10 @@ Review of the changes, left as they are
   applies the swaps to a second copy of the database from ``eco.tcl``. One
   shared file would change the input of the partition's ECO stage and so
   rerun both levels; it was not done.
-- The routing retry starts detailed routing again from its first pass, which
-  costs as long as the attempt that stopped. It removes the stop, not its
-  cause: why the router had no access point for an untouched pin in a
-  search-and-repair pass was not found.
+- The retry runs the whole repair session again, which doubles the stage's
+  time when it is needed. It removes the stop, not its cause: why the router
+  had no access point for an untouched pin in a search-and-repair pass was
+  not found. The retry session has not yet been seen to route clean.
 - The slew pass of the last ECO counts the violations again after each swap,
   which took most of the trial's 13.6 minutes on 5,918 violations; the top
   had 2 in the fourteenth run.

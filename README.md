@@ -75,11 +75,12 @@ sign-off.
 Main since then has two flow changes, neither of which has yet run through
 to a top sign-off:
 
-- The repair stage catches DRT-1231, takes the wires off the nets of the
-  pins that the router names, and routes again, at most three times
-  (`flow/common/route_repair.tcl`). In the resumed build it caught the
-  error at the same pin and started the second attempt; that attempt was
-  still running when the record was written.
+- A repair session that stops at DRT-1231 writes the pins that the router
+  names to a file, and the stage runs the session once more with those pins'
+  nets routed again too (`flow/common/route_repair.tcl`, the make macro
+  `top_repair_run`), as the tool notes advise. A first version that routed
+  again inside the stopped session left 583 violations that 60 passes did
+  not touch. The second session has not yet been seen to route clean.
 - A last stage, `top-eco2` (`flow/common/eco_signoff.tcl`), takes the second
   repair round's database with sign-off's own extraction of it and swaps
   threshold-voltage flavours only: for setup, at the clock buffers of
