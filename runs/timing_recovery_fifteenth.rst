@@ -163,6 +163,12 @@ in the thirteenth run), utilization 55.0%, drop 0.333% and power 38.0 mW
 ``make pin-registers`` (all 525 ports have a register of their own), ``make
 sim-reset-x`` and ``make sim-scan-slice`` (4 chains) pass on it.
 
+The scripts of ``make slice-picture`` (``layout_boxes.tcl`` and
+``layout_picture.py``) on this build's partition drew a picture identical, byte
+for byte, to the committed ``runs/recovery_slice.png``. The top has no final
+database in this run, so ``runs/timing_recovery.png`` stays the fourteenth
+run's.
+
 The top has no sign-off in this run yet. Its figures in the README stay those
 of the fourteenth run.
 
@@ -180,3 +186,7 @@ Review of the changes, left as they are
 - The slew pass of the last ECO counts the violations again after each swap,
   which took most of the trial's 13.6 minutes on 5,918 violations; the top
   had 2 in the fourteenth run.
+- ``eco_signoff.tcl`` also repeats the two-pass parasitics reading of
+  ``route_repair.tcl`` (parasitics, constraints, parasitics again). A shared
+  file would change the repair stage's input while that stage was running
+  on this build, so it was not made.
