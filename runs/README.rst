@@ -582,3 +582,25 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - -
      - timing_recovery_fifteenth.rst
+   * - recovery_slice, sixteenth run: build from an empty folder
+     - 49632d1
+     - recovery_slice
+     - GDS, ECO, reroute, sign-off (SIGNOFF PASS)
+     - +0.1
+     - 0.00
+     - +16.2
+     - 0
+     - 0
+     - 5,713
+     - timing_recovery_sixteenth.rst
+   * - timing_recovery, sixteenth run: build from an empty folder, both repair rounds, last flavour ECO
+     - 49632d1
+     - timing_recovery
+     - GDS, ECO, two repair rounds, last ECO, sign-off (slew open), checks, hand-off
+     - +5.4
+     - 0.00
+     - +9.2
+     - 0
+     - 0
+     - 4,931
+     - timing_recovery_sixteenth.rst

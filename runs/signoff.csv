@@ -25,7 +25,7 @@ timing_recovery,hold_slack_ns,0.009216
 timing_recovery,max_delays_ns,5.5
 timing_recovery,period_ns,1
 timing_recovery,power_mw,326.263
-timing_recovery,setup_slack_ns,-0.019514
+timing_recovery,setup_slack_ns,0.00541
 timing_recovery,synth_cells,25727
 timing_recovery,timed_endpoints,19713
 timing_recovery,wire_length_um,670443

@@ -114,6 +114,9 @@ top-repair`` with that one pin in FILE, which is what the stage's second
 session reads, and ``make top-final`` after it without the setting. That run
 was in detailed routing when this record was written; its result, the second
 repair round, the last ECO and the top's sign-off are not known here.
+The machine was replaced before it finished, and the build was lost with it;
+the sixteenth run (runs/timing_recovery_sixteenth.rst) built the flow again
+from an empty folder.
 
 The last flavour ECO
 --------------------

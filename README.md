@@ -59,36 +59,35 @@ With the pending list and record of this commit, sign-off's slack and
 electrical checks on this database read OPEN (`--only
 parasitics,slack,electrical`). The top is not signed off.
 
-## Main: the fifteenth run, a build from an empty folder
+## Main: the sixteenth run, a build from an empty folder
 
-The fifteenth run (runs/timing_recovery_fifteenth.rst) is `make signoff` of
-commit `535c9ca` in a fresh clone whose build folder was empty, on a machine
-that held no earlier build. The partition and the top up to the top's ECO
-stage were built from RTL; the partition reproduced its earlier builds (47,466
-cells, 195,169 um of wire) and its sign-off gives SIGNOFF PASS (28 checks;
-setup +2.6 ps, hold +16.3 ps), with `make pin-registers`, `make sim-reset-x`
-and `make sim-scan-slice` passing. The top's repair stage stopped in detailed
-routing at DRT-1231 (a pin without an access point, on a net that the
-session had not touched), so `make signoff` did not reach the top's
-sign-off.
+The sixteenth run (runs/timing_recovery_sixteenth.rst) built commit
+`49632d1` from RTL in a fresh clone whose build folder was empty, on a
+machine that held no earlier build, through both levels' sign-off, our own
+checks and the hand-off. The targets that `make signoff` chains ran as
+separate commands, so that one level's checks could run beside the other
+level's stages; no setting was given by hand. The top's figures below come
+from this run unless they name another.
 
-Main since then has two flow changes, neither of which has yet run through
-to a top sign-off:
+| Level | Verdict |
+| --- | --- |
+| `recovery_slice` | SIGNOFF PASS (28 checks); setup +0.1 ps, hold +16.2 ps, as in the thirteenth run |
+| `timing_recovery` | SIGNOFF FAIL with 28 checks passing: setup passes (+5.4 ps) and hold passes (+9.2 ps); slew stays open (2 pins); the record check failed only because setup moved from the recorded -19.5 ps, and `--only parasitics,slack,electrical,routing --record` renewed it |
 
-- A repair session that stops at DRT-1231 writes the pins that the router
-  names to a file, and the stage runs the session once more with those pins'
-  nets routed again too (`flow/common/route_repair.tcl`, the make macro
-  `top_repair_run`), as the tool notes advise. A first version that routed
-  again inside the stopped session left 583 violations that 60 passes did
-  not touch. The second session has not yet been seen to route clean.
-- A last stage, `top-eco2` (`flow/common/eco_signoff.tcl`), takes the second
-  repair round's database with sign-off's own extraction of it and swaps
-  threshold-voltage flavours only: for setup, at the clock buffers of
-  failing paths, and at the drivers of pins over the slew limit. It adds no
-  cell and moves no wire. It was tried on a copy of the routed partition with
-  tightened constraints, not yet on a top.
+The top followed the fourteenth run stage for stage until the new last stage,
+`top-eco2`, which swaps threshold-voltage flavours on the second repair
+round's database with sign-off's own extraction of it. It made the pin
+buffer of `u_slice_y3` and two buffers on its clock net slower, which took
+setup from -20.5 to +5.2 ps in its session and to +5.4 ps at sign-off. With
+this commit's pending list, `--only parasitics,slack,electrical` reads slack
+passing and electrical OPEN, and slew is the top's only open sign-off item. The
+whole top sign-off was not run again after the record was renewed.
 
-The top's figures below therefore stay those of the fourteenth run.
+The repair stage's retry after DRT-1231 (a second session with the named
+pins' nets routed again) did not run, because the first session routed clean
+in this build, as in the fourteenth. The fifteenth run (a build of `535c9ca`
+that stopped at DRT-1231 in the repair stage, runs/timing_recovery_fifteenth.rst)
+had a different top from its tree stage on.
 
 ## Targets and results
 
@@ -100,27 +99,27 @@ The top's figures below therefore stay those of the fourteenth run.
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst | `model/test_acquisition.py` |
 | Core clock 1.0 GHz at SS, partition | WNS 0 | +0.1 ps (sign-off) | thirteenth run |
 | Hold at FF, partition | 0 | +16.2 ps (sign-off) | thirteenth run |
-| Core clock 1.0 GHz at SS, top | WNS 0 | -19.5 ps on 2 endpoints, `cd_valid` into `u_slice_y3` (miss); -45.9 ps on 4 endpoints in the thirteenth run | fourteenth run |
-| Hold, top | 0 | +9.2 ps (sign-off); -10.6 ps at FF in the thirteenth run | fourteenth run |
+| Core clock 1.0 GHz at SS, top | WNS 0 | +5.4 ps (sign-off); -19.5 ps in the fourteenth run, -45.9 ps in the thirteenth | sixteenth run |
+| Hold, top | 0 | +9.2 ps at FF (sign-off); -10.6 ps in the thirteenth run | sixteenth run |
 | Port skew, top | at most 50 ps | within the limit (sign-off clocks check) | thirteenth run |
-| Clock skew over the top's registers at SS | | 117.9 ps (131.1 ps in the thirteenth run) | `make top-clock-report`, fourteenth run |
-| axi_clk against the west-end clk registers | within 30 ps | +22.9 ps at SS, -15.9 ps at FF | `make top-clock-report`, fourteenth run |
+| Clock skew over the top's registers at SS | | 117.9 ps (131.1 ps in the thirteenth run) | sign-off, sixteenth run |
+| axi_clk against the west-end clk registers | within 30 ps | +22.9 ps at SS, -15.9 ps at FF | `make top-clock-report`, sixteenth run |
 | Partition cells | about 25,000 (planned size now 41,000) | 40,845 after synthesis (four taps), 47,466 routed | thirteenth run |
-| Top's own cells | about 14,000 (planned size now 26,000) | 25,727 after synthesis, 37,715 routed (36,406 in the thirteenth run) | fourteenth run |
+| Top's own cells | about 14,000 (planned size now 26,000) | 25,727 after synthesis, 37,715 routed (36,406 in the thirteenth run) | sixteenth run |
 | Partition outline | 11,700 to 12,300 um2 | 12,004 um2 (173.664 x 69.120 um) | sign-off goals |
 | Top outline | at most 128,000 um2 | 124,437 um2 (757.656 x 164.240 um) | sign-off goals |
 | Partition utilization, routed | 53% | 55.0% (sign-off) | thirteenth run |
 | Channels between partitions | at most 12 um | 9.98 to 10.03 um | `make layout-figures`, thirteenth run |
 | Strip aspect ratio | about 4.5 | 4.61 (757.7 x 164.2 um, 20 um spine) | specification, floorplan |
 | SLVT share, partition | at most 25% | 24.0% of the cells | `make layout-figures`, thirteenth run |
-| SLVT share, top | at most 25% | 11.7% of the cells | `make layout-figures`, fourteenth run |
+| SLVT share, top | at most 25% | 11.7% of the cells | `make layout-figures`, sixteenth run |
 | Static IR drop, partition | 0.4% | 0.333%, estimate | thirteenth run |
-| Static IR drop, top | 2.6% | 2.516% on VDD, estimate | fourteenth run |
-| Power, strip | | 326.2 mW, estimate (38.0 mW per partition) | fourteenth run |
-| DRC, LVS | clean | clean at both levels (sign-off) | thirteenth run (partition), fourteenth run (top) |
-| Slew and load, top | Liberty's | 2 pins over 320 ps at SS and TT, worst 396 ps, none at FF (miss); loads within their limits | fourteenth run |
-| Setup and hold, flat, extracted, both corners | no violation | func: setup -25.0 ps at SS (14 endpoints: 11 from the top into partitions, 3 on the group 3 to 0 link), hold +1.2 ps at FF; shift mode passes at both corners (miss; -79.0 and -13.3 ps in the thirteenth run) | `make flat-timing`, fourteenth run |
-| Partition budgets in all eight contexts | every pin within its budget | 171 pins at SS (worst -76.0 ps), 115 at FF (worst -20.1 ps); column mean clocks at FF within 434.5 to 469.2 ps (miss; 71 and 384 pins in the thirteenth run) | `make partition-contexts`, fourteenth run |
+| Static IR drop, top | 2.6% | 2.516% on VDD, estimate | sixteenth run |
+| Power, strip | | 326.2 mW, estimate (38.0 mW per partition) | sixteenth run |
+| DRC, LVS | clean | clean at both levels (sign-off) | sixteenth run |
+| Slew and load, top | Liberty's | 2 pins over 320 ps at SS and TT, worst 396 ps, none at FF (miss); loads within their limits | sixteenth run |
+| Setup and hold, flat, extracted, both corners | no violation | func: setup -25.0 ps at SS (6 endpoints: 3 on the group 3 to 0 link, 2 `cd_valid` into `u_slice_x0`, 1 partition to top), hold +3.3 ps at FF; shift mode passes at both corners (miss; 14 endpoints in the fourteenth run, -79.0 ps in the thirteenth) | `make flat-timing`, sixteenth run |
+| Partition budgets in all eight contexts | every pin within its budget | 100 pins at SS (worst -51.9 ps), 109 at FF (worst -15.4 ps); column mean clocks at FF within 442.2 to 469.2 ps (miss; 171 and 115 pins in the fourteenth run) | `make partition-contexts`, sixteenth run |
 | Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps (miss) | `make view-accuracy` after `make handoff`, fourteenth run |
 
 Figures that rest on the SRAM models (the partition views, every path through
@@ -159,37 +158,31 @@ checks with coverage and mutants at both levels, the model's tests, the
 partition through global placement with its gate, the early checks of both
 levels and the four-state reset run.
 
-Open (each stands in `signoff/pending` with its figure), as of the fourteenth
+Open (each stands in `signoff/pending` with its figure), as of the sixteenth
 run:
 
-- Setup at SS on the top: -19.5 ps on 2 endpoints, `cd_valid` into
-  `u_slice_y3`. The input runs about 600 um to the east end, and its input
-  delay counts from the late clock of the reference register, so the derates
-  on the shared clock path (about 80 ps at SS, with no reconvergence credit
-  for an input delay's reference pin) come off its window. The same cause
-  made the `bw_valid` paths trade setup against hold through the repair
-  rounds (runs/timing_recovery_fourteenth.rst). A shorter tree, or the y3 pin
-  buffer in a slower flavour as the ECO did for x3, are the next steps; neither
-  was run.
-- Slew on the top: 2 pins over 320 ps at SS and TT (worst 396 ps).
-- Flat timing, the partition budgets in their contexts, and the views'
-  accuracy: see the table above. The budgets were not derived again from the
-  routed top and closed against, and the views are still written with an
-  ideal clock edge.
+- Slew on the top: 2 pins over 320 ps at SS and TT (worst 396 ps). Both nets
+  are driven by a BUFx2 that repair inserted and sized without wires; they
+  need a larger driver, which the last ECO, a flavour swap by design, cannot
+  give.
+- Flat timing (-25.0 ps at SS on 6 endpoints), the partition budgets in their
+  contexts (100 pins at SS, 109 at FF), and the views' accuracy: see the
+  table above. The partition views carry no derate inside the partition,
+  ignore the slew at a data pin and assume an ideal clock edge, so the top's
+  sign-off passes where the flat analysis misses. The budgets were not
+  derived again from a routed top and closed against.
 - The clock trunk along the spine beat the stock tree on a placed top but
   missed setup by 205 ps after global routing, so the top keeps the stock tree
   with the partition pin buffers (runs/timing_recovery_clock_trunk.rst).
 
-Not run: `signoff run --release` at the top, which admits no open item; a
-second clean build on an idle machine, to show that the partition's detailed
-routing repeats (it did not repeat the twelfth build exactly under load, and
-the fifteenth build gave 195,169 um of wire against 195,174 um in the
-thirteenth); a
-drop analysis with the chip's own bump map; DRC and LVS with the banks'
-layout; a `make signoff` from an empty build folder that reaches the top's
-sign-off (the fifteenth run stopped in the top's repair stage, and the
-router retry and the last flavour ECO have not run through to a top
-sign-off).
+Not run: `signoff run --release` at either level in the sixteenth run, and
+at the top it admits no open item; the top's whole sign-off again after the
+record was renewed; `make signoff` as one command (the sixteenth run ran its
+steps as separate commands); a drop analysis with the chip's own bump map;
+DRC and LVS with the banks' layout. The partition's detailed routing does not
+repeat exactly from build to build (195,160, 195,169 and 195,174 um of wire
+in the sixteenth, fifteenth and thirteenth builds), and the top's repair
+retry after DRT-1231 has not yet run on a top.
 
 Since `v1.0`, main adds `make view-accuracy` (scripts/view_accuracy.tcl),
 the top's port budgets in the specification, the budget table of the
