@@ -33,6 +33,8 @@ one level could run beside the stages of the other:
      - ``make handoff``, then ``make view-accuracy``
      -
 
+A ``make signoff`` started first in the same clone was stopped after one
+minute, in the partition's synthesis, to run the steps this way instead.
 Every stage ran as the committed flow runs it. No setting was given by hand.
 A first form of the chain had the known pin of the fifteenth run's DRT-1231
 ready as ``REPAIR_ACCESS_PINS`` for the repair stage; it was replaced before
@@ -105,8 +107,10 @@ and sign-off's extraction of it::
    [INFO FLW-0934] eco_signoff: 6 cells swapped to another flavour
 
 The setup miss was the capture side of ``cd_valid`` into ``u_slice_y3``: a
-slower pin buffer at that partition's clk pin and slower flavours of the two
-buffers on the same clock net give the pin register 25.7 ps more time. The
+slower pin buffer at that partition's clk pin and slower flavours of two
+buffers that the session found on the capture clock path of the worst paths
+(``wire12120`` and ``wire12123``, which this record did not trace further)
+give 25.7 ps more setup. The
 threshold-voltage pass alone changed three hold buffers and left the worst
 path as it was.
 

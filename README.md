@@ -55,7 +55,7 @@ flow is the one that ran. Its top:
 | `recovery_slice` | unchanged since release 1.0 (SIGNOFF PASS in the thirteenth run) |
 | `timing_recovery` | SIGNOFF FAIL with 27 checks passing: setup misses by 19.5 ps on 2 endpoints (`cd_valid` into `u_slice_y3`) and 2 pins break the slew limit, both open items; hold passes (+9.2 ps), so the pending row for hold failed as obsolete; the record check failed against the thirteenth run's figures and was then written again (`--only slack,routing --record`) |
 
-With the pending list and record of this commit, sign-off's slack and
+With the pending list and record of that commit, sign-off's slack and
 electrical checks on this database read OPEN (`--only
 parasitics,slack,electrical`). The top is not signed off.
 
@@ -77,7 +77,7 @@ from this run unless they name another.
 The top followed the fourteenth run stage for stage until the new last stage,
 `top-eco2`, which swaps threshold-voltage flavours on the second repair
 round's database with sign-off's own extraction of it. It made the pin
-buffer of `u_slice_y3` and two buffers on its clock net slower, which took
+buffer of `u_slice_y3` and two buffers on the capture clock path slower, which took
 setup from -20.5 to +5.2 ps in its session and to +5.4 ps at sign-off. With
 this commit's pending list, `--only parasitics,slack,electrical` reads slack
 passing and electrical OPEN, and slew is the top's only open sign-off item. The
@@ -97,8 +97,8 @@ had a different top from its tree stage on.
 | Loop latency | at most 20 cycles | 18 | bench `loop_step`, measured at the ports |
 | Initial phase latency | at most 26 cycles | 23 | bench `acquire_edges`, measured at the ports |
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst | `model/test_acquisition.py` |
-| Core clock 1.0 GHz at SS, partition | WNS 0 | +0.1 ps (sign-off) | thirteenth run |
-| Hold at FF, partition | 0 | +16.2 ps (sign-off) | thirteenth run |
+| Core clock 1.0 GHz at SS, partition | WNS 0 | +0.1 ps (sign-off) | thirteenth and sixteenth runs |
+| Hold at FF, partition | 0 | +16.2 ps (sign-off) | thirteenth and sixteenth runs |
 | Core clock 1.0 GHz at SS, top | WNS 0 | +5.4 ps (sign-off); -19.5 ps in the fourteenth run, -45.9 ps in the thirteenth | sixteenth run |
 | Hold, top | 0 | +9.2 ps at FF (sign-off); -10.6 ps in the thirteenth run | sixteenth run |
 | Port skew, top | at most 50 ps | within the limit (sign-off clocks check) | thirteenth run |
@@ -120,7 +120,7 @@ had a different top from its tree stage on.
 | Slew and load, top | Liberty's | 2 pins over 320 ps at SS and TT, worst 396 ps, none at FF (miss); loads within their limits | sixteenth run |
 | Setup and hold, flat, extracted, both corners | no violation | func: setup -25.0 ps at SS (6 endpoints: 3 on the group 3 to 0 link, 2 `cd_valid` into `u_slice_x0`, 1 partition to top), hold +3.3 ps at FF; shift mode passes at both corners (miss; 14 endpoints in the fourteenth run, -79.0 ps in the thirteenth) | `make flat-timing`, sixteenth run |
 | Partition budgets in all eight contexts | every pin within its budget | 100 pins at SS (worst -51.9 ps), 109 at FF (worst -15.4 ps); column mean clocks at FF within 442.2 to 469.2 ps (miss; 171 and 115 pins in the fourteenth run) | `make partition-contexts`, sixteenth run |
-| Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps (miss) | `make view-accuracy` after `make handoff`, fourteenth run |
+| Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps, as in the fourteenth run (miss) | `make view-accuracy` after `make handoff`, sixteenth run |
 
 Figures that rest on the SRAM models (the partition views, every path through
 a bank, and power and IR drop) are estimates, since the banks have a typical
