@@ -6,7 +6,7 @@ HANDOFF_THREADS ?= 2
 # A SPEF input is one file for every corner, or a folder that holds SS.spef, TT.spef and FF.spef (as
 # sign-off's parasitics folder does). The top's GDS is the flow's own, with the partition cells empty.
 # Each level's final database is its last ECO variant's where the flow has one.
-HANDOFF_TOP_FINAL := $(or $(TOP_ECO2),$(TOP_REPAIR2),$(TOP_REPAIR),$(TOP_ECO),$(TOP_RESULTS))
+HANDOFF_TOP_FINAL := $(or $(TOP_SLEW),$(TOP_ECO2),$(TOP_REPAIR2),$(TOP_REPAIR),$(TOP_ECO),$(TOP_RESULTS))
 HANDOFF_SLICE_ODB ?= $(SLICE_REROUTE)/6_final.odb
 HANDOFF_SLICE_SPEF ?= $(SLICE_REROUTE)/6_final.spef
 HANDOFF_SLICE_GDS ?= $(SLICE_REROUTE)/6_final.gds

@@ -44,7 +44,7 @@ TOP_SLICE_RESULTS := $(TOP_ROOT)/build/recovery_slice/results/asap7/recovery_sli
 TOP_SLICE_ODB ?= $(firstword $(wildcard $(TOP_SLICE_RESULTS)/../reroute/6_final.odb $(TOP_SLICE_RESULTS)/3_place.odb))
 TOP_VIEWS := $(TOP_WORK)/partition
 
-.PHONY: top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-eco top-repair top-repair2 top-eco2 top-final \
+.PHONY: top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-eco top-repair top-repair2 top-eco2 top-slew top-final \
   top-gpl-check top-floorplan-check top-pin-order top-power-sources top-clean top-clock-report
 
 # One corner a session (partition_views.tcl).
@@ -203,15 +203,40 @@ top-eco2: top-repair2
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO2)/6_final.sdc && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds,$(TOP_ECO2_SETTINGS))
 
+# The pins that the repair rounds and the flavour ECO leave over their slew limit get a stronger driver,
+# or, where the net's own wire is too slow for any driver, buffers along the net (flow/common/slew_eco.tcl),
+# on the flavour ECO's database timed with sign-off's extraction of it, in the flow variant slew. The
+# resized and new cells are legalized with the rest locked and their nets routed again. On the sixteenth
+# run, sign-off of the flavour ECO's database read 2 pins at 396 and 380 ps against 320 ps, at the ends of
+# a 77 um and a 157 um net that a BUFx2 drives with 6.2 and 5.5 kOhm of wire, and no size of the BUFx2
+# brought them under the limit (runs/timing_recovery_sixteenth.rst).
+TOP_SLEW := $(TOP_WORK)/results/asap7/timing_recovery/slew
+TOP_SLEW_PARASITICS := $(TOP_WORK)/slew_parasitics
+TOP_SLEW_SETTINGS := ECO_SLEW_MARGIN=20 ECO_HOLD_FLOOR=5 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L
+
+top-slew: top-eco2
+	$(call top_stage,slew,$(TOP_STAMPS)/eco2 $(TOP_ROOT)/flow/common/slew_eco.tcl $(TOP_SDC),\
+	  mkdir -p $(TOP_SLEW) && \
+	  cd $(TOP_ROOT) && signoff run signoff/timing_recovery.toml --only parasitics -j $(TOP_THREADS) \
+	    -D top_odb=$(patsubst $(TOP_ROOT)/%,%,$(TOP_ECO2))/6_final.odb --out $(TOP_SLEW_PARASITICS) && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/slew_eco.tcl RUN_LOG_NAME_STEM=slew \
+	    ECO_ODB=$(TOP_ECO2)/6_final.odb ECO_SDC=$(TOP_FLOW)/flow.sdc \
+	    ECO_SPEF_SLOW=$(TOP_SLEW_PARASITICS)/parasitics/SS.spef \
+	    ECO_SPEF_FAST=$(TOP_SLEW_PARASITICS)/parasitics/FF.spef \
+	    ECO_OUTPUT=$(TOP_SLEW)/6_1_fill.odb ECO_DRC=$(TOP_REPORTS)/slew_drc.rpt $(TOP_SLEW_SETTINGS) && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_SLEW)/6_1_fill.sdc && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_SLEW)/6_final.sdc && \
+	  $(TOP_ORFS) FLOW_VARIANT=slew do-6_report do-gds,$(TOP_SLEW_SETTINGS))
+
 # The files that sign-off reads: the synthesized netlist, the final database and the GDS, into which
 # the partition's own GDS is merged.
 TOP_SLICE_GDS := $(TOP_ROOT)/build/recovery_slice/results/final.gds
 
-top-final: top-eco2
-	$(call top_stage,final,$(TOP_STAMPS)/eco2 $(TOP_SLICE_GDS) $(TOP_ROOT)/scripts/merge_gds.py,\
+top-final: top-slew
+	$(call top_stage,final,$(TOP_STAMPS)/slew $(TOP_SLICE_GDS) $(TOP_ROOT)/scripts/merge_gds.py,\
 	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/results/synth.v && \
-	  cp $(TOP_ECO2)/6_final.odb $(TOP_WORK)/results/final.odb && \
-	  $(PYTHON_EXE) $(TOP_ROOT)/scripts/merge_gds.py $(TOP_ECO2)/6_final.gds $(TOP_WORK)/results/final.gds \
+	  cp $(TOP_SLEW)/6_final.odb $(TOP_WORK)/results/final.odb && \
+	  $(PYTHON_EXE) $(TOP_ROOT)/scripts/merge_gds.py $(TOP_SLEW)/6_final.gds $(TOP_WORK)/results/final.gds \
 	    --block recovery_slice=$(TOP_SLICE_GDS))
 
 # Insertion delay and skew at the top's registers, and at the west end's, on the routed database with
