@@ -604,3 +604,14 @@ Figures that rest on the SRAM abstracts are estimates.
      - 0
      - 4,931
      - timing_recovery_sixteenth.rst
+   * - timing_recovery, seventeenth run: slew stage on the sixteenth run's database
+     - 0c2cb79
+     - timing_recovery
+     - slew stage, sign-off (SIGNOFF PASS)
+     - +5.8
+     - 0.00
+     - +9.5
+     - 0
+     - 0
+     - 4,932
+     - timing_recovery_seventeenth.rst

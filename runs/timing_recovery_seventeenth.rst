@@ -1,0 +1,119 @@
+timing_recovery: the seventeenth run, a slew stage after the last flavour ECO
+=============================================================================
+
+The seventeenth run adds one stage to the top's flow, ``top-slew``
+(``flow/common/slew_eco.tcl``), after the last flavour ECO, and runs it on the
+sixteenth run's database (runs/timing_recovery_sixteenth.rst) in the same
+clone and build folder. Every stage before it printed ``inputs unchanged``,
+so this run is the sixteenth build with one more stage, and not a build from
+an empty folder. It ran with the defaults ``TOP_THREADS=12`` and
+``SIGNOFF_CORES=12``.
+
+Cause
+-----
+
+Sign-off of the sixteenth top read 2 pins over the 320 ps slew limit at SS
+and TT::
+
+   slew/func/SS  2 pins over; worst repeater_678/A 0.3956 ns (at most 0.32), wire17498/A 0.3803 ns (at most 0.32)
+
+A session on the same database with sign-off's extraction traced both. Each
+pin ends a net with one load that a BUFx2 in LVT drives, one that the second
+repair round inserted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver, load
+     - Length (um)
+     - Wire R (kOhm), C (fF)
+     - Edge at driver, load, SS (ps)
+   * - ``net18535``
+     - ``wire18537`` (329.5, 73.3), ``repeater_678/A`` (257.3, 77.9)
+     - 77
+     - 6.2, 38.4
+     - 260.1, 395.6
+   * - ``net20852``
+     - ``wire20854`` (388.7, 147.6), ``wire17498/A`` (289.3, 90.9)
+     - 156
+     - 5.5, 34.3
+     - 243.1, 380.3
+
+The wire carries 80 Ohm a micron in sign-off's extraction (layers M2 to M7,
+124 segments on ``net18535``), where the estimate that the repair sessions
+size by uses 32 Ohm a micron. The wire's part of the edge at the load,
+sqrt(load^2 - driver^2), is 298 and 292 ps, so no driver can bring the load
+under the limit. The slew pass of the flavour ECO could not either, because
+it only changes flavour.
+
+Fix
+---
+
+The stage extracts the flavour ECO's database with sign-off (``--only
+parasitics``). It then tries each stronger size of the driver, weakest first,
+and keeps the first one whose loads stay 20% under the limit (256 ps). For a
+net that no size mends, it inserts N - 1 buffers (``BUFx4_ASAP7_75t_L``)
+along the net, with N the smallest count that brings the wire's part under
+half of 256 ps. Each buffer goes at an equal step along an L-shaped path and
+must stay outside the partitions. New and resized cells are legalized with
+every other cell locked, and their nets are routed again with the rest in
+place. The session read::
+
+   [INFO FLW-0982] slew_eco before: setup 5.2 ps, hold 8.8 ps, 2 slew violations
+   [INFO FLW-0988] slew_eco: no size of BUFx2_ASAP7_75t_L at wire18537 brings net18535 under 256.0 ps; the net is split
+   [INFO FLW-0988] slew_eco: no size of BUFx2_ASAP7_75t_L at wire20854 brings net20852 under 256.0 ps; the net is split
+   [INFO FLW-0998] slew_eco: eco_slew_020884 (BUFx4_ASAP7_75t_L) on net18535 at (291.1, 73.3)
+   [INFO FLW-0998] slew_eco: eco_slew_120885 (BUFx4_ASAP7_75t_L) on net20852 at (367.4, 90.9)
+   [INFO FLW-0992] slew_eco: 4 nets to route again: eco_slew_net_020882 eco_slew_net_120883 net18535 net20852
+
+The detailed router ended with 0 violations. The stage took 2,223 s, most of
+it in the detailed router, which walks the whole top even for 4 nets.
+
+Sign-off
+--------
+
+``signoff run signoff/timing_recovery.toml -j 12`` on the result, with the
+slew row removed from ``signoff/pending``, read SIGNOFF PASS (20 minutes)::
+
+   SIGNOFF PASS timing_recovery: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The row was removed after ``--only parasitics,electrical`` on the same
+database had failed it as obsolete ("nothing fails under the pending row").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixteenth run
+     - Seventeenth run
+   * - setup at SS
+     - +5.4 ps
+     - +5.8 ps (``bw_data[18]`` to ``u_window_queue.queue_start[90]``)
+   * - hold at FF
+     - +9.2 ps
+     - +9.5 ps (``bw_valid`` to ``u_window_queue.queue_start[37]``)
+   * - worst slew, SS
+     - 395.6 ps (2 pins over)
+     - 306.7 ps at ``repeater_765/A`` (none over)
+   * - wire
+     - 670,443 um
+     - 670,260 um
+   * - drop on VDD
+     - 2.516%
+     - 2.516%, estimate
+
+The record check passed against the sixteenth run's figures, so
+``runs/signoff.csv`` was not written again.
+
+Weakness found on the way
+-------------------------
+
+Sign-off's slew check reads the libraries' limits, which cover cell pins
+only. A session that put the same 320 ps on the whole design
+(``set_max_transition 320 [current_design]``) found four more pins over it,
+with no limit of their own: the output ports ``scan_out[33]`` (1,613 ps, at
+the end of a 518 um net from its buffer in the spine to the west edge) and
+``scan_out[32]`` (728 ps), and the partition pins
+``u_slice_y1/samples_in[48]`` and ``[54]`` (351 and 332 ps). These are open
+after this run.

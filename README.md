@@ -89,6 +89,25 @@ in this build, as in the fourteenth. The fifteenth run (a build of `535c9ca`
 that stopped at DRT-1231 in the repair stage, runs/timing_recovery_fifteenth.rst)
 had a different top from its tree stage on.
 
+## Main: the seventeenth run, the top signed off
+
+The seventeenth run (runs/timing_recovery_seventeenth.rst) ran the new last
+stage of the top, `top-slew` (commit `0c2cb79`), on the sixteenth run's
+database: every stage before it was unchanged. The two slew pins ended nets
+whose own wire was too slow for any driver (6.2 and 5.5 kOhm), so the stage
+put a buffer halfway along each, legalized the buffers and routed their nets
+again.
+
+| Level | Verdict |
+| --- | --- |
+| `recovery_slice` | SIGNOFF PASS (28 checks), sixteenth run |
+| `timing_recovery` | SIGNOFF PASS (30 checks): setup +5.8 ps, hold +9.5 ps, no pin over the slew limit (worst 306.7 ps) |
+
+Both levels are signed off, each in its own run of the `signoff` command on
+the databases of commit `49632d1` (partition) and `0c2cb79` (top). Our own
+checks (flat timing, partition contexts, view accuracy) were not run again on
+this top; their figures below are the sixteenth run's.
+
 ## Targets and results
 
 | Target | Limit | Result | Source |
@@ -99,8 +118,8 @@ had a different top from its tree stage on.
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst | `model/test_acquisition.py` |
 | Core clock 1.0 GHz at SS, partition | WNS 0 | +0.1 ps (sign-off) | thirteenth and sixteenth runs |
 | Hold at FF, partition | 0 | +16.2 ps (sign-off) | thirteenth and sixteenth runs |
-| Core clock 1.0 GHz at SS, top | WNS 0 | +5.4 ps (sign-off); -19.5 ps in the fourteenth run, -45.9 ps in the thirteenth | sixteenth run |
-| Hold, top | 0 | +9.2 ps at FF (sign-off); -10.6 ps in the thirteenth run | sixteenth run |
+| Core clock 1.0 GHz at SS, top | WNS 0 | +5.8 ps (sign-off); +5.4 ps in the sixteenth run, -19.5 ps in the fourteenth, -45.9 ps in the thirteenth | seventeenth run |
+| Hold, top | 0 | +9.5 ps at FF (sign-off); -10.6 ps in the thirteenth run | seventeenth run |
 | Port skew, top | at most 50 ps | within the limit (sign-off clocks check) | thirteenth run |
 | Clock skew over the top's registers at SS | | 117.9 ps (131.1 ps in the thirteenth run) | sign-off, sixteenth run |
 | axi_clk against the west-end clk registers | within 30 ps | +22.9 ps at SS, -15.9 ps at FF | `make top-clock-report`, sixteenth run |
@@ -117,7 +136,7 @@ had a different top from its tree stage on.
 | Static IR drop, top | 2.6% | 2.516% on VDD, estimate | sixteenth run |
 | Power, strip | | 326.2 mW, estimate (38.0 mW per partition) | sixteenth run |
 | DRC, LVS | clean | clean at both levels (sign-off) | sixteenth run |
-| Slew and load, top | Liberty's | 2 pins over 320 ps at SS and TT, worst 396 ps, none at FF (miss); loads within their limits | sixteenth run |
+| Slew and load, top | Liberty's | no pin over 320 ps (worst 306.7 ps at SS); loads within their limits; 2 pins over 320 ps in the sixteenth run | seventeenth run |
 | Setup and hold, flat, extracted, both corners | no violation | func: setup -25.0 ps at SS (6 endpoints: 3 on the group 3 to 0 link, 2 `cd_valid` into `u_slice_x0`, 1 partition to top), hold +3.3 ps at FF; shift mode passes at both corners (miss; 14 endpoints in the fourteenth run, -79.0 ps in the thirteenth) | `make flat-timing`, sixteenth run |
 | Partition budgets in all eight contexts | every pin within its budget | 100 pins at SS (worst -51.9 ps), 109 at FF (worst -15.4 ps); column mean clocks at FF within 442.2 to 469.2 ps (miss; 171 and 115 pins in the fourteenth run) | `make partition-contexts`, sixteenth run |
 | Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps, as in the fourteenth run (miss) | `make view-accuracy` after `make handoff`, sixteenth run |
@@ -159,12 +178,13 @@ partition through global placement with its gate, the early checks of both
 levels and the four-state reset run.
 
 Open (each stands in `signoff/pending` with its figure), as of the sixteenth
-run:
+and seventeenth runs:
 
-- Slew on the top: 2 pins over 320 ps at SS and TT (worst 396 ps). Both nets
-  are driven by a BUFx2 that repair inserted and sized without wires; they
-  need a larger driver, which the last ECO, a flavour swap by design, cannot
-  give.
+- Slow edges where the libraries set no limit: the output ports
+  `scan_out[33]` (1,613 ps) and `scan_out[32]` (728 ps) and the partition
+  pins `u_slice_y1/samples_in[48]` and `[54]` (351 and 332 ps) exceed 320 ps
+  on the seventeenth top, which sign-off's slew check, reading Liberty's
+  limits, does not cover.
 - Flat timing (-25.0 ps at SS on 6 endpoints), the partition budgets in their
   contexts (100 pins at SS, 109 at FF), and the views' accuracy: see the
   table above. The partition views carry no derate inside the partition,
