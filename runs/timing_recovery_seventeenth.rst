@@ -117,3 +117,31 @@ the end of a 518 um net from its buffer in the spine to the west edge) and
 ``scan_out[32]`` (728 ps), and the partition pins
 ``u_slice_y1/samples_in[48]`` and ``[54]`` (351 and 332 ps). These are open
 after this run.
+
+A wider form of the stage (branch ``slew-ports``)
+-------------------------------------------------
+
+Commit ``1919da1`` (branch ``slew-ports``) holds the whole design to the
+libraries' 320 ps in the stage's session (``ECO_SLEW_LIMIT``), so that the
+four pins above are mended too. It finds each net through the database, so
+that a port can be the load. It inserts each buffer at the driver's end, so
+that a port's net keeps its name. When both L-shaped paths cross a partition,
+it may take a path through the middle of the spine. A first form placed the
+two buffers of ``scan_out[32]`` on different L-shaped paths, one in the
+channel at (207.9, 4.5) and one west of ``u_slice_x0`` at (3.5, 106.0), so
+its middle section would have been 305 um long. The path through the spine
+was added for that reason.
+
+On the sixteenth run's database, with the seventeenth run's extraction of it,
+the session of this form read::
+
+   [INFO FLW-0989] slew_eco: input380 BUFx2_ASAP7_75t_L to BUFx5_ASAP7_75t_L for net379, setup 5.2 to 5.2 ps, hold 8.8 to 8.8 ps
+   [INFO FLW-0997] slew_eco: scan_out[33] from scan_out_buffer_33/Y (434.9, 86.8) to scan_out[33] (0.1, 3.9), 518 um, edges 72.5 and 1612.8 ps, wire's part 1611.2 ps: 4 sections
+   [INFO FLW-0997] slew_eco: scan_out[32] from scan_out_buffer_32/Y (210.3, 106.0) to scan_out[32] (0.1, 4.5), 312 um, edges 119.1 and 727.8 ps, wire's part 718.0 ps: 3 sections
+   [INFO FLW-0997] slew_eco: net372 from input373/Y (389.2, 157.3) to u_slice_y1/samples_in[48] (323.9, 71.9), 151 um, edges 202.3 and 351.0 ps, wire's part 286.8 ps: 2 sections
+   [INFO FLW-0992] slew_eco: 15 nets to route again: ...
+
+It then placed 8 buffers and resized 1 driver. Its first pass of the detailed
+router reached 90% with 421 violations, where the first form had 4 at 90%.
+The run had not finished when this record was written, so it has no figures
+and main keeps the first form.

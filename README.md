@@ -168,8 +168,9 @@ self-checking testbench with mutants and coverage, constraints of both modes
 at both levels, scan insertion by our own scripts (35 chains), the four-state
 reset simulation, the gate-level scan shift through all 35 chains, the
 partition on its 53% outline through GDS with SIGNOFF PASS and a register of
-its own at every pin, the top on its outline through GDS with its ECO and
-repair stages, the hand-off of both levels, the pin order, the integration
+its own at every pin, the top on its outline through GDS with its ECO, repair
+and slew stages and SIGNOFF PASS (seventeenth run), the hand-off of both
+levels (last written from the sixteenth run's databases), the pin order, the integration
 notes and the release notes. On the top, port skew, the clocks check, DRC,
 LVS, the drop and the outline goals pass at sign-off, and axi_clk lies within
 30 ps of the west-end clk registers at both corners. CI runs the function
@@ -184,7 +185,10 @@ and seventeenth runs:
   `scan_out[33]` (1,613 ps) and `scan_out[32]` (728 ps) and the partition
   pins `u_slice_y1/samples_in[48]` and `[54]` (351 and 332 ps) exceed 320 ps
   on the seventeenth top, which sign-off's slew check, reading Liberty's
-  limits, does not cover.
+  limits, does not cover. A form of the slew stage that holds these pins to
+  320 ps as well is on the branch `slew-ports` (commit `1919da1`); its first
+  run had not finished detailed routing at this commit, so main keeps the
+  stage that ran.
 - Flat timing (-25.0 ps at SS on 6 endpoints), the partition budgets in their
   contexts (100 pins at SS, 109 at FF), and the views' accuracy: see the
   table above. The partition views carry no derate inside the partition,
@@ -195,9 +199,10 @@ and seventeenth runs:
   missed setup by 205 ps after global routing, so the top keeps the stock tree
   with the partition pin buffers (runs/timing_recovery_clock_trunk.rst).
 
-Not run: `signoff run --release` at either level in the sixteenth run, and
-at the top it admits no open item; the top's whole sign-off again after the
-record was renewed; `make signoff` as one command (the sixteenth run ran its
+Not run: `signoff run --release` at either level in the sixteenth and
+seventeenth runs; flat timing, the partition contexts, the view accuracy, the
+clock report, the layout figures, the scan simulation and the hand-off on the
+seventeenth top; `make signoff` as one command (the sixteenth run ran its
 steps as separate commands); a drop analysis with the chip's own bump map;
 DRC and LVS with the banks' layout. The partition's detailed routing does not
 repeat exactly from build to build (195,160, 195,169 and 195,174 um of wire
@@ -215,7 +220,7 @@ the fourteenth run (next section).
 | --- | --- |
 | `make -j3 ci` | the test command that `.ci/run` calls (about 20 minutes) |
 | `make slice-final` | the partition from RTL to GDS with its ECO and reroute stages, into `build/recovery_slice/results` |
-| `make top-partition-views`, `make top-final` | the partition's views for the top, then the top from RTL to GDS with its ECO stage of flavour swaps, its repair stage on the routed database in two rounds (`top-repair`, `top-repair2`), and a last flavour ECO timed with sign-off's extraction (`top-eco2`) |
+| `make top-partition-views`, `make top-final` | the partition's views for the top, then the top from RTL to GDS with its ECO stage of flavour swaps, its repair stage on the routed database in two rounds (`top-repair`, `top-repair2`), a last flavour ECO timed with sign-off's extraction (`top-eco2`), and a slew stage that gives a stronger driver or a buffer along the net to each pin over its slew limit (`top-slew`) |
 | `make slice-clock-report`, `make top-clock-report` | insertion delay and skew of the partition's clock tree, and of the routed top's registers and west-end registers on sign-off's parasitics |
 | `make sim-reset-x` | four-state reset simulation of the RTL in Icarus |
 | `make sim-scan-slice`, `make sim-scan-top` | scan shift through every chain of the final netlists |
