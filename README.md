@@ -101,12 +101,15 @@ again.
 | Level | Verdict |
 | --- | --- |
 | `recovery_slice` | SIGNOFF PASS (28 checks), sixteenth run |
-| `timing_recovery` | SIGNOFF PASS (30 checks): setup +5.8 ps, hold +9.5 ps, no pin over the slew limit (worst 306.7 ps) |
+| `timing_recovery` | SIGNOFF PASS (30 checks): setup +5.8 ps, hold +9.5 ps, no cell pin over Liberty's slew limit (worst 306.7 ps) |
 
 Both levels are signed off, each in its own run of the `signoff` command on
 the databases of commit `49632d1` (partition) and `0c2cb79` (top). Our own
 checks (flat timing, partition contexts, view accuracy) were not run again on
-this top; their figures below are the sixteenth run's.
+this top; their figures below are the sixteenth run's. Main's flow is that of
+`0c2cb79`: later commits change records, the README and the pending list only.
+The build was the sixteenth run's folder with one more stage, not a build from
+an empty folder, and the two levels were not signed off by one `make signoff`.
 
 ## Targets and results
 
@@ -136,7 +139,7 @@ this top; their figures below are the sixteenth run's.
 | Static IR drop, top | 2.6% | 2.516% on VDD, estimate | sixteenth run |
 | Power, strip | | 326.2 mW, estimate (38.0 mW per partition) | sixteenth run |
 | DRC, LVS | clean | clean at both levels (sign-off) | sixteenth run |
-| Slew and load, top | Liberty's | no pin over 320 ps (worst 306.7 ps at SS); loads within their limits; 2 pins over 320 ps in the sixteenth run | seventeenth run |
+| Slew and load, top | Liberty's | no cell pin over 320 ps (worst 306.7 ps at SS, sign-off); loads within their limits; 2 pins over 320 ps in the sixteenth run. Ports and partition pins, which Liberty gives no limit: 4 over 320 ps, worst 1,613 ps at `scan_out[33]` (open) | seventeenth run |
 | Setup and hold, flat, extracted, both corners | no violation | func: setup -25.0 ps at SS (6 endpoints: 3 on the group 3 to 0 link, 2 `cd_valid` into `u_slice_x0`, 1 partition to top), hold +3.3 ps at FF; shift mode passes at both corners (miss; 14 endpoints in the fourteenth run, -79.0 ps in the thirteenth) | `make flat-timing`, sixteenth run |
 | Partition budgets in all eight contexts | every pin within its budget | 100 pins at SS (worst -51.9 ps), 109 at FF (worst -15.4 ps); column mean clocks at FF within 442.2 to 469.2 ps (miss; 171 and 115 pins in the fourteenth run) | `make partition-contexts`, sixteenth run |
 | Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps, as in the fourteenth run (miss) | `make view-accuracy` after `make handoff`, sixteenth run |
