@@ -47,6 +47,16 @@ README and its record ("timing_recovery: the fourteenth run, buffered
 partition clock pins and more of M6"). The figures in this note remain those
 of release 1.0.
 
+The seventeenth run adds a last stage to the top that splits nets whose wire
+is too slow for any driver. Its top gives SIGNOFF PASS with 30 checks (setup
++5.8 ps at SS, hold +9.5 ps at FF), on the sixteenth run's build
+("timing_recovery: the seventeenth run, a slew stage after the last flavour
+ECO"). That top still drives ``scan_out[33]`` with a 1,613 ps edge and
+``scan_out[32]`` with 728 ps at SS into the 3 fF load of the constraints,
+since no limit covers a port; a receiving flop at the chip level should be
+timed with these edges until a later build mends them. No hand-off files were
+written from that run.
+
 Hand-off files
 --------------
 
