@@ -106,6 +106,22 @@ database had failed it as obsolete ("nothing fails under the pending row").
 The record check passed against the sixteenth run's figures, so
 ``runs/signoff.csv`` was not written again.
 
+Flat timing
+-----------
+
+``make flat-timing CHECKS_THREADS=3`` on this run's sign-off outputs, beside
+the run of the branch below, gave in the functional mode::
+
+   mode   corner  setup worst      setup tns  failing   hold worst       hold tns  failing parasitics clocks
+   func   fast          178.1            0.0        0          2.6            0.0        0 spef       propagated
+   func   slow          -26.5         -109.0        6         25.1            0.0        0 spef       propagated
+
+The 6 failing endpoints are 3 on the group 3 to 0 link (worst -26.5 ps,
+``g_links[0].halo_wrap[3]`` into ``u_slice_x0``) and 3 of ``cd_valid`` into
+``u_slice_x0`` (worst -25.8 ps). The sixteenth run had -25.0 ps on 6
+endpoints and hold +3.3 ps. The shift mode and ``make partition-contexts``
+had not finished when this record was written.
+
 Weakness found on the way
 -------------------------
 

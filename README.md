@@ -105,8 +105,9 @@ again.
 
 Both levels are signed off, each in its own run of the `signoff` command on
 the databases of commit `49632d1` (partition) and `0c2cb79` (top). Our own
-checks (flat timing, partition contexts, view accuracy) were not run again on
-this top; their figures below are the sixteenth run's. Main's flow is that of
+checks other than flat timing in the functional mode (partition contexts, view
+accuracy and the rest) were not run again on this top; their figures below are
+the sixteenth run's. Main's flow is that of
 `0c2cb79`: later commits change records, the README and the pending list only.
 The build was the sixteenth run's folder with one more stage, not a build from
 an empty folder, and the two levels were not signed off by one `make signoff`.
@@ -140,7 +141,7 @@ an empty folder, and the two levels were not signed off by one `make signoff`.
 | Power, strip | | 326.2 mW, estimate (38.0 mW per partition) | sixteenth run |
 | DRC, LVS | clean | clean at both levels (sign-off) | sixteenth run |
 | Slew and load, top | Liberty's | no cell pin over 320 ps (worst 306.7 ps at SS, sign-off); loads within their limits; 2 pins over 320 ps in the sixteenth run. Ports and partition pins, which Liberty gives no limit: 4 over 320 ps, worst 1,613 ps at `scan_out[33]` (open) | seventeenth run |
-| Setup and hold, flat, extracted, both corners | no violation | func: setup -25.0 ps at SS (6 endpoints: 3 on the group 3 to 0 link, 2 `cd_valid` into `u_slice_x0`, 1 partition to top), hold +3.3 ps at FF; shift mode passes at both corners (miss; 14 endpoints in the fourteenth run, -79.0 ps in the thirteenth) | `make flat-timing`, sixteenth run |
+| Setup and hold, flat, extracted, both corners | no violation | func: setup -26.5 ps at SS on 6 endpoints (3 on the group 3 to 0 link, 3 `cd_valid` into `u_slice_x0`), hold +2.6 ps at FF (miss); shift mode not finished in this run and passing at both corners in the sixteenth; -25.0 ps in the sixteenth run, -79.0 ps in the thirteenth | `make flat-timing`, seventeenth run |
 | Partition budgets in all eight contexts | every pin within its budget | 100 pins at SS (worst -51.9 ps), 109 at FF (worst -15.4 ps); column mean clocks at FF within 442.2 to 469.2 ps (miss; 171 and 115 pins in the fourteenth run) | `make partition-contexts`, sixteenth run |
 | Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps, as in the fourteenth run (miss) | `make view-accuracy` after `make handoff`, sixteenth run |
 
