@@ -615,3 +615,14 @@ Figures that rest on the SRAM abstracts are estimates.
      - 0
      - 4,932
      - timing_recovery_seventeenth.rst
+   * - timing_recovery, seventeenth run: wider slew stage (ports and partition pins)
+     - 1919da1 (branch slew-ports)
+     - timing_recovery
+     - slew stage, sign-off (SIGNOFF PASS), flat timing, contexts
+     - +6.0
+     - 0.00
+     - +9.6
+     - 0
+     - 0
+     - 4,932
+     - timing_recovery_seventeenth.rst

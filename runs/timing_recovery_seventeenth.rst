@@ -119,8 +119,14 @@ the run of the branch below, gave in the functional mode::
 The 6 failing endpoints are 3 on the group 3 to 0 link (worst -26.5 ps,
 ``g_links[0].halo_wrap[3]`` into ``u_slice_x0``) and 3 of ``cd_valid`` into
 ``u_slice_x0`` (worst -25.8 ps). The sixteenth run had -25.0 ps on 6
-endpoints and hold +3.3 ps. The shift mode and ``make partition-contexts``
-had not finished when this record was written.
+endpoints and hold +3.3 ps. The shift mode passes at both corners (setup
++708.1 ps at SS, hold +2.6 ps at FF).
+
+``make partition-contexts CHECKS_THREADS=3`` on the same outputs: 101 pins
+outside their budget at SS (worst -54.6 ps, ``u_slice_x0``
+``halo_west_in[50]``) and 110 at FF (worst -15.2 ps, ``u_slice_x0``
+``samples_in[41]``, input hold); column mean clocks 649.7 to 701.4 ps at SS and
+441.0 to 468.0 ps at FF. The sixteenth run had 100 and 109 pins.
 
 Weakness found on the way
 -------------------------
@@ -157,7 +163,24 @@ the session of this form read::
    [INFO FLW-0997] slew_eco: net372 from input373/Y (389.2, 157.3) to u_slice_y1/samples_in[48] (323.9, 71.9), 151 um, edges 202.3 and 351.0 ps, wire's part 286.8 ps: 2 sections
    [INFO FLW-0992] slew_eco: 15 nets to route again: ...
 
-It then placed 8 buffers and resized 1 driver. Its first pass of the detailed
-router reached 90% with 421 violations, where the first form had 4 at 90%.
-The run had not finished when this record was written, so it has no figures
-and main keeps the first form.
+It then placed 8 buffers and resized 1 driver. The detailed router's passes
+went 446, 5, 5 and 0 violations, where the first form had 4 after its first
+pass, and the stage took 2,643 s. Main had landed before this run ended,
+so main keeps the first form; the figures below are the branch's.
+
+``signoff run signoff/timing_recovery.toml -j 10 --out build/signoff/round2``
+read SIGNOFF PASS with 30 checks: setup +6.0 ps, hold +9.6 ps, 670,290 um of
+wire. A session on that database with its extraction, holding the whole
+design to 320 ps, found no pin over it, where the first form's top had the 4
+above. At 256 ps it found 35.
+
+On the branch's top, ``make flat-timing`` read setup -30.6 ps at SS on 5
+endpoints (3 on the link into ``u_slice_x0``, worst -30.6 ps; 2 ``cd_valid``
+into ``u_slice_x0``, -26.3 ps), hold +3.0 ps at FF, and the shift mode passing.
+The link is 4.1 ps worse than on the first form's top, which we did not trace;
+the stage touched none of the link's nets. ``make partition-contexts`` read 99
+pins at SS (worst -54.1 ps) and 106 at FF (worst -14.4 ps). ``make
+top-clock-report`` read axi_clk 23.0 ps after the west-end clk registers at SS
+and 16.1 ps before them at FF, and 118.3 ps of skew over the clk registers at
+SS. The view accuracy, the hand-off, the layout figures, the scan simulation
+and ``--release`` were not run on either top.

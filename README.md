@@ -105,9 +105,9 @@ again.
 
 Both levels are signed off, each in its own run of the `signoff` command on
 the databases of commit `49632d1` (partition) and `0c2cb79` (top). Our own
-checks other than flat timing in the functional mode (partition contexts, view
-accuracy and the rest) were not run again on this top; their figures below are
-the sixteenth run's. Main's flow is that of
+checks other than flat timing and the partition contexts (view accuracy, the
+clock report, the layout figures, the scan simulation and the hand-off) were
+not run again on this top; their figures below are the sixteenth run's. Main's flow is that of
 `0c2cb79`: later commits change records, the README and the pending list only.
 The build was the sixteenth run's folder with one more stage, not a build from
 an empty folder, and the two levels were not signed off by one `make signoff`.
@@ -141,8 +141,8 @@ an empty folder, and the two levels were not signed off by one `make signoff`.
 | Power, strip | | 326.2 mW, estimate (38.0 mW per partition) | sixteenth run |
 | DRC, LVS | clean | clean at both levels (sign-off) | sixteenth run |
 | Slew and load, top | Liberty's | no cell pin over 320 ps (worst 306.7 ps at SS, sign-off); loads within their limits; 2 pins over 320 ps in the sixteenth run. Ports and partition pins, which Liberty gives no limit: 4 over 320 ps, worst 1,613 ps at `scan_out[33]` (open) | seventeenth run |
-| Setup and hold, flat, extracted, both corners | no violation | func: setup -26.5 ps at SS on 6 endpoints (3 on the group 3 to 0 link, 3 `cd_valid` into `u_slice_x0`), hold +2.6 ps at FF (miss); shift mode not finished in this run and passing at both corners in the sixteenth; -25.0 ps in the sixteenth run, -79.0 ps in the thirteenth | `make flat-timing`, seventeenth run |
-| Partition budgets in all eight contexts | every pin within its budget | 100 pins at SS (worst -51.9 ps), 109 at FF (worst -15.4 ps); column mean clocks at FF within 442.2 to 469.2 ps (miss; 171 and 115 pins in the fourteenth run) | `make partition-contexts`, sixteenth run |
+| Setup and hold, flat, extracted, both corners | no violation | func: setup -26.5 ps at SS on 6 endpoints (3 on the group 3 to 0 link, 3 `cd_valid` into `u_slice_x0`), hold +2.6 ps at FF (miss); shift mode passes at both corners; -25.0 ps in the sixteenth run, -79.0 ps in the thirteenth | `make flat-timing`, seventeenth run |
+| Partition budgets in all eight contexts | every pin within its budget | 101 pins at SS (worst -54.6 ps), 110 at FF (worst -15.2 ps); column mean clocks at FF within 441.0 to 468.0 ps (miss; 100 and 109 pins in the sixteenth run, 171 and 115 in the fourteenth) | `make partition-contexts`, seventeenth run |
 | Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps, as in the fourteenth run (miss) | `make view-accuracy` after `make handoff`, sixteenth run |
 
 Figures that rest on the SRAM models (the partition views, every path through
@@ -190,9 +190,11 @@ and seventeenth runs:
   pins `u_slice_y1/samples_in[48]` and `[54]` (351 and 332 ps) exceed 320 ps
   on the seventeenth top, which sign-off's slew check, reading Liberty's
   limits, does not cover. A form of the slew stage that holds these pins to
-  320 ps as well is on the branch `slew-ports` (commit `1919da1`); its first
-  run had not finished detailed routing at this commit, so main keeps the
-  stage that ran.
+  320 ps as well is on the branch `slew-ports` (commit `1919da1`). Its run
+  ended after main had landed: SIGNOFF PASS (setup +6.0 ps, hold +9.6 ps) and
+  no pin over 320 ps anywhere, but flat setup 4.1 ps worse on the link into
+  `u_slice_x0` (-30.6 ps), not traced, so main keeps the first form
+  (runs/timing_recovery_seventeenth.rst).
 - Flat timing (-25.0 ps at SS on 6 endpoints), the partition budgets in their
   contexts (100 pins at SS, 109 at FF), and the views' accuracy: see the
   table above. The partition views carry no derate inside the partition,
@@ -204,9 +206,9 @@ and seventeenth runs:
   with the partition pin buffers (runs/timing_recovery_clock_trunk.rst).
 
 Not run: `signoff run --release` at either level in the sixteenth and
-seventeenth runs; flat timing, the partition contexts, the view accuracy, the
-clock report, the layout figures, the scan simulation and the hand-off on the
-seventeenth top; `make signoff` as one command (the sixteenth run ran its
+seventeenth runs; the view accuracy, the clock report, the layout figures,
+the scan simulation and the hand-off on the seventeenth top; `make signoff` as
+one command (the sixteenth run ran its
 steps as separate commands); a drop analysis with the chip's own bump map;
 DRC and LVS with the banks' layout. The partition's detailed routing does not
 repeat exactly from build to build (195,160, 195,169 and 195,174 um of wire
