@@ -17,7 +17,8 @@
 #
 # ECO_ODB (routed database), ECO_SPEF_SLOW, ECO_SPEF_FAST (sign-off's parasitics of it), ECO_SDC (read
 # with the tree built), ECO_OUTPUT (database to write), ECO_DRC (the router's report), ECO_SLEW_MARGIN
-# (percent), ECO_HOLD_FLOOR (ps), ECO_SLEW_BUFFER (the cell that splits a net)
+# (percent), ECO_HOLD_FLOOR (ps), ECO_SLEW_BUFFER (the cell that splits a net), ECO_SLEW_LIMIT (ps, see
+# LIMIT)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -87,27 +88,40 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The pins over the limit itself. Sizes are judged by the edges at the net's loads against the limit
-# tightened by the margin.
+# LIMIT
+# Output ports and partition pins carry no limit of their own in the libraries, so sign-off's checker
+# leaves them out; the integrator's receiver sees the edge at a port, and the first gate inside a
+# partition the edge at its pin, which the partition's views do not check. The session holds the whole
+# design to ECO_SLEW_LIMIT, the libraries' own limit, so that the checker reports those pins too. On the
+# sixteenth top this adds scan_out[33] (1,613 ps at the end of a 518 um net from its buffer in the
+# spine), scan_out[32] (728 ps) and u_slice_y1/samples_in[48] and [54] (351 and 332 ps).
+set limit $::env(ECO_SLEW_LIMIT)
+set_max_transition $limit [current_design]
 set violators [slew_violators]
 if {![dict size $violators]} {
   utl::info FLW 983 "slew_eco: no pin over its slew limit"
 }
 set limits [lsort -unique -real [lmap {pin entry} $violators {lindex $entry 0}]]
-if {[llength $limits] > 1} {
-  utl::error FLW 984 "slew_eco: the pins over their limit have several limits ($limits ps)"
+if {[llength $limits] > 1 || ([llength $limits] && abs([lindex $limits 0] - $limit) > 0.01)} {
+  utl::error FLW 984 "slew_eco: the pins over their limit have the limits $limits ps, not $limit ps alone"
 }
 set margin $::env(ECO_SLEW_MARGIN)
 set hold_floor $::env(ECO_HOLD_FLOOR)
-set tight 0
-if {[dict size $violators]} {
-  set tight [expr {[lindex $limits 0] * (100.0 - $margin) / 100.0}]
-  utl::info FLW 986 [format "slew_eco: %d pins over %s ps; sizes tried against %.1f ps" \
-    [dict size $violators] [lindex $limits 0] $tight]
-}
+set tight [expr {$limit * (100.0 - $margin) / 100.0}]
+utl::info FLW 986 [format "slew_eco: %d pins over %s ps; sizes and splits aim at %.1f ps" \
+  [dict size $violators] $limit $tight]
 
 # The stronger sizes of a cell in its own flavour, weakest first: BUFx2_ASAP7_75t_L gives BUFx3, BUFx4,
 # BUFx4f, BUFx5, BUFx6f and on, each in LVT, that the library holds and the flow may use.
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc stronger_sizes {master_name} {
   if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master_name -> base drive fast flavour]} {
     return {}
@@ -126,23 +140,65 @@ proc stronger_sizes {master_name} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $found]] {lindex $entry 2}]
 }
 
-proc dont_use {name} {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
-      return 1
-    }
+# NETS
+# A reported pin is a top port (its name alone) or an instance pin (instance/pin). Each net gets its
+# driver, an instance's output, and its loads by the names that the checker reports.
+proc pin_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
   }
-  return 0
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$slash < 0 || $inst eq "NULL"} {
+    utl::error FLW 987 "slew_eco: no port or instance for the pin $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 987 "slew_eco: no net on the pin $name"
+  }
+  return [$iterm getNet]
 }
 
-# Whether any load of a net has an edge over the tightened limit.
-proc net_over {net_name tight} {
-  foreach pin [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew]} {
-      utl::error FLW 985 "slew_eco: no edge at [get_full_name $pin]"
+proc net_driver {net} {
+  set drivers [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] {}]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      utl::error FLW 987 "slew_eco: [$net getName] is driven by the port [$bterm getName]"
     }
-    if {$slew > $tight} {
+  }
+  if {[llength $drivers] != 1} {
+    utl::error FLW 987 "slew_eco: [$net getName] has [llength $drivers] drivers"
+  }
+  return [lindex $drivers 0]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [iterm_name $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads [$bterm getName]
+  }
+  return $loads
+}
+
+# Whether any load of a net has an edge over the tightened limit, read from the checker with the
+# design's limit tightened for the question and set back after it.
+proc net_over {net} {
+  set_max_transition $::tight [current_design]
+  set over [dict keys [slew_violators]]
+  set_max_transition $::limit [current_design]
+  foreach load [net_loads $net] {
+    if {$load in $over} {
       return 1
     }
   }
@@ -150,33 +206,23 @@ proc net_over {net_name tight} {
 }
 
 # SIZING
-set drivers {}
-dict for {name -} $violators {
-  set pin [get_pins -quiet $name]
-  if {$pin eq {}} {
-    utl::error FLW 987 "slew_eco: no pin $name"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq {}} {
-    utl::error FLW 987 "slew_eco: no net on $name"
-  }
-  set net_drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $net_drivers] != 1} {
-    utl::error FLW 987 "slew_eco: the net of $name has [llength $net_drivers] drivers"
-  }
-  dict set drivers [get_full_name [get_cells -of_objects $net_drivers]] [get_full_name $net]
+set nets {}
+dict for {name entry} $violators {
+  set net [pin_net $name]
+  dict set nets [$net getName] $net
 }
 set resized 0
 set splits {}
-dict for {name net_name} $drivers {
-  set inst [$block findInst $name]
+dict for {net_name net} $nets {
+  set inst [[net_driver $net] getInst]
+  set name [$inst getName]
   set old [[$inst getMaster] getName]
   set wns [setup_wns]
   set hold [hold_wns]
   set kept {}
   foreach master [stronger_sizes $old] {
     replace_cell $name $master
-    if {![net_over $net_name $tight] && [setup_wns] >= min($wns, 0.0) - 0.05 && [hold_wns] >= min($hold, $hold_floor)} {
+    if {![net_over $net] && [setup_wns] >= min($wns, 0.0) - 0.05 && [hold_wns] >= min($hold, $hold_floor)} {
       set kept $master
       break
     }
@@ -197,22 +243,27 @@ dict for {name net_name} $drivers {
 # on the sixteenth top net18535 carries 6.2 kOhm and 38 fF in sign-off's extraction (80 Ohm a micron,
 # on M2 to M7 with 124 segments), where the estimate that the repair sessions size by has 32 Ohm a
 # micron. The wire's part of the edge at the load, sqrt(load^2 - driver^2) of the two edges, falls with
-# the square of the section's length, so the net gets N - 1 buffers of ECO_SLEW_BUFFER at equal steps
-# along its path, with N the smallest count from 2 up that brings the wire's part under half the
-# tightened limit. A buffer goes to the nearest point of one of the two L-shaped paths between driver and
-# load that lies 0.5 um outside every partition and inside the core, since legalization cannot place a
-# cell over a partition (DPL-0036). The new nets have no wires in this session, so its figures after the
-# splits are estimates; sign-off's extraction of the result judges them.
-proc pin_xy {pin_name} {
-  set slash [string last / $pin_name]
-  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 994 "slew_eco: no instance for $pin_name"
+# the square of the section's length, so the net gets N - 1 buffers of ECO_SLEW_BUFFER, with N the
+# smallest count from 2 up that brings the wire's part under half the tightened limit. The buffers go at equal steps along the shortest of the candidate paths (below) on
+# which each finds a point within half a step that lies 0.5 um outside every partition and inside the
+# core, since legalization cannot place a cell over a partition (DPL-0036). Each buffer goes in at the
+# driver's end, so that the net that reaches the load, a port's net among them, keeps its name. The new
+# nets have no wires in this session, so its figures after the splits are estimates; sign-off's
+# extraction of the result judges them.
+proc load_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return [iterm_xy $iterm]
+    }
   }
-  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+proc iterm_xy {iterm} {
   lassign [$iterm getAvgXY] ok x y
   if {!$ok} {
-    lassign [$inst getLocation] x y
+    lassign [[$iterm getInst] getLocation] x y
   }
   return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
@@ -237,88 +288,152 @@ proc legal_point {x y} {
   return 1
 }
 
-# The point at distance s from (x0, y0) along the L-shaped path to (x1, y1), horizontal first (h) or
-# vertical first (v).
-proc path_point {x0 y0 x1 y1 first s} {
-  set dx [expr {abs($x1 - $x0)}]
-  set dy [expr {abs($y1 - $y0)}]
-  set sx [expr {$x1 >= $x0 ? 1 : -1}]
-  set sy [expr {$y1 >= $y0 ? 1 : -1}]
-  if {$first eq "h"} {
-    if {$s <= $dx} {
-      return [list [expr {$x0 + $sx * $s}] $y0]
+# The candidate paths from (x0, y0) to (x1, y1) as corner lists: the two L shapes, and a path through
+# the spine (down or up to its middle, along it, and on to the load), since an L between the partitions'
+# rows often crosses a partition, as on scan_out[32] of the sixteenth top, whose buffer sits in the
+# channel between x0 and x1 and whose port lies on the west edge below y0.
+proc spine_middle {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+  set below {}
+  set above {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
     }
-    return [list $x1 [expr {$y0 + $sy * ($s - $dx)}]]
+    set box [$inst getBBox]
+    if {([$box yMin] + [$box yMax]) / 2.0 < $middle} {
+      lappend below [$box yMax]
+    } else {
+      lappend above [$box yMin]
+    }
   }
-  if {$s <= $dy} {
-    return [list $x0 [expr {$y0 + $sy * $s}]]
+  if {![llength $below] || ![llength $above]} {
+    return {}
   }
-  return [list [expr {$x0 + $sx * ($s - $dy)}] $y1]
+  return [expr {([tcl::mathfunc::max {*}$below] + [tcl::mathfunc::min {*}$above]) / 2000.0}]
 }
 
-set split_count 0
-foreach net_name $splits {
-  set net [get_nets $net_name]
-  set driver [get_full_name [get_pins -of_objects $net -filter "direction == output"]]
-  set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name $pin}]
-  if {[llength $loads] != 1} {
-    utl::error FLW 995 "slew_eco: $net_name has [llength $loads] loads; only a net with one load is split"
+proc candidate_paths {x0 y0 x1 y1} {
+  set paths [list [list $x0 $y0 $x1 $y0 $x1 $y1] [list $x0 $y0 $x0 $y1 $x1 $y1]]
+  set spine [spine_middle]
+  if {$spine ne {}} {
+    lappend paths [list $x0 $y0 $x0 $spine $x1 $spine $x1 $y1]
   }
-  set load [lindex $loads 0]
-  set driver_slew [get_property [get_pins $driver] slew_max]
-  set load_slew [get_property [get_pins $load] slew_max]
-  set wire [expr {sqrt(max(0.0, $load_slew * $load_slew - $driver_slew * $driver_slew))}]
-  set sections 2
-  while {$wire / ($sections * $sections) > $tight / 2.0} {
-    incr sections
+  return $paths
+}
+
+proc path_length {path} {
+  set length 0.0
+  for {set k 0} {$k + 3 < [llength $path]} {incr k 2} {
+    lassign [lrange $path $k [expr {$k + 3}]] xa ya xb yb
+    set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
   }
-  lassign [pin_xy $driver] x0 y0
-  lassign [pin_xy $load] x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  return $length
+}
+
+# The point at distance s along a path.
+proc path_point {path s} {
+  for {set k 0} {$k + 3 < [llength $path]} {incr k 2} {
+    lassign [lrange $path $k [expr {$k + 3}]] xa ya xb yb
+    set leg [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$s <= $leg || $k + 5 >= [llength $path]} {
+      set f [expr {$leg > 0 ? min(1.0, $s / $leg) : 0.0}]
+      return [list [expr {$xa + ($xb - $xa) * $f}] [expr {$ya + ($yb - $ya) * $f}]]
+    }
+    set s [expr {$s - $leg}]
+  }
+}
+
+# The N - 1 points of a path at equal steps, each moved to the nearest legal point of the path within
+# half a step, or {} if one has none.
+proc split_points {path sections} {
+  set length [path_length $path]
   set points {}
   for {set k 1} {$k < $sections} {incr k} {
     set ideal [expr {$length * $k / $sections}]
     set found {}
     for {set step 0} {$step <= $length / $sections / 2.0 && $found eq {}} {incr step} {
       foreach s [list [expr {$ideal - $step}] [expr {$ideal + $step}]] {
-        foreach first {h v} {
-          if {$found eq {} && $s >= 0 && $s <= $length} {
-            lassign [path_point $x0 $y0 $x1 $y1 $first $s] x y
-            if {[legal_point $x $y]} {
-              set found [list $x $y]
-            }
+        if {$found eq {} && $s >= 0 && $s <= $length} {
+          lassign [path_point $path $s] x y
+          if {[legal_point $x $y]} {
+            set found [list $x $y]
           }
         }
       }
     }
     if {$found eq {}} {
-      utl::error FLW 996 "slew_eco: no point outside the partitions near section $k of $sections on $net_name"
+      return {}
     }
     lappend points $found
   }
-  utl::info FLW 997 [format "slew_eco: %s from %s (%.1f, %.1f) to %s (%.1f, %.1f), %.0f um, edges %.1f and %.1f ps, wire's part %.1f ps: %d sections" \
-    $net_name $driver $x0 $y0 $load $x1 $y1 $length $driver_slew $load_slew $wire $sections]
-  # The buffer nearest the load first; each next one drives the one before.
-  set load_pins [list [sta::find_pin $load]]
-  foreach point [lreverse $points] {
-    set buffer_name eco_slew_$split_count
-    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net_name -load_pins $load_pins \
-      -location $point -buffer_name $buffer_name -net_name eco_slew_net_$split_count
-    # The resizer adds a number to the name it is given, so the new buffer is found as the driver of the
-    # load's new net.
-    set new_net [get_nets -of_objects [lindex $load_pins 0]]
-    set new_buffer [get_full_name [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]]
-    if {![string match eco_slew_* $new_buffer]} {
-      utl::error FLW 998 "slew_eco: the load of $net_name is driven by $new_buffer after the split"
+  return $points
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(ECO_SLEW_BUFFER)]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 995 "slew_eco: no cell $::env(ECO_SLEW_BUFFER)"
+}
+set split_count 0
+foreach net_name $splits {
+  set net [dict get $nets $net_name]
+  set driver [net_driver $net]
+  set loads [net_loads $net]
+  if {[llength $loads] != 1} {
+    utl::error FLW 995 "slew_eco: $net_name has [llength $loads] loads; only a net with one load is split"
+  }
+  set load [lindex $loads 0]
+  set driver_slew [get_property [get_pins [iterm_name $driver]] slew_max]
+  set load_slew [lindex [dict get $violators $load] 1]
+  set wire [expr {sqrt(max(0.0, $load_slew * $load_slew - $driver_slew * $driver_slew))}]
+  set sections 2
+  while {$wire / ($sections * $sections) > $tight / 2.0} {
+    incr sections
+  }
+  lassign [iterm_xy $driver] x0 y0
+  lassign [load_xy $net] x1 y1
+  # The shortest candidate path on which every point finds a legal place.
+  set points {}
+  set length 0
+  foreach path [lsort -command {apply {{a b} {expr {[path_length $a] < [path_length $b] ? -1 : 1}}}} \
+      [candidate_paths $x0 $y0 $x1 $y1]] {
+    set points [split_points $path $sections]
+    if {$points ne {}} {
+      set length [path_length $path]
+      break
     }
-    utl::info FLW 998 [format "slew_eco: %s (%s) on %s at (%.1f, %.1f)" $new_buffer $::env(ECO_SLEW_BUFFER) \
-      $net_name {*}$point]
-    set load_pins [list [sta::find_pin $new_buffer/A]]
+  }
+  if {$points eq {}} {
+    utl::error FLW 996 "slew_eco: no path from driver to load on $net_name with $sections sections outside the partitions"
+  }
+  utl::info FLW 997 [format "slew_eco: %s from %s (%.1f, %.1f) to %s (%.1f, %.1f), %.0f um, edges %.1f and %.1f ps, wire's part %.1f ps: %d sections" \
+    $net_name [iterm_name $driver] $x0 $y0 $load $x1 $y1 $length $driver_slew $load_slew $wire $sections]
+  # From the driver's end on: the pin that drives the net moves to a new net, which the new buffer
+  # takes, and the buffer drives the net.
+  foreach point $points {
+    set name eco_slew_$split_count
+    if {[$block findInst $name] ne "NULL" || [$block findNet eco_slew_net_$split_count] ne "NULL"} {
+      utl::error FLW 998 "slew_eco: $name or its net is in the database already"
+    }
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set new_net [odb::dbNet_create $block eco_slew_net_$split_count]
+    $driver disconnect
+    $driver connect $new_net
+    [$buffer findITerm A] connect $new_net
+    [$buffer findITerm Y] connect $net
+    lassign $point x y
+    $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 998 [format "slew_eco: %s (%s) on %s at (%.1f, %.1f)" $name $::env(ECO_SLEW_BUFFER) $net_name $x $y]
+    set driver [$buffer findITerm Y]
     incr split_count
   }
 }
-# A split net keeps its old wire's parasitics up to the first new buffer, and the new nets have none,
-# so the pins listed here are not a verdict.
+
+# A split net keeps its old wire's parasitics, and the new nets have none, so the pins listed here are
+# not a verdict.
 report_state "after sizing and splitting (split nets with their old parasitics, new nets without wires)"
 dict for {pin entry} [slew_violators] {
   utl::info FLW 999 [format "slew_eco after the splits: %s %.1f ps against %.1f ps (old or no parasitics)" $pin {*}[lreverse $entry]]

@@ -209,10 +209,13 @@ top-eco2: top-repair2
 # resized and new cells are legalized with the rest locked and their nets routed again. On the sixteenth
 # run, sign-off of the flavour ECO's database read 2 pins at 396 and 380 ps against 320 ps, at the ends of
 # a 77 um and a 157 um net that a BUFx2 drives with 6.2 and 5.5 kOhm of wire, and no size of the BUFx2
-# brought them under the limit (runs/timing_recovery_sixteenth.rst).
+# brought them under the limit (runs/timing_recovery_sixteenth.rst). The session holds the output ports
+# and partition pins, which the libraries give no limit, to the libraries' 320 ps too (ECO_SLEW_LIMIT):
+# on the seventeenth run's top, scan_out[33] had 1,613 ps at the end of a 518 um net
+# (runs/timing_recovery_seventeenth.rst).
 TOP_SLEW := $(TOP_WORK)/results/asap7/timing_recovery/slew
 TOP_SLEW_PARASITICS := $(TOP_WORK)/slew_parasitics
-TOP_SLEW_SETTINGS := ECO_SLEW_MARGIN=20 ECO_HOLD_FLOOR=5 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L
+TOP_SLEW_SETTINGS := ECO_SLEW_MARGIN=20 ECO_HOLD_FLOOR=5 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L ECO_SLEW_LIMIT=320
 
 top-slew: top-eco2
 	$(call top_stage,slew,$(TOP_STAMPS)/eco2 $(TOP_ROOT)/flow/common/slew_eco.tcl $(TOP_SDC),\
