@@ -177,10 +177,31 @@ above. At 256 ps it found 35.
 On the branch's top, ``make flat-timing`` read setup -30.6 ps at SS on 5
 endpoints (3 on the link into ``u_slice_x0``, worst -30.6 ps; 2 ``cd_valid``
 into ``u_slice_x0``, -26.3 ps), hold +3.0 ps at FF, and the shift mode passing.
-The link is 4.1 ps worse than on the first form's top, which we did not trace;
-the stage touched none of the link's nets. ``make partition-contexts`` read 99
+The link is 4.1 ps worse than on the first form's top. A flat session at SS on
+the first form's top (sign-off's netlist and extraction from that run, the
+same script) gives the same path at -26.5 ps, with every cell and wire equal
+except two nets: ``repeater_net_1127``, from the last spine repeater into
+``u_slice_x0``, reads 24.18 fF in the branch's extraction against 23.32 fF,
+and ``net20850``, further up the same link, 21.54 fF against 21.17 fF. Their
+wires are the same (57 and 20 resistors, 3,104.9 and 3,064.0 Ohm in both);
+the added capacitance is coupling. In the branch's extraction,
+``repeater_net_1127`` couples 0.84 fF to ``eco_slew_net_2``, the section of
+``scan_out[33]`` that the stage routes west along the spine between
+``eco_slew_1`` and ``eco_slew_2``, and ``net20850`` gains 5 coupling entries.
+So the spine path, which the branch takes for ``scan_out[33]``, runs beside
+the link's last net into ``u_slice_x0``, and the edge at that partition's pin
+slows from 75.9 to 78.2 ps. The stage has no rule that keeps its sections off
+the tracks of timing-critical nets. ``make partition-contexts`` read 99
 pins at SS (worst -54.1 ps) and 106 at FF (worst -14.4 ps). ``make
 top-clock-report`` read axi_clk 23.0 ps after the west-end clk registers at SS
 and 16.1 ps before them at FF, and 118.3 ps of skew over the clk registers at
 SS. The view accuracy, the hand-off, the layout figures, the scan simulation
 and ``--release`` were not run on either top.
+
+Main takes the wider form at commit ``b6f2064``, which reverts the revert.
+With it, no pin of the design is over 320 ps, and an integrator's receiving
+flop no longer sees a 1.6 ns edge at ``scan_out[33]``. The cost is the 4.1 ps
+of coupling above, on a link that the flat analysis already fails by 26.5 ps
+for reasons inside the partition's views (record of flat timing). The
+project's own pending row for the four pins leaves the list. Keeping the
+stage's sections off the link's tracks is open.
