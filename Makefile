@@ -213,7 +213,7 @@ ci-function:
 	  --out $(CI_OUT)/recovery_slice
 
 ci-model:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model tests
 
 # The early check of the top reads the synthesized netlist alone, which needs no
 # partition views, so CI stops the top's synthesis before its database.

@@ -63,7 +63,18 @@ if {$spef eq "placement"} {
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+# write_timing_model leaves out the derates and times every arc at the edges set on the ports, which read
+# the link into a partition 56 ps better than the flat design. A partition's view therefore holds its
+# input checks as tables over the data and clock edges, timed with the derates, and its clock to output
+# delays over the clock edge (view_tables.tcl). The edges in ps span what the routed top delivers at the
+# partition pins: 11 to 25 ps at clk, 7 to 318 ps at the data pins. The top's view has two clocks and
+# keeps the plain model.
+set edges [dict create recovery_slice {{10 20 40} {10 40 80 160 320}}]
+if {[dict exists $edges $design]} {
+  source [file join [file dirname [file normalize [info script]]] view_tables.tcl]
+} else {
+  write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
   source $::env(SCRIPTS_DIR)/util.tcl

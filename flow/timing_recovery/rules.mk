@@ -51,7 +51,8 @@ TOP_VIEWS := $(TOP_WORK)/partition
 top-partition-views:
 	@test -n "$(TOP_SLICE_ODB)" || { echo "no placed recovery_slice database in $(TOP_SLICE_RESULTS)"; exit 1; }
 	$(call top_stage,views,$(TOP_SLICE_ODB) $(wildcard $(basename $(TOP_SLICE_ODB)).spef) \
-	  $(TOP_FLOW)/partition_views.tcl $(TOP_ROOT)/flow/common/handoff.tcl $(TOP_ROOT)/constraints/recovery_slice.func.sdc,\
+	  $(TOP_FLOW)/partition_views.tcl $(TOP_ROOT)/flow/common/handoff.tcl $(TOP_ROOT)/flow/common/view_tables.tcl \
+	  $(TOP_ROOT)/flow/common/view_tables.py $(TOP_ROOT)/constraints/recovery_slice.func.sdc,\
 	  for corner in slow typical fast; do \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(TOP_VIEWS) SLICE_ODB=$(TOP_SLICE_ODB) \
 	    SLICE_SDC=$(TOP_ROOT)/constraints/recovery_slice.func.sdc \

@@ -1,0 +1,100 @@
+recovery_slice: timing views with check tables over the pin edges
+==================================================================
+
+The top's sign-off times the eight partitions through their Liberty views.
+On the seventeenth top those views read the link into ``u_slice_x0`` 56 ps
+better than the flat analysis (+25.6 ps against -30.6 ps on
+``g_links[0].halo_wrap[3]`` into ``halo_west_in[3]`` at SS), so the top's
+repair never saw a miss that the flat design has. This record covers the
+change to the views and a trial of it on the seventeenth run's databases.
+
+Cause
+-----
+
+``write_timing_model`` moves the design's derates aside while it builds the
+model, and it times every input check at the edges that are set on the ports,
+which the view session leaves at zero for the data pins and at an ideal clock
+edge. Each input check then is one number. The routed top delivers edges of 7
+to 318 ps at the partitions' data pins and 11 to 25 ps at their clk pins
+(session below, both corners), and the partition's own paths from a pin to its
+register carry the 5% derates in the flat analysis. The record of flat timing
+traced the same two causes on release 1.0.
+
+Change
+------
+
+The partition's view is now built by ``flow/common/view_tables.tcl`` and
+``flow/common/view_tables.py``, in the same one-corner session as before:
+
+- The model is written at three clock edges (10, 20 and 40 ps). Its clock to
+  output delays and clock insertion become tables over the clock edge, and
+  over the load as before.
+- Each input's setup and hold margin is timed again from the pin's own slack,
+  with an input delay of zero, no uncertainty and the partition's derates, at
+  each pair of clock edge and data edge (10, 40, 80, 160 and 320 ps). The
+  view holds them as tables over the constrained and related pin transitions,
+  so the level above looks up the edges that it delivers.
+- A first pass without derates and with a sharp data edge must repeat the
+  model's own margins to 0.01 ps, or the stage stops. On the sixteenth
+  partition all 968 margins repeated at both corners with a largest difference
+  of 0.000 ps. The first form of the pass failed there on ``test_mode``, which
+  case analysis holds and the model gives no arc. Such a port now reads zero
+  slack both ways and is left out.
+- ``tests/test_view_tables.py`` runs the merge on a small model. It checks the
+  tables, and that the merge stops on a margin off the model, an arc that the
+  model lacks, and a line that it cannot read. The test of the first case
+  failed as it should with the tolerance raised to 10 ps.
+
+The top's own view has two clocks and keeps the plain model.
+
+Trial on the seventeenth run
+----------------------------
+
+Views of the sixteenth run's partition (the one that the seventeenth top
+holds) were written in a scratch folder and read by an sta session of the
+top with sign-off's netlist and extraction of the slew-ports form, the
+functional SDC and propagated clocks, once with the old views and once with
+the new. The flat figures are those of ``make flat-timing`` on the same
+databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Old view
+     - New view
+     - Flat
+   * - link into ``u_slice_x0/halo_west_in[3]``, setup at SS
+     - +25.6
+     - -28.8
+     - -30.6
+   * - ``cd_valid`` into ``u_slice_x0/samples_in_valid``, setup at SS
+     - +18.8
+     - -41.5
+     - -26.3 (port delays from another reference register)
+   * - ``cd_data[30]`` into ``u_slice_x0``, hold at FF
+     - +38.1
+     - +27.4
+     - +22.2 (port delays from another reference register)
+   * - ``u_slice_y2`` sums into ``u_combine_corr_im.column[53]``, hold at FF
+     - +16.7
+     - +18.5
+     - +6.9
+
+With the new views the top's session finds 9 partition pins missing setup at
+SS, worst -41.5 ps, where the old views found none. Those are the misses of
+the flat analysis, which the top's repair can now see. The link is within 1.8
+ps of the flat figure.
+
+Open
+----
+
+- Outputs still have one table for both setup and hold, so hold from a
+  partition output into the top reads 11.6 ps better than flat at FF. The
+  clock edge made it 1.8 ps worse than before.
+- The new views have not been through a build. The top's floorplan and every
+  later stage read them, so the next build of the top is the first that
+  repairs against them.
+- Each pin register's input still carries up to six hold buffers (about 210 ps at SS on
+  ``halo_west_in[3]`` of ``u_slice_x0``), which set the link's setup. They come
+  from the partition's hold budget and not from the views.
