@@ -103,6 +103,13 @@ again.
 | `recovery_slice` | SIGNOFF PASS (28 checks), sixteenth run |
 | `timing_recovery` | SIGNOFF PASS (30 checks): setup +5.8 ps, hold +9.5 ps, no cell pin over Liberty's slew limit (worst 306.7 ps) |
 
+Main then took the wider form of the slew stage (commit `b6f2064`), which
+holds output ports and partition pins to 320 ps as well. Its run on the same
+database read SIGNOFF PASS (30 checks, setup +6.0 ps, hold +9.6 ps) with no
+pin of the design over 320 ps, and flat setup 4.1 ps worse on the link into
+`u_slice_x0` (-30.6 ps), which is coupling from the new section of
+`scan_out[33]` along the spine (runs/timing_recovery_seventeenth.rst).
+
 Both levels are signed off, each in its own run of the `signoff` command on
 the databases of commit `49632d1` (partition) and `0c2cb79` (top). Our own
 checks other than flat timing and the partition contexts (view accuracy, the
@@ -140,7 +147,7 @@ an empty folder, and the two levels were not signed off by one `make signoff`.
 | Static IR drop, top | 2.6% | 2.516% on VDD, estimate | sixteenth run |
 | Power, strip | | 326.2 mW, estimate (38.0 mW per partition) | sixteenth run |
 | DRC, LVS | clean | clean at both levels (sign-off) | sixteenth run |
-| Slew and load, top | Liberty's | no cell pin over 320 ps (worst 306.7 ps at SS, sign-off); loads within their limits; 2 pins over 320 ps in the sixteenth run. Ports and partition pins, which Liberty gives no limit: 4 over 320 ps, worst 1,613 ps at `scan_out[33]` (open) | seventeenth run |
+| Slew and load, top | Liberty's | no cell pin over 320 ps (worst 306.7 ps at SS, sign-off); loads within their limits; 2 pins over 320 ps in the sixteenth run. Ports and partition pins, which Liberty gives no limit: 4 over 320 ps, worst 1,613 ps at `scan_out[33]`, and none with main's slew stage (`b6f2064`) | seventeenth run |
 | Setup and hold, flat, extracted, both corners | no violation | func: setup -26.5 ps at SS on 6 endpoints (3 on the group 3 to 0 link, 3 `cd_valid` into `u_slice_x0`), hold +2.6 ps at FF (miss); shift mode passes at both corners; -25.0 ps in the sixteenth run, -79.0 ps in the thirteenth | `make flat-timing`, seventeenth run |
 | Partition budgets in all eight contexts | every pin within its budget | 101 pins at SS (worst -54.6 ps), 110 at FF (worst -15.2 ps); column mean clocks at FF within 441.0 to 468.0 ps (miss; 100 and 109 pins in the sixteenth run, 171 and 115 in the fourteenth) | `make partition-contexts`, seventeenth run |
 | Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps, as in the fourteenth run (miss) | `make view-accuracy` after `make handoff`, sixteenth run |
@@ -185,22 +192,16 @@ levels and the four-state reset run.
 Open (each stands in `signoff/pending` with its figure), as of the sixteenth
 and seventeenth runs:
 
-- Slow edges where the libraries set no limit: the output ports
-  `scan_out[33]` (1,613 ps) and `scan_out[32]` (728 ps) and the partition
-  pins `u_slice_y1/samples_in[48]` and `[54]` (351 and 332 ps) exceed 320 ps
-  on the seventeenth top, which sign-off's slew check, reading Liberty's
-  limits, does not cover. A form of the slew stage that holds these pins to
-  320 ps as well is on the branch `slew-ports` (commit `1919da1`). Its run
-  ended after main had landed: SIGNOFF PASS (setup +6.0 ps, hold +9.6 ps) and
-  no pin over 320 ps anywhere, but flat setup 4.1 ps worse on the link into
-  `u_slice_x0` (-30.6 ps), not traced, so main keeps the first form
-  (runs/timing_recovery_seventeenth.rst).
-- Flat timing (-25.0 ps at SS on 6 endpoints), the partition budgets in their
-  contexts (100 pins at SS, 109 at FF), and the views' accuracy: see the
-  table above. The partition views carry no derate inside the partition,
-  ignore the slew at a data pin and assume an ideal clock edge, so the top's
-  sign-off passes where the flat analysis misses. The budgets were not
-  derived again from a routed top and closed against.
+- Flat timing (-26.5 ps at SS on 6 endpoints), the partition budgets in their
+  contexts (101 pins at SS, 110 at FF), and the views' accuracy: see the
+  table above. The partition views carried no derate inside the partition,
+  ignored the slew at a data pin and assumed an ideal clock edge, so the top's
+  sign-off passed where the flat analysis misses. Main's views (commit
+  `8ee7329`) now hold each input check as a table over the data and clock
+  edges, timed with the derates, and read the link into `u_slice_x0` at -28.8
+  ps against -30.6 ps flat, where the old views read +25.6 ps
+  (runs/recovery_slice_view_tables.rst). No top has been built on them yet.
+  The budgets were not derived again from a routed top and closed against.
 - The clock trunk along the spine beat the stock tree on a placed top but
   missed setup by 205 ps after global routing, so the top keeps the stock tree
   with the partition pin buffers (runs/timing_recovery_clock_trunk.rst).
