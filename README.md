@@ -114,8 +114,9 @@ Both levels are signed off, each in its own run of the `signoff` command on
 the databases of commit `49632d1` (partition) and `0c2cb79` (top). Our own
 checks other than flat timing and the partition contexts (view accuracy, the
 clock report, the layout figures, the scan simulation and the hand-off) were
-not run again on this top; their figures below are the sixteenth run's. Main's flow is that of
-`0c2cb79`: later commits change records, the README and the pending list only.
+not run again on this top; their figures below are the sixteenth run's. Main's flow has
+changed since: the slew stage's wider form (`b6f2064`) and the partition's
+view tables (`8ee7329`).
 The build was the sixteenth run's folder with one more stage, not a build from
 an empty folder, and the two levels were not signed off by one `make signoff`.
 
