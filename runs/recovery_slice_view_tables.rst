@@ -86,6 +86,54 @@ SS, worst -41.5 ps, where the old views found none. Those are the misses of
 the flat analysis, which the top's repair can now see. The link is within 1.8
 ps of the flat figure.
 
+Accuracy at the ports
+---------------------
+
+``make view-accuracy`` timed the partition's views without derates, which
+now would set the views' derated checks against an underated database. The
+check takes the level's own derates on both sides since this change, as the
+level above applies them, and stops on an SDC that sets none (seen on a copy
+of the partition's SDC without its derate lines). Its partition sessions on
+the sixteenth partition's sign-off outputs, run once with the views of the
+hand-off of that build and once with the new views (scratch folders, not
+``make handoff``), read in ps, view minus routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, worst port
+     - Old views, SS
+     - New views, SS
+     - Old views, FF
+     - New views, FF
+   * - input setup
+     - -62.5 (``scan_en``)
+     - -8.1 (``samples_in[43]``)
+     - -43.4 (``scan_en``)
+     - -4.2
+   * - input hold
+     - -33.7 (``halo_west_in[56]``)
+     - +4.2
+     - -14.7
+     - +2.9
+   * - latest output
+     - -19.0 (``scan_out[1]``)
+     - +4.4
+     - -9.0
+     - -3.7
+   * - earliest output
+     - +12.8 (``sums_energy[1]``)
+     - +28.4
+     - +10.4
+     - +15.2
+
+A negative input figure or a positive earliest output is optimistic. The new
+views meet the 10 ps limit on every figure but the earliest output. There
+the view has one table for both analyses, and the routed database reaches
+``sums_energy[1]`` 28 ps sooner on its early path (343.9 ps) than the view's
+derated table gives (372.2 ps), where the latest figures agree within 3.3 ps.
+``make view-accuracy`` therefore still fails at both corners.
+
 Open
 ----
 

@@ -177,12 +177,17 @@ if {$side eq "routed"} {
 # CONSTRAINTS
 # Both sides take the level's clocks on the ports of the same names, with the drivers and loads of its
 # functional SDC. test_mode is held low and scan_en left free, as in the session that writes the views.
-# No derate or uncertainty is set, since the views are written without them. Paths between clocks are
-# left out, so every figure belongs to one clock.
+# Both sides take the level's derates, as the level above applies them: a view's own delays are derated
+# there, and its checks carry the partition's derates inside them. No uncertainty is set. Paths between
+# clocks are left out, so every figure belongs to one clock.
 set sdc [input_file [setting ACCURACY_SDC]]
 set stream [open $sdc]
 set text [read $stream]
 close $stream
+set derates [regexp -all -inline -line {^\s*set_timing_derate\s.*$} $text]
+if {![llength $derates]} {
+  error "$sdc sets no derate"
+}
 set drivers [regexp -all -inline -line {^\s*set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)\s+\[all_inputs\]\s*$} $text]
 set loads [regexp -all -inline -line {^\s*set_load\s+([0-9.]+)\s+(?:\$outputs|\[all_outputs\])\s*$} $text]
 if {[llength $drivers] != 3 || [llength $loads] != 2} {
@@ -206,6 +211,9 @@ foreach launch $clock_names {
 }
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
+foreach derate $derates {
+  eval $derate
+}
 set_driving_cell -lib_cell $driver -pin $driver_pin [all_inputs]
 set_load $load [all_outputs]
 # The views have no hold arc where the SDC leaves hold from a port untimed (the resets), so those
