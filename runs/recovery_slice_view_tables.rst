@@ -86,6 +86,14 @@ SS, worst -41.5 ps, where the old views found none. Those are the misses of
 the flat analysis, which the top's repair can now see. The link is within 1.8
 ps of the flat figure.
 
+In the same session, four drivers on the link sized up by hand
+(``wire20852`` and ``wire20851`` from BUFx2 to BUFx6f, ``repeater_1126`` and
+``repeater_1127`` from BUFx4 to BUFx12f), with the wires' extraction kept,
+took the link from -28.8 to +45.6 ps. This is an estimate, since the new
+cells were neither placed nor routed, but it shows that the miss lies in
+drivers that the top's repair can change once it sees it. ``cd_valid`` into
+``u_slice_x0`` reaches the pin with a 188.5 ps edge and was not tried.
+
 Accuracy at the ports
 ---------------------
 
