@@ -120,6 +120,32 @@ view tables (`8ee7329`).
 The build was the sixteenth run's folder with one more stage, not a build from
 an empty folder, and the two levels were not signed off by one `make signoff`.
 
+## Main after the seventeenth run: views, budgets and a clean build
+
+These commits change the partition's timing views and the check of their
+accuracy, and derive the partition budgets again. No top has been built on
+the new views yet.
+
+- The partition's views (commit `8ee7329`) hold each input check as a table
+  over the data and clock edges, timed with the partition's derates, and
+  their clock to output delays over the clock edge
+  (runs/recovery_slice_view_tables.rst). A first pass must repeat the plain
+  model's margins, and did so for all 968 to 0.000 ps. On the seventeenth
+  top, a session with the new views reads the link into `u_slice_x0` at
+  -28.8 ps against -30.6 ps flat, where the old views read +25.6 ps.
+- `make view-accuracy` takes the level's derates on both sides (commit
+  `da4d357`). The new views then meet 10 ps on every figure but the earliest
+  output (+28.4 ps at SS), against -62.5 ps on input setup with the old views.
+- One budget set derived from the seventeenth top's contexts (specification,
+  "Budgets derived from the routed top") cannot cover `halo_west_in`,
+  `samples_in` and the partial sums. A partition built against it missed
+  setup by 2.0 ps and hold by 0.6 ps (func) and 43.2 ps (shift), and broke
+  its own input bar of a minimum of at most 0
+  (runs/recovery_slice_budget_trial.rst). The committed budgets stay.
+- The eighteenth run, one `make signoff` in a clone of commit `b6f2064` with
+  an empty build folder (old views), was still running at this commit
+  (runs/timing_recovery_eighteenth.rst), so its verdicts are not recorded here.
+
 ## Targets and results
 
 | Target | Limit | Result | Source |
@@ -151,7 +177,7 @@ an empty folder, and the two levels were not signed off by one `make signoff`.
 | Slew and load, top | Liberty's | no cell pin over 320 ps (worst 306.7 ps at SS, sign-off); loads within their limits; 2 pins over 320 ps in the sixteenth run. Ports and partition pins, which Liberty gives no limit: 4 over 320 ps, worst 1,613 ps at `scan_out[33]`, and none with main's slew stage (`b6f2064`) | seventeenth run |
 | Setup and hold, flat, extracted, both corners | no violation | func: setup -26.5 ps at SS on 6 endpoints (3 on the group 3 to 0 link, 3 `cd_valid` into `u_slice_x0`), hold +2.6 ps at FF (miss); shift mode passes at both corners; -25.0 ps in the sixteenth run, -79.0 ps in the thirteenth | `make flat-timing`, seventeenth run |
 | Partition budgets in all eight contexts | every pin within its budget | 101 pins at SS (worst -54.6 ps), 110 at FF (worst -15.2 ps); column mean clocks at FF within 441.0 to 468.0 ps (miss; 100 and 109 pins in the sixteenth run, 171 and 115 in the fourteenth) | `make partition-contexts`, seventeenth run |
-| Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps, as in the fourteenth run (miss) | `make view-accuracy` after `make handoff`, sixteenth run |
+| Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps, as in the fourteenth run (miss). With the level's derates on both sides, the partition's old views 62.5 ps, its new views 28.4 ps on the earliest output and 8.1 ps at most elsewhere (miss) | `make view-accuracy` after `make handoff`, sixteenth run; derated figures from sessions on the sixteenth partition (runs/recovery_slice_view_tables.rst) |
 
 Figures that rest on the SRAM models (the partition views, every path through
 a bank, and power and IR drop) are estimates, since the banks have a typical
@@ -202,7 +228,14 @@ and seventeenth runs:
   edges, timed with the derates, and read the link into `u_slice_x0` at -28.8
   ps against -30.6 ps flat, where the old views read +25.6 ps
   (runs/recovery_slice_view_tables.rst). No top has been built on them yet.
-  The budgets were not derived again from a routed top and closed against.
+  The new views give one table of clock to output delay for both analyses,
+  so the earliest output reads up to 28.4 ps late at SS.
+- The budgets: a set derived from the seventeenth top cannot cover
+  `halo_west_in` (one pin register takes both the column 0 link and the
+  direct link into `u_slice_x3`), `samples_in` and the partial sums, and a
+  partition built against it did not close. The hold chains on the inputs
+  come from the pin registers' late clocks, and clocking them ahead of the
+  mean was not tried.
 - The clock trunk along the spine beat the stock tree on a placed top but
   missed setup by 205 ps after global routing, so the top keeps the stock tree
   with the partition pin buffers (runs/timing_recovery_clock_trunk.rst).
@@ -210,8 +243,9 @@ and seventeenth runs:
 Not run: `signoff run --release` at either level in the sixteenth and
 seventeenth runs; the view accuracy, the clock report, the layout figures,
 the scan simulation and the hand-off on the seventeenth top; `make signoff` as
-one command (the sixteenth run ran its
-steps as separate commands); a drop analysis with the chip's own bump map;
+one command to its end (the sixteenth run ran its steps as separate commands,
+and the eighteenth had not finished at this commit); a top built on the new
+views; a drop analysis with the chip's own bump map;
 DRC and LVS with the banks' layout. The partition's detailed routing does not
 repeat exactly from build to build (195,160, 195,169 and 195,174 um of wire
 in the sixteenth, fifteenth and thirteenth builds), and the top's repair
