@@ -1,0 +1,58 @@
+timing_recovery: the eighteenth run, one make signoff from an empty folder
+==========================================================================
+
+The eighteenth run is one ``make signoff`` in a fresh clone of commit
+``b6f2064`` whose build folder was an empty link, with the defaults
+``SLICE_CORES=8``, ``TOP_THREADS=12`` and ``SIGNOFF_CORES=12``. It started at
+17:58 UTC. That commit has the slew stage's wider form and the partition's
+old views (before ``8ee7329``). This record was written while the run was
+still going, and holds what its log showed by then.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - partition: synthesis, floorplan, placement, tree
+     - 150 + 17 + 61 + 217 + 65 + 255
+   * - partition: global route, detailed route, finish, ECO, reroute
+     - 2,115 + 1,269 + 147 + 246 + 754
+   * - top: views, synthesis, floorplan, placement, tree
+     - 77 + 83 + 17 + 62 + 230 + 93 + 262
+   * - top: global route, detailed route, finish, ECO
+     - 1,205 + 3,008 + 184 + 276
+   * - top: repair (first round)
+     - 2,828
+
+Reproduction
+------------
+
+Every line of the stages so far that the sixteenth run's record quotes came
+out the same:
+
+::
+
+   [INFO FLW-0981] eco before: setup -91.6 ps, hold 13.4 ps
+   [INFO FLW-0981] eco after the clock buffers: setup 3.0 ps, hold 13.5 ps
+   [INFO FLW-0990] eco share: 1236 cells swapped from SLVT to LVT, 11391 SLVT left (24.00%)
+   ...
+   [INFO RSZ-0094] Found 138 endpoints with setup violations.
+   [INFO FLW-0981] eco before: setup -39.4 ps, hold -19.6 ps
+   [INFO FLW-0987] eco clock: clkbuf_pin_u_slice_x3 (capture) BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_R, setup -1.7 to 4.9 ps, hold -19.6 to -19.6 ps
+   [INFO FLW-0963] repair: 2080 new or resized cells legalized
+   [INFO FLW-0964] repair: 3932 nets to route again
+
+The first block is the partition's ECO stage, the rest the top's global
+route, ECO and repair stages. The partition's routed database, which the
+sixteenth run found to differ slightly from build to build, gave the same
+ECO figures here.
+
+Not recorded
+------------
+
+The second repair round, the last flavour ECO, the slew stage, the sign-off
+of both levels and our own checks had not run when this record was written.
+Their verdicts go into this record once the run has ended.
