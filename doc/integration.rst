@@ -453,6 +453,19 @@ main figures are these:
 
 The chip's margins on these ports must cover those errors.
 
+The flow after release 1.0 writes the partition's views differently (record
+"recovery_slice: timing views with check tables over the pin edges"). Each
+input check is a table over the edge at the data pin and the edge at
+``clk``, timed with the partition's 5% derates, and each clock to output
+delay is a table over the edge at ``clk`` and the load. The level above
+applies its own derates to the delays and not to the checks. Timed with the
+partition's derates on both sides, those views come within 8.1 ps of the
+routed partition on every input check and latest output, and read the
+earliest output up to 28.4 ps late at SS (15.2 ps at FF), since one table
+serves both analyses. A hold check on a partition output must keep that
+margin. The top's own views keep the plain form above. No hand-off has yet
+been written from a build with the new views.
+
 Estimates
 ---------
 
