@@ -626,3 +626,25 @@ Figures that rest on the SRAM abstracts are estimates.
      - 0
      - 4,932
      - timing_recovery_seventeenth.rst
+   * - recovery_slice, budget trial: the set derived from the seventeenth top's contexts
+     - 1e4437b with the derived budgets (not committed)
+     - recovery_slice
+     - GDS, ECO, reroute, sign-off (SIGNOFF FAIL: slack, sdc, record; shift hold -43.2 ps)
+     - -2.0
+     - -0.004
+     - -0.6
+     - 0
+     - 0
+     - 5,691
+     - recovery_slice_budget_trial.rst
+   * - timing_recovery, eighteenth run: one make signoff from an empty folder
+     - b6f2064
+     - both
+     - second repair round of the top when recorded; still running
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - timing_recovery_eighteenth.rst

@@ -54,7 +54,10 @@ At the tree stage the hold repair first inserted 2,626 buffers, stuck at
 place (``Inserted 1 hold buffers``). The global route stage then left 325
 endpoints with hold to repair where the committed budgets left 159.
 
-Sign-off failed two checks:
+Sign-off read ``SIGNOFF FAIL recovery_slice (not signed off): 25 passed;
+failed: slack, sdc, record``, with 5,690.6 um2 of cells (5,713.0 in the
+sixteenth partition), 194,390 um of wire and DRC passing. The record check
+failed only because hold moved from the recorded figure. The other two:
 
 ::
 
