@@ -640,7 +640,7 @@ Figures that rest on the SRAM abstracts are estimates.
    * - timing_recovery, eighteenth run: one make signoff from an empty folder
      - b6f2064
      - both
-     - second repair round of the top when recorded; still running
+     - the top's slew stage and final copy when recorded; sign-off still running
      - -
      - -
      - -

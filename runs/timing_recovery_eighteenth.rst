@@ -24,8 +24,8 @@ Stage times
      - 77 + 83 + 17 + 62 + 230 + 93 + 262
    * - top: global route, detailed route, finish, ECO
      - 1,205 + 3,008 + 184 + 276
-   * - top: repair (first round)
-     - 2,828
+   * - top: repair, second repair round, last flavour ECO, slew stage, final copy
+     - 2,828 + 2,579 + 411 + 2,416 + 7
 
 Reproduction
 ------------
@@ -44,15 +44,23 @@ out the same:
    [INFO FLW-0987] eco clock: clkbuf_pin_u_slice_x3 (capture) BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_R, setup -1.7 to 4.9 ps, hold -19.6 to -19.6 ps
    [INFO FLW-0963] repair: 2080 new or resized cells legalized
    [INFO FLW-0964] repair: 3932 nets to route again
+   ...
+   [INFO FLW-0963] repair: 46 new or resized cells legalized
+   [INFO FLW-0964] repair: 93 nets to route again
+   [INFO FLW-0942] eco_signoff after the slew swaps: setup 5.2 ps, hold 8.8 ps, 2 slew violations
+   [INFO FLW-0982] slew_eco before: setup 5.2 ps, hold 8.8 ps, 2 slew violations
+   [INFO FLW-0997] slew_eco: scan_out[33] from scan_out_buffer_33/Y (434.9, 86.8) to scan_out[33] (0.1, 3.9), 518 um, edges 72.5 and 1612.8 ps, wire's part 1611.2 ps: 4 sections
 
 The first block is the partition's ECO stage, the rest the top's global
-route, ECO and repair stages. The partition's routed database, which the
+route, ECO, both repair rounds, last flavour ECO and slew stages. The slew
+stage placed its 8 buffers at the places of the seventeenth record's run of
+this form, and its detailed routing ended with no violation. The partition's routed database, which the
 sixteenth run found to differ slightly from build to build, gave the same
 ECO figures here.
 
 Not recorded
 ------------
 
-The second repair round, the last flavour ECO, the slew stage, the sign-off
-of both levels and our own checks had not run when this record was written.
-Their verdicts go into this record once the run has ended.
+The sign-off of both levels and our own checks had not ended when this
+record was written. Their verdicts go into this record once the run has
+ended.
