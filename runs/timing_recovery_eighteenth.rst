@@ -58,9 +58,16 @@ this form, and its detailed routing ended with no violation. The partition's rou
 sixteenth run found to differ slightly from build to build, gave the same
 ECO figures here.
 
+Sign-off
+--------
+
+The partition's sign-off in the run read ``SIGNOFF PASS recovery_slice: 28
+passed``, with setup +0.1 ps, hold +16.2 ps, 195,159.86 um of wire and
+5,712.95 um2 of cells, the sixteenth run's figures to the last digit.
+
 Not recorded
 ------------
 
-The sign-off of both levels and our own checks had not ended when this
-record was written. Their verdicts go into this record once the run has
+The top's sign-off and our own checks had not ended when this record was
+written. Their verdicts go into this record once the run has
 ended.

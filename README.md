@@ -143,8 +143,10 @@ the new views yet.
   its own input bar of a minimum of at most 0
   (runs/recovery_slice_budget_trial.rst). The committed budgets stay.
 - The eighteenth run, one `make signoff` in a clone of commit `b6f2064` with
-  an empty build folder (old views), was still running at this commit
-  (runs/timing_recovery_eighteenth.rst), so its verdicts are not recorded here.
+  an empty build folder (old views), repeated the sixteenth run's figures
+  stage for stage and signed off the partition (SIGNOFF PASS, 28 checks,
+  setup +0.1 ps, hold +16.2 ps). The top's sign-off and our own checks were
+  still running at this commit (runs/timing_recovery_eighteenth.rst).
 
 ## Targets and results
 
