@@ -87,6 +87,8 @@ Cause
   budgets do not touch. The trial's placement and routing differ from the
   sixteenth build from the tree stage on.
 
+The layout of the trial partition is ``recovery_slice_budget_trial.png``.
+
 Verdict: the derived set does not close the partition. With the input
 minimum held at 0 by the specification, the hold chains stay, and they come
 from the pin registers' clocks (an early reference register, pin registers on

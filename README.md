@@ -158,8 +158,8 @@ the new views yet.
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst | `model/test_acquisition.py` |
 | Core clock 1.0 GHz at SS, partition | WNS 0 | +0.1 ps (sign-off) | thirteenth and sixteenth runs |
 | Hold at FF, partition | 0 | +16.2 ps (sign-off) | thirteenth and sixteenth runs |
-| Core clock 1.0 GHz at SS, top | WNS 0 | +5.8 ps (sign-off); +5.4 ps in the sixteenth run, -19.5 ps in the fourteenth, -45.9 ps in the thirteenth | seventeenth run |
-| Hold, top | 0 | +9.5 ps at FF (sign-off); -10.6 ps in the thirteenth run | seventeenth run |
+| Core clock 1.0 GHz at SS, top | WNS 0 | +6.0 ps (sign-off) with main's slew stage; +5.8 ps with its first form, +5.4 ps in the sixteenth run, -19.5 ps in the fourteenth, -45.9 ps in the thirteenth | seventeenth run, `1919da1` (main's flow since `b6f2064`) and `0c2cb79` |
+| Hold, top | 0 | +9.6 ps at FF (sign-off) with main's slew stage; +9.5 ps with its first form, -10.6 ps in the thirteenth run | seventeenth run, `1919da1` and `0c2cb79` |
 | Port skew, top | at most 50 ps | within the limit (sign-off clocks check) | thirteenth run |
 | Clock skew over the top's registers at SS | | 117.9 ps (131.1 ps in the thirteenth run) | sign-off, sixteenth run |
 | axi_clk against the west-end clk registers | within 30 ps | +22.9 ps at SS, -15.9 ps at FF | `make top-clock-report`, sixteenth run |
@@ -177,8 +177,8 @@ the new views yet.
 | Power, strip | | 326.2 mW, estimate (38.0 mW per partition) | sixteenth run |
 | DRC, LVS | clean | clean at both levels (sign-off) | sixteenth run |
 | Slew and load, top | Liberty's | no cell pin over 320 ps (worst 306.7 ps at SS, sign-off); loads within their limits; 2 pins over 320 ps in the sixteenth run. Ports and partition pins, which Liberty gives no limit: 4 over 320 ps, worst 1,613 ps at `scan_out[33]`, and none with main's slew stage (`b6f2064`) | seventeenth run |
-| Setup and hold, flat, extracted, both corners | no violation | func: setup -26.5 ps at SS on 6 endpoints (3 on the group 3 to 0 link, 3 `cd_valid` into `u_slice_x0`), hold +2.6 ps at FF (miss); shift mode passes at both corners; -25.0 ps in the sixteenth run, -79.0 ps in the thirteenth | `make flat-timing`, seventeenth run |
-| Partition budgets in all eight contexts | every pin within its budget | 101 pins at SS (worst -54.6 ps), 110 at FF (worst -15.2 ps); column mean clocks at FF within 441.0 to 468.0 ps (miss; 100 and 109 pins in the sixteenth run, 171 and 115 in the fourteenth) | `make partition-contexts`, seventeenth run |
+| Setup and hold, flat, extracted, both corners | no violation | func: setup -30.6 ps at SS on 5 endpoints with main's slew stage (3 on the group 3 to 0 link, 2 `cd_valid` into `u_slice_x0`), hold +3.0 ps at FF (miss); -26.5 ps on 6 endpoints with the first form; shift mode passes at both corners; -25.0 ps in the sixteenth run, -79.0 ps in the thirteenth | `make flat-timing`, seventeenth run, `1919da1` and `0c2cb79` |
+| Partition budgets in all eight contexts | every pin within its budget | 99 pins at SS (worst -54.1 ps), 106 at FF (worst -14.4 ps) with main's slew stage; 101 and 110 with the first form, whose column mean clocks at FF span 441.0 to 468.0 ps (miss; 100 and 109 pins in the sixteenth run, 171 and 115 in the fourteenth) | `make partition-contexts`, seventeenth run, `1919da1` and `0c2cb79` |
 | Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps, as in the fourteenth run (miss). With the level's derates on both sides, the partition's old views 62.5 ps, its new views 28.4 ps on the earliest output and 8.1 ps at most elsewhere (miss) | `make view-accuracy` after `make handoff`, sixteenth run; derated figures from sessions on the sixteenth partition (runs/recovery_slice_view_tables.rst) |
 
 Figures that rest on the SRAM models (the partition views, every path through
@@ -221,17 +221,14 @@ levels and the four-state reset run.
 Open (each stands in `signoff/pending` with its figure), as of the sixteenth
 and seventeenth runs:
 
-- Flat timing (-26.5 ps at SS on 6 endpoints), the partition budgets in their
-  contexts (101 pins at SS, 110 at FF), and the views' accuracy: see the
-  table above. The partition views carried no derate inside the partition,
+- Flat timing (-30.6 ps at SS on 5 endpoints with main's slew stage), the
+  partition budgets in their contexts (99 pins at SS, 106 at FF), and the
+  views' accuracy: see the table above. The partition views carried no derate inside the partition,
   ignored the slew at a data pin and assumed an ideal clock edge, so the top's
-  sign-off passed where the flat analysis misses. Main's views (commit
-  `8ee7329`) now hold each input check as a table over the data and clock
-  edges, timed with the derates, and read the link into `u_slice_x0` at -28.8
-  ps against -30.6 ps flat, where the old views read +25.6 ps
-  (runs/recovery_slice_view_tables.rst). No top has been built on them yet.
-  The new views give one table of clock to output delay for both analyses,
-  so the earliest output reads up to 28.4 ps late at SS.
+  sign-off passed where the flat analysis misses. Main's views (`8ee7329`,
+  section above) mend that for the input checks, but no top has been built
+  on them yet, and their one clock to output table reads the earliest output
+  up to 28.4 ps late at SS.
 - The budgets: a set derived from the seventeenth top cannot cover
   `halo_west_in` (one pin register takes both the column 0 link and the
   direct link into `u_slice_x3`), `samples_in` and the partial sums, and a
