@@ -17,6 +17,7 @@
     "rtl/spine_loop.sv",
     "rtl/spine_coef_gen.sv",
     "rtl/spine_valid_delay.sv",
+    "rtl/handshake_hold.sv",
     "rtl/axi_regs.sv",
     "rtl/timing_recovery.sv"
   ],

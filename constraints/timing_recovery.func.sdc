@@ -94,3 +94,9 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 500 -ignore_clock_latency -from [get_ports axi_rst_n]
 # Hold is not timed on axi_rst_n, for the same reason as on rst_n.
 set_false_path -hold -from [get_ports axi_rst_n]
+
+# axi_rst_n also holds the five AXI handshake outputs low through gates alone, from its fall until the
+# register file has taken its reset. The bound is the 900 ps output budget and the same 500 ps inside the
+# block as on the way to the synchronizer.
+set_max_delay 1400 -ignore_clock_latency -from [get_ports axi_rst_n] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]

@@ -60,7 +60,8 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
 # Hold is not timed on rst_n, for the reason given above.
 set_false_path -hold -from [get_ports rst_n]
 
-# axi_rst_n drives the register file reset directly in this mode, with the same bound.
+# axi_rst_n drives the register file reset and the hold of the AXI handshake outputs directly in this
+# mode, with the same bound, which leaves 1 ns inside the block after the 4 ns output budget.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports axi_rst_n]
 # Hold is not timed on axi_rst_n, for the same reason as on rst_n.
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -4,6 +4,8 @@ module axi_regs
 (
   input  logic                  axi_clk,
   input  logic                  axi_rst,
+  input  logic                  handshake_held, // handshake_hold without the pin's own part
+  input  logic                  handshake_hold, // from the fall of axi_rst_n until axi_rst has been taken
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
@@ -58,27 +60,32 @@ module axi_regs
   localparam logic [11:0] DROP_COUNT_ADDRESS = 12'h028;
 
   // WRITE CHANNEL
+  // The handshake outputs are the registers held low by handshake_hold. A
+  // transfer needs ready without the registered part of the hold; the pin's
+  // own part comes only while the master's valids are low.
   logic write_ready;
+  logic write_response;
   logic write_commit;
 
-  assign write_commit = write_ready & s_axi_awvalid & s_axi_wvalid;
+  assign write_commit = write_ready & ~handshake_held & s_axi_awvalid & s_axi_wvalid;
 
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       write_ready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end else begin
-      write_ready <= ~write_ready & ~s_axi_bvalid & s_axi_awvalid & s_axi_wvalid;
+      write_ready <= ~write_ready & ~write_response & s_axi_awvalid & s_axi_wvalid;
       if (write_commit) begin
-        s_axi_bvalid <= 1'b1;
+        write_response <= 1'b1;
       end else if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+        write_response <= 1'b0;
       end
     end
   end
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
+  assign s_axi_awready = write_ready & ~handshake_hold;
+  assign s_axi_wready = write_ready & ~handshake_hold;
+  assign s_axi_bvalid = write_response & ~handshake_hold;
   assign s_axi_bresp = 2'b00;
 
   // SETTINGS
@@ -166,10 +173,11 @@ module axi_regs
 
   // READ CHANNEL
   logic        read_ready;
+  logic        read_response;
   logic        read_commit;
   logic [31:0] read_value;
 
-  assign read_commit = read_ready & s_axi_arvalid;
+  assign read_commit = read_ready & ~handshake_held & s_axi_arvalid;
 
   always_comb begin
     case (s_axi_araddr)
@@ -191,20 +199,21 @@ module axi_regs
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       read_ready <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      read_response <= 1'b0;
       s_axi_rdata <= '0;
     end else begin
-      read_ready <= ~read_ready & ~s_axi_rvalid & s_axi_arvalid;
+      read_ready <= ~read_ready & ~read_response & s_axi_arvalid;
       if (read_commit) begin
-        s_axi_rvalid <= 1'b1;
+        read_response <= 1'b1;
         s_axi_rdata <= read_value;
       end else if (s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
+        read_response <= 1'b0;
       end
     end
   end
 
-  assign s_axi_arready = read_ready;
+  assign s_axi_arready = read_ready & ~handshake_hold;
+  assign s_axi_rvalid = read_response & ~handshake_hold;
   assign s_axi_rresp = 2'b00;
 
 endmodule

@@ -47,6 +47,8 @@ module timing_recovery
   // RESETS
   logic core_reset;
   logic axi_reset;
+  logic axi_handshake_held;
+  logic axi_handshake_hold;
   logic slice_reset_reg;
   logic slice_reset;
 
@@ -62,6 +64,17 @@ module timing_recovery
     .reset_n_async (axi_rst_n),
     .test_mode     (test_mode),
     .reset         (axi_reset)
+  );
+
+  // The AXI handshake outputs are low from the fall of axi_rst_n until the
+  // register file has taken axi_reset.
+  handshake_hold u_axi_handshake_hold (
+    .clk           (axi_clk),
+    .reset_n_async (axi_rst_n),
+    .reset         (axi_reset),
+    .test_mode     (test_mode),
+    .held          (axi_handshake_held),
+    .hold          (axi_handshake_hold)
   );
 
   // One register carries the core reset to the partitions. It is bypassed in
@@ -528,6 +541,8 @@ module timing_recovery
   axi_regs u_axi_regs (
     .axi_clk            (axi_clk),
     .axi_rst            (axi_reset),
+    .handshake_held     (axi_handshake_held),
+    .handshake_hold     (axi_handshake_hold),
     .clk                (clk),
     .rst                (core_reset),
     .scan_en            (scan_en),

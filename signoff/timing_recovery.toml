@@ -51,13 +51,19 @@ output_ns = [0.0, 4.0]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.meta"]
-reason = "the core reset is asserted at the pin and released through its two-stage synchronizer"
+reason = "rst_n enters only the first stage of the clk domain's two-stage synchronizer, whose second stage drives the core reset: asserted from the second rising clk edge after the pin falls and released from the second after it rises"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_axi_reset_sync.meta"]
-reason = "the register file reset is asserted at the pin and released through its two-stage synchronizer"
+reason = "axi_rst_n enters the first stage of the axi_clk domain's two-stage synchronizer, whose second stage drives the register file reset: asserted from the second rising axi_clk edge after the pin falls and released from the second after it rises. The pin also holds the five AXI handshake outputs low through gates alone, which no register takes, and enters the flop of the next entry"
+
+[[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_axi_handshake_hold.pin_seen_n"]
+reason = "the flop keeps for one axi_clk cycle that axi_rst_n was low at an edge, so that the AXI handshake outputs stay low after a reset across a single edge until the synchronized reset takes over. It drives only that hold and the register file's transfer enables. While it may be resolving after the pin falls, the pin itself holds the outputs and AXI keeps the master's valids low; after the pin rises, from a reset across two edges or more, the synchronized reset holds both"
 
 [[crossing]]
 scheme = "static"
