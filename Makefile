@@ -195,15 +195,15 @@ include flow/common/accuracy.mk
 # CI
 # The function checks of both levels, the model's own tests, the partition
 # through global placement with its gate, the early constraint checks of both
-# levels and the four-state reset run. Coverage and mutants run on the RTL of
-# both levels.
+# levels, the four-state reset run and the top's shift constraints on its
+# synthesized netlist. Coverage and mutants run on the RTL of both levels.
 CI_CORES ?= 12
 CI_OUT := build/signoff/ci
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
 .PHONY: ci ci-function ci-model ci-early top-netlist
 
-ci: ci-function ci-model ci-early sim-reset-x
+ci: ci-function ci-model ci-early sim-reset-x shift-constrained
 
 ci-function:
 	signoff lock
@@ -219,6 +219,8 @@ ci-model:
 # partition views, so CI stops the top's synthesis before its database.
 top-netlist:
 	$(TOP_SYNTH_ORFS) do-yosys-canonicalize do-yosys
+
+shift-constrained: top-netlist
 
 ci-early: slice-gpl-check top-netlist
 	signoff run signoff/recovery_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb -j $(CI_CORES) \
@@ -238,7 +240,7 @@ signoff: slice-final top-partition-views top-final
 	failed=""; \
 	signoff run signoff/recovery_slice.toml -j $(SIGNOFF_CORES) || failed="$$failed recovery_slice"; \
 	signoff run signoff/timing_recovery.toml -j $(SIGNOFF_CORES) || failed="$$failed timing_recovery"; \
-	for check in flat-timing partition-contexts pin-registers layout-figures sim-reset-x sim-scan-slice sim-scan-top; do \
+	for check in flat-timing partition-contexts pin-registers layout-figures sim-reset-x sim-scan-slice sim-scan-top shift-constrained-final; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

@@ -8,21 +8,22 @@ module handshake_hold (
   output logic hold
 );
 
-  logic pin_seen_n;
+  logic pin_low_seen;
 
   // The register file takes its reset at the third rising edge after the pin
   // falls. The pin holds while it is low, this flop for the cycle after an
   // edge at which it was low, and the synchronized reset after that, so a
   // reset across a single edge is held through to the registers' own. No
   // register takes the pin's part, since AXI keeps the master's valids low
-  // while it alone holds.
+  // while it alone holds. The flop takes the inverted pin, so that synthesis
+  // cannot merge it with the synchronizer's first stage.
   always_ff @(posedge clk) begin
-    pin_seen_n <= reset_n_async;
+    pin_low_seen <= ~reset_n_async;
   end
 
   // HOLD
   // Test mode bypasses the synchronizers, so the pin alone holds there.
-  assign held = ~test_mode & (~pin_seen_n | reset);
+  assign held = ~test_mode & (pin_low_seen | reset);
   assign hold = ~reset_n_async | held;
 
 endmodule

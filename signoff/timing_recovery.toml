@@ -62,7 +62,7 @@ reason = "axi_rst_n enters the first stage of the axi_clk domain's two-stage syn
 [[crossing]]
 scheme = "other"
 from = ["axi_rst_n"]
-to = ["u_axi_handshake_hold.pin_seen_n"]
+to = ["u_axi_handshake_hold.pin_low_seen"]
 reason = "the flop keeps for one axi_clk cycle that axi_rst_n was low at an edge, so that the AXI handshake outputs stay low after a reset across a single edge until the synchronized reset takes over. It drives only that hold and the register file's transfer enables. While it may be resolving after the pin falls, the pin itself holds the outputs and AXI keeps the master's valids low; after the pin rises, from a reset across two edges or more, the synchronized reset holds both"
 
 [[crossing]]

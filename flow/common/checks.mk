@@ -105,3 +105,29 @@ flat-placed:
 	    openroad -no_splash -no_init -threads $(CHECKS_THREADS) -exit $(CHECKS_ROOT)/scripts/flat_netlist.tcl; \
 	  ln -sf SS.spef $(PLACED_OUT)/$$design/parasitics/FF.spef; \
 	done
+
+# SHIFT CONSTRAINTS
+# Every register endpoint of the top is timed in the shift mode with the kit's stock library. CI reads the
+# synthesized netlist, whose partitions are black boxes, and the final check the signed-off netlist with
+# the partition's slow view.
+SHIFT_SDC ?= $(CHECKS_ROOT)/constraints/timing_recovery.shift.sdc
+SHIFT_SYNTH_NETLIST ?= $(CHECKS_ROOT)/build/timing_recovery/results/asap7/timing_recovery/base/1_2_yosys.v
+SHIFT_FINAL_NETLIST ?= $(CHECKS_SIGNOFF)/timing_recovery/layout/final.v
+SHIFT_SLICE_LIB ?= $(CHECKS_ROOT)/build/timing_recovery/partition/recovery_slice_slow.lib
+
+# $(1) netlist, $(2) partition view or none, $(3) report
+define shift_session
+	@mkdir -p $(CHECKS_OUT)
+	SHIFT_NETLIST=$(1) SHIFT_SLICE_LIB=$(2) SHIFT_SDC=$(SHIFT_SDC) SHIFT_REPORT=$(3) FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_init -threads $(CHECKS_THREADS) -exit $(CHECKS_ROOT)/scripts/shift_constrained.tcl \
+	  > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+	grep '^shift_constrained' $(basename $(3)).log
+endef
+
+.PHONY: shift-constrained shift-constrained-final
+
+shift-constrained:
+	$(call shift_session,$(SHIFT_SYNTH_NETLIST),none,$(CHECKS_OUT)/shift_constrained_synth.txt)
+
+shift-constrained-final:
+	$(call shift_session,$(SHIFT_FINAL_NETLIST),$(SHIFT_SLICE_LIB),$(CHECKS_OUT)/shift_constrained_final.txt)

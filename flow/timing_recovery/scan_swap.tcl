@@ -3,4 +3,4 @@
 # axi_rst_n. Each samples a reset pin, so it must end no chain and take no scan
 # input.
 source $::env(SCAN_TCL)
-scan::swap {u_core_reset_sync.meta* u_axi_reset_sync.meta* u_axi_handshake_hold.pin_seen_n*}
+scan::swap {u_core_reset_sync.meta* u_axi_reset_sync.meta* u_axi_handshake_hold.pin_low_seen*}
