@@ -43,6 +43,7 @@
       "+test=loop_step +measure=loop_latency",
       "+test=core_reset +case=workload",
       "+test=axi_reset +case=workload",
+      "+test=axi_reset_handshake",
       "+test=registers +case=workload",
       "+test=first_word"
     ]

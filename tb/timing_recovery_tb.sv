@@ -783,6 +783,7 @@ module timing_recovery_tb;
   endtask
 
   `include "reset_tests.svh"
+  `include "axi_reset_handshake_tests.svh"
   `include "register_tests.svh"
   `include "detector_tests.svh"
 `ifdef SLICE_PORTS
@@ -815,6 +816,7 @@ module timing_recovery_tb;
     case (test_name)
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
+      "axi_reset_handshake": run_axi_reset_handshake();
       "registers": run_registers();
       "first_word": run_first_word();
 `ifdef SLICE_PORTS
