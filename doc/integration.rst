@@ -320,11 +320,17 @@ Resets and enable sequence
 --------------------------
 
 ``rst_n`` resets the core and ``axi_rst_n`` the register file, both active
-low. Each is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. Every register with a defined start has a
-synchronous reset, so both clocks must run while the resets are low. The
-testbench holds both low for 8 ``clk`` cycles, and no shorter reset was
-verified.
+low. Each is asserted and released through a two-flop synchronizer in its own
+domain. The synchronized reset is active from the second rising edge of its
+clock after the pin falls, and the partitions take the core reset two ``clk``
+edges later. A pulse that spans no rising edge is not seen. The AXI handshake
+outputs are low from the fall of ``axi_rst_n`` itself until the register file
+has taken its reset. Every register with a defined start has a synchronous
+reset, so both clocks must run while the resets are low. Hold each reset low
+across at least two rising edges of its own clock, with both clocks running.
+The testbench holds both low for 8 ``clk`` cycles at the start of each test.
+Its reset tests also apply a core reset across a single ``clk`` edge, and
+``axi_rst_n`` across one to five ``axi_clk`` edges.
 
 After reset:
 
@@ -339,6 +345,11 @@ After reset:
 #. An AXI write to CTRL with ``s_axi_wstrb[0]`` and ENABLE set arms the core.
    From then on descriptors enter the four-entry queue, and each should arrive
    at least 20 cycles before its start.
+
+The scheduler must also space the windows. A burst gets its own phase only if
+the next window opens at decision ``n_det + 129`` or later, about 1,050 symbols
+after its first word at a detection lag of 2. An earlier opening abandons its
+estimate, and the burst keeps the previous phase.
 
 A core reset alone disarms the core again, and the sequence restarts from step
 2. An AXI reset alone clears ENABLE, which also disarms the core, while a burst

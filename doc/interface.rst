@@ -172,9 +172,9 @@ Register map
 ------------
 
 The AXI4-Lite port has a 12-bit byte address and 32-bit data. Registers sit on
-word addresses. Any other address reads as zero and ignores writes. Every
-response is OKAY. Writes honour ``s_axi_wstrb`` byte by byte, and writes to
-read-only registers are ignored.
+word addresses. Any other address reads as zero and ignores writes, and so do
+bits outside the listed fields. Every response is OKAY. Writes honour
+``s_axi_wstrb`` byte by byte, and writes to read-only registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +203,8 @@ read-only registers are ignored.
      - LOOP_GAIN
      - RW
      - 0x0C03
-     - [4:0] KP (proportional shift), [12:8] KI (integral shift)
+     - [4:0] KP (proportional shift), [12:8] KI (integral shift); the loop
+       is specified for KI of at least 8 (specification, Loop)
    * - 0x010
      - CYCLE_COUNT
      - RO
@@ -243,7 +244,32 @@ read-only registers are ignored.
 CTRL, THRESHOLD and LOOP_GAIN are in the ``axi_clk`` domain and are reset by
 ``axi_rst_n``. STATUS and the counters are in the ``clk`` domain, reset by
 ``rst_n``, and a read returns their value at the ``axi_clk`` edge that takes
-the read.
+the read. Each STATUS field and counter changes as follows, where a window's
+decision cycles run from ``first`` to ``last`` of its descriptor, ``n_det`` is
+the decision cycle of a detection and ``L`` the cycle of its phase load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field or counter
+     - Value or change
+   * - WINDOW_OPEN
+     - high from the cycle after the window's descriptor is popped
+       (``cnt = first + 12``) through its last decision cycle
+       (``cnt = last + 14``), or until a later window opens
+   * - ESTIMATING
+     - high from the cycle after the detection (``n_det + 15``) through the
+       cycle before the load (``L - 1``)
+   * - TRACKING
+     - high from the first phase load after the core reset (cycle ``L``)
+   * - queue level
+     - the level after each push and pop
+   * - MISS_COUNT, LAST_DETECT
+     - at the end of the decision cycle
+   * - BURST_COUNT, LAST_PHASE
+     - at the end of cycle ``L - 1``
+   * - DROP_COUNT
+     - at the end of the cycle after the drop's handshake
 
 The core never uses THRESHOLD or LOOP_GAIN directly. It copies both when a
 window opens. The threshold copy serves the window's decisions, and the gain
@@ -260,20 +286,25 @@ The slave accepts one write and one read at a time. ``s_axi_awready`` and
 pending. The register takes the data at that handshake, and ``s_axi_bvalid``
 rises in the next cycle and stays high until ``s_axi_bready``. Reads work the
 same way on ``s_axi_arready``, with ``s_axi_rdata`` and ``s_axi_rvalid`` in the
-cycle after the handshake.
+cycle after the handshake. A response that is taken at the same edge as a new
+request still counts as pending, so ready rises one cycle later.
 
 Arming and the window queue
 ---------------------------
 
 The core is armed by the handshake of an AXI write to CTRL with
 ``s_axi_wstrb[0]`` and ENABLE set, taken while the core is out of reset. It is
-disarmed while ENABLE is clear and by the core reset. Note that a core reset
+disarmed while ENABLE is clear and by the core reset. Arming and disarming
+apply to descriptors handshaked from the second ``clk`` edge after the CTRL
+write's handshake. Descriptors already in the queue when ENABLE clears stay
+queued and open as usual. Note that a core reset
 restarts ``cnt`` from zero while the MAC's scheduler keeps its own time, so
 descriptors on the old time base would wait for up to 2^23 cycles. The core
 therefore stays disarmed after its reset until software has read the new
 counter, realigned the scheduler, and written ENABLE again.
 
-``bw_ready`` is low while the core is in reset. While the core is out of reset
+``bw_ready`` is low while the core is in reset, from the second rising ``clk``
+edge after ``rst_n`` falls until the second after it rises. While the core is out of reset
 and disarmed, ``bw_ready`` is high and every descriptor offered is taken and
 dropped, and DROP_COUNT counts it. That flushes a descriptor held on the port
 across a core reset. While armed, ``bw_ready`` is high when the queue holds
@@ -300,9 +331,11 @@ Resets
    * - ``axi_rst_n`` alone
      - CTRL, THRESHOLD, LOOP_GAIN, the AXI handshake state
      - the data path, the core's copies of the settings, the counters
-     - AXI ready and valid outputs low; ENABLE clears, so the core disarms
-       and drops further descriptors; a burst in flight completes unchanged,
-       since its settings were copied when its window opened
+     - AXI ready and valid outputs low from the fall of ``axi_rst_n`` until
+       the register file has taken its reset, and no response until a request
+       is taken after the release; ENABLE clears, so the core disarms and
+       drops further descriptors; a burst in flight completes unchanged, since
+       its settings were copied when its window opened
 
 After each reset ends, the first transfer is accepted normally: an AXI request
 presented in the first cycle after ``axi_rst_n`` is synchronized high is taken
