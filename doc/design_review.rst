@@ -423,3 +423,296 @@ the requirements, the plan and the new clock plan worked cases through it.
      - minor
      - The integration notes give the routed mean arrival per corner.
      - integration notes
+
+Review of the AXI reset hold
+----------------------------
+
+We reviewed the hold of the five AXI handshake outputs through the register
+file's reset. This covers ``handshake_hold``, its use in ``axi_regs`` and
+``timing_recovery``, the new timing exception, the scan exclusions and the
+clock-domain-crossing entries. Each case below was worked edge by edge from the
+requirements, the plan and the change. E0, E1 and so on are rising edges of
+``axi_clk``, 2 ns apart, and "the pin" is ``axi_rst_n``, which falls between E0
+and E1 unless a case says otherwise. A reset "across n edges" has the pin low
+at E1 to En. AXI rules are those of the AMBA AXI protocol specification,
+section A3.1.2 (Reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 40
+
+   * - Id
+     - Case
+     - Outcome
+     - Fix or remark
+   * - A1
+     - Reset across n edges (n = 2, 3 and 5), fall and rise at either ``clk``
+       phase. The pin holds from the fall, ``pin_low_seen`` from E1 and
+       ``axi_reset`` from E2. The registers reset at E3 to E(n+2), and the hold
+       ends after E(n+2) with every register at 0. Ready rises at E(n+3) and the
+       first transfer is taken at E(n+4).
+     - holds
+     - An access in the first cycle after the reset is taken two edges later,
+       as before the change.
+   * - A2
+     - Reset across one edge, fall well before E1, rise between E1 and E2. The
+       pin holds to the rise, ``pin_low_seen`` to E2 and ``axi_reset`` to E3.
+       The registers reset at E3, so a pending ``s_axi_bvalid`` or
+       ``s_axi_rvalid`` is not shown after the reset.
+     - holds
+     - The original fault is removed for this case.
+   * - A3
+     - Reset across two or more edges with the fall close to E1 or the rise
+       close to E(n+1), so that a flop may go metastable. The pin is still low
+       at E2, so both flops see it there and either outcome at E1 moves the
+       register reset by one edge only. At the rise ``pin_low_seen`` (set at
+       En) and ``axi_reset`` keep ``hold`` at 1 while the pin's term changes.
+     - holds
+     - Either outcome moves the release by one edge.
+   * - A4
+     - Second reset before the first is released (rise between E1 and E2,
+       fall again between E2 and E3). ``hold`` stays 1 throughout. The
+       registers reset at E3, run one edge out of reset at E4 with the commits
+       off, and reset again from E5.
+     - holds
+     -
+   * - A5
+     - Edges where one part of ``held`` clears as another sets or as the
+       registers reset (E2 and E3 of a one-edge reset). The outputs can pulse
+       for the difference in clock-to-output delay of the flops involved.
+     - holds
+     - These are register-to-output paths, timed against the 900 ps budget,
+       and they settle before the next edge.
+   * - A6
+     - Reset across one edge with the fall inside the sampling window of E1.
+       The two flops sample the pin separately and can disagree, by
+       metastability or because the fall reaches their D pins at different
+       times (A21). (i) The synchronizer sees the pin low and ``pin_low_seen``
+       does not. After the rise and before E2 ``hold`` is 0, so
+       ``s_axi_bvalid`` is 1 for a pending B and the master, now out of reset,
+       takes at E2 a response it never requested. The registers reset at E3.
+       (ii) ``pin_low_seen`` sees the pin low and the synchronizer does not.
+       The outputs are low until E2, no register is reset, and the pending B is
+       shown from E2.
+     - fails
+     - State a minimum low time for ``axi_rst_n`` in the interface note: two
+       ``axi_clk`` periods, or one period when the rise is synchronous to
+       ``axi_clk`` as AXI requires. Both flops then see the pin low at the same
+       edge, and we checked that ``hold`` is continuous in every outcome. RTL
+       simulation samples both flops alike and cannot show this case, so the
+       testbench should assert the low time.
+   * - A7
+     - Pulse between E0 and E1 that spans no edge. No register takes it and the
+       outputs dip only while the pin is low. With the rise less than 1.4 ns
+       before E1 the master's sample at E1 is undetermined while the slave
+       carries on. For example, with ``s_axi_bready`` high the master sees
+       ``s_axi_bvalid`` at 0, ``write_response`` clears, and the B is lost
+       without a reset.
+     - fails
+     - Excluded by the minimum low time of A6.
+   * - A8
+     - Write from a master that is not in reset (its own reset, or its reset
+       synchronizer has not acted yet). E0 sets ``write_ready`` with AW and W
+       valid. The pin falls 0.5 ns after E0, so ``s_axi_awready`` and
+       ``s_axi_wready`` are 0 at the master at E1. ``handshake_held`` is still
+       0 at E1, so ``write_commit`` is 1 at E1. ``write_response`` is set, the
+       settings are written through the open gate, ``arm_request`` is high from
+       E1 to E2 and the core is armed. E3 then resets the AXI side only. A
+       threshold or gain written at E1 can also reach the core's copy, which
+       the AXI reset does not clear. When ``pin_low_seen`` misses the fall at
+       E1 the same happens at E2.
+     - fails
+     - Drive ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` with
+       ``~handshake_held``, the term the commits use, and keep
+       ``~handshake_hold`` on ``s_axi_bvalid`` and ``s_axi_rvalid`` only, the
+       outputs that A3.1.2 requires low in reset. Handshake and commit then
+       agree at every edge, and the readys are synchronous outputs again. The
+       raw pin must stay out of the commits, because it would reach the gate
+       enable and 54 flops.
+   * - A9
+     - Master on the same reset that keeps AWVALID and WVALID high during it,
+       against A3.1.2. E1 commits as in A8. From the edge after
+       ``pin_low_seen`` is set the commits are off and the readys low, and
+       after release the write is taken at E(n+4).
+     - fails
+     - Fails at E1 only. Same fix as A8.
+   * - A10
+     - Read with ``read_ready`` set at E0 and ARVALID high at E1.
+       ``read_commit`` is 1 at E1 while ``s_axi_arready`` is held at 0, so
+       ``read_response`` and ``s_axi_rdata`` load and are cleared at E3. Reads
+       have no side effects and the master repeats the read after release.
+     - holds
+     - Harmless, and made consistent by the fix of A8.
+   * - A11
+     - B or R pending at the fall, or being accepted at E1 with
+       ``s_axi_bready`` or ``s_axi_rready`` high. The registers clear on ready
+       alone while the output valid may already be low. The response is lost
+       either way, since E3 resets it.
+     - holds
+     - The interface note must say that a reset of the AXI domain alone drops
+       every outstanding response, so a master on its own reset must be idle or
+       be reset with it.
+   * - A12
+     - Separate resets, master out of reset while the slave is in reset. From
+       E2 to release the readys are low and the commits off. A write waiting at
+       release gets ``write_ready`` at E(n+3) and its handshake at E(n+4).
+     - holds
+     - Apart from E1, which is A8.
+   * - A13
+     - Fall later than 0.6 ns after an ``axi_clk`` edge, which includes every
+       fall in the second ``clk`` phase. The 1.4 ns bound from the pin to the master delivers the hold at
+       the second edge after the fall only. At the first edge the five outputs
+       change inside the master's sampling window, and a master out of reset
+       can go metastable on them.
+     - weakness
+     - After the fix of A8 only ``s_axi_bvalid`` and ``s_axi_rvalid`` change
+       asynchronously. The interface note should say that they fall with
+       ``axi_rst_n`` asynchronously.
+   * - A14
+     - Settings clock gate, enable ``write_commit | axi_rst``. Both terms are
+       registered, so no raw pin reaches the gate's latch. The gate opens for
+       the reset from E3 through release.
+     - holds
+     - A fix that put the raw pin into the commits would put it into this
+       enable too, which must be avoided.
+   * - A15
+     - Arm request to the ``clk`` domain. ``arm_request`` stays a plain
+       ``axi_clk`` register whose only new input is the registered
+       ``handshake_held``. A commit at E0 completes its two-cycle pulse before
+       the reset.
+     - holds
+     - Apart from the arm at E1 in A8.
+   * - A16
+     - Read data register. ``s_axi_rdata`` is not held, which A3.1.2 allows,
+       loads only on ``read_commit`` and is reset at E3.
+     - holds
+     -
+   * - A17
+     - Test mode (``test_mode`` 1, ``scan_en`` 0). ``held`` is 0, ``hold`` and
+       ``axi_reset`` are ``~axi_rst_n``. A commit at an edge with the pin low is
+       overridden by the reset, which every register takes first, and the gate
+       is open.
+     - holds
+     -
+   * - A18
+     - Shift mode (``test_mode`` 1, ``scan_en`` 1). ``hold`` is
+       ``~axi_rst_n`` and the gate is open on ``scan_en``. ``pin_low_seen`` is
+       clocked at 100 MHz, and its state has no effect because ``held`` is 0.
+     - holds
+     -
+   * - A19
+     - Four-state simulation from power-up. ``pin_low_seen`` has no reset and
+       starts unknown, but with the pin low ``hold`` is 1 from the pin alone.
+       After a reset across one or more edges no control output is unknown.
+     - holds
+     -
+   * - A20
+     - STA of the new path, ``set_max_delay 1400 -ignore_clock_latency`` from
+       ``axi_rst_n`` to the five outputs, taken as 900 ps outside and 500 ps
+       inside. Inside it is an inverter, the OR and the output AND in the
+       west-end region.
+     - holds
+     - The split holds only while ``axi_rst_n`` has no input delay, because
+       ``set_max_delay`` counts an input delay in the arrival. The exception's
+       written reason should give that and the split.
+   * - A21
+     - STA of the D path to ``pin_low_seen``. The exception bounds
+       ``axi_rst_n`` only to the synchronizer's first stage, so this endpoint
+       is unconstrained (or an ordinary input path with a hold check), and the
+       two D arrivals are not matched, which widens the window of A6.
+     - fails
+     - Give ``pin_low_seen``'s D the same ``set_max_delay 500
+       -ignore_clock_latency`` with no hold check and a written reason, and
+       place the two flops together.
+   * - A22
+     - Claim that the raw pin reaches only the two flops. In ``reset_sync`` the
+       pin also drives ``axi_reset`` through the ``test_mode`` mux, so
+       structurally it reaches the reset of every AXI register and the gate
+       enable.
+     - holds
+     - Only with ``set_case_analysis 0`` on ``test_mode`` in the functional
+       constraints. That must stay there, and the reason should say so.
+   * - A23
+     - Clock-domain-crossing entries. The "other" entry covers
+       ``pin_low_seen``, a single flop on the pin whose output meets the
+       synchronizer's in ``held``. This reconvergence of two separate samples
+       of one pin causes A6. ``pin_low_seen`` also drives the commits, the gate
+       enable and 54 flops, with one ``axi_clk`` period less that logic left
+       for resolution.
+     - weakness
+     - The written reason must state the minimum low time of A6, which makes
+       the reconvergence safe, and the resolution time allowed.
+   * - A24
+     - ATPG of the new logic. In test mode ``~test_mode`` forces ``held`` to 0,
+       so ``pin_low_seen``, its inverter and the OR into ``held`` cannot be
+       observed. ``held`` stuck at 0 brings back the original fault and is
+       untestable. The pin's AND gates at the outputs are testable.
+     - weakness
+     - Put ``pin_low_seen`` in a chain (in test mode its D is a tester-driven
+       input) and drop ``test_mode`` from ``held``, so that ``held`` is seen at
+       the outputs and the commits. Otherwise list these faults as untestable
+       with the reason.
+   * - A25
+     - Scan chains. ``pin_low_seen`` and the synchronizer's first stage are
+       left out. The plan states full scan and only forbids a chain that ends
+       on a synchronizer's first stage.
+     - weakness
+     - The plan's test section and the CI scan check must list the two
+       unscanned flops with the reason, or the flops are scanned as in A24.
+   * - A26
+     - Synthesis merging. The two flops differ by the inverter on
+       ``pin_low_seen``'s D. Yosys merges only cells with identical inputs and
+       does not move inverters across flops, so both flops survive in this
+       flow.
+     - holds
+     - The inversion is the only guard, and a tool that absorbs inverters into
+       the kit's QN-only flops would make the two identical. Mark both flops
+       with ``keep`` and check the netlist for them.
+   * - A27
+     - Plan, ports of the top: no port accepts a transfer while the logic
+       behind it is in reset. The interface note promises readys and valids low
+       while ``axi_rst_n`` is asserted. A8 commits at E1 with the pin asserted
+       and the readys low.
+     - fails
+     - With the fix of A8 the readys are low from the first edge after the
+       fall. The interface note should define the AXI reset as taking effect
+       at that edge, with the valids low from the fall.
+   * - A28
+     - Plan, resets and test. The plan gives each reset a synchronizer and
+       every flop a synchronous reset. The change adds an asynchronous hold of
+       outputs, a flop without reset outside the chains, a new exception and a
+       second CDC entry, and it needs a minimum low time. The plan states none
+       of these.
+     - weakness
+     - Add them to the plan's reset and test sections and to the interface
+       note.
+
+What the design does with each failing case and weakness:
+
+- A6 and A7: the interface note and the specification require ``axi_rst_n``
+  low across at least two rising ``axi_clk`` edges, and say that a single-edge
+  reset is held through only when its fall is clear of that edge. The RTL is
+  unchanged.
+- A8, A9 and A27: kept as they are, because the readys must be low at every
+  edge at which ``axi_rst_n`` is low, and the fix proposed in A8 raises them at
+  the first edge. AXI gives master and slave one reset and keeps the master's
+  valids low in it, so the commit at that edge needs a master that breaks
+  that rule or does not share ``axi_rst_n``. The interface note states the
+  case. It stays a weakness of the design.
+- A11 and A13: the interface note says that an AXI reset drops every
+  outstanding response and that the outputs fall with the pin.
+- A21: does not apply. The bound in the functional constraints is
+  ``set_max_delay 500 -ignore_clock_latency -from [get_ports axi_rst_n]``, so
+  it covers every path from the pin, the D input of ``pin_low_seen`` included,
+  and the false hold path is also taken from the port. The two flops are not
+  placed together by the flow.
+- A23: the crossing's written reason gives the masking argument. It does not
+  give a resolution time.
+- A24: kept. The stuck-at-0 fault on ``held`` and the faults of
+  ``pin_low_seen`` cannot be tested, since test mode forces ``held`` low.
+- A25 and A28: the specification's scan and reset paragraphs name the second
+  unscanned flop, the hold and the minimum low time. No CI check lists the
+  unscanned flops.
+- A26: the two flops are told apart by the inverter alone. The synthesized
+  netlist of this commit holds both (``u_axi_reset_sync.meta`` and
+  ``u_axi_handshake_hold.pin_low_seen``), and no check looks for them.

@@ -391,8 +391,9 @@ period outside the strip on each side.
 
 The counts are those that scan insertion reports when it stitches the chains
 after global placement, and the final netlists of the hand-off hold the same
-2,111 and 3,698 scan flops. The first stage of each reset synchronizer takes
-no scan input and ends no chain. The scan flops have an inverting output only,
+2,111 and 3,698 scan flops. The first stage of each reset synchronizer, and
+the AXI handshake hold's flop of ``axi_rst_n``, take no scan input and end no
+chain. The scan flops have an inverting output only,
 so a chain of odd length returns its pattern inverted. ``scan_en`` has no
 timing target of its own: the hand-off views give it 5.5 ns of setup to
 ``clk`` at SS, so it must settle a whole shift period before the capture

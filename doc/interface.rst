@@ -337,6 +337,17 @@ Resets
        drops further descriptors; a burst in flight completes unchanged, since
        its settings were copied when its window opened
 
+``axi_rst_n`` must be low across at least two rising ``axi_clk`` edges. The
+handshake outputs then fall with the pin itself, within 500 ps inside the
+block, and stay low until the register file has taken its reset at the third
+edge after the fall. A reset across a single edge is held through as well,
+unless its fall comes so close to that edge that the synchronizer and the
+hold's own flop of the pin sample it differently. An AXI reset drops every
+outstanding response. At the first edge after the fall the port already shows
+ready low, but the register file still takes a request whose valids are high
+there. AXI keeps the master's valids low during reset, so this needs a master
+that does not share ``axi_rst_n``.
+
 After each reset ends, the first transfer is accepted normally: an AXI request
 presented in the first cycle after ``axi_rst_n`` is synchronized high is taken
 by the usual handshake, and a descriptor is accepted as soon as ``bw_ready``
