@@ -640,7 +640,7 @@ Figures that rest on the SRAM abstracts are estimates.
    * - timing_recovery, eighteenth run: one make signoff from an empty folder
      - b6f2064
      - both
-     - partition sign-off (SIGNOFF PASS, +0.1 ps setup, +16.2 ps hold); the top's sign-off still running when recorded
+     - partition sign-off (SIGNOFF PASS, +0.1 ps setup, +16.2 ps hold); the top's sign-off did not end before the machine was replaced, and its results were lost
      - -
      - -
      - -

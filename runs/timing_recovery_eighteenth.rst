@@ -69,5 +69,6 @@ Not recorded
 ------------
 
 The top's sign-off and our own checks had not ended when this record was
-written. Their verdicts go into this record once the run has
-ended.
+written, and the machine was replaced before they did. The build folder went
+with it, so their verdicts were never read. The nineteenth run builds the
+next RTL from an empty folder instead.

@@ -145,8 +145,45 @@ the new views yet.
 - The eighteenth run, one `make signoff` in a clone of commit `b6f2064` with
   an empty build folder (old views), repeated the sixteenth run's figures
   stage for stage and signed off the partition (SIGNOFF PASS, 28 checks,
-  setup +0.1 ps, hold +16.2 ps). The top's sign-off and our own checks were
-  still running at this commit (runs/timing_recovery_eighteenth.rst).
+  setup +0.1 ps, hold +16.2 ps). The machine was replaced before its top's
+  sign-off and our own checks ended, and their results were lost with the
+  build (runs/timing_recovery_eighteenth.rst).
+
+## Main: the AXI reset hold and the top's shift constraints
+
+- The five AXI handshake outputs (`s_axi_awready`, `s_axi_wready`,
+  `s_axi_bvalid`, `s_axi_arready`, `s_axi_rvalid`) were registers with a
+  synchronous reset, so they stayed high for up to three `axi_clk` edges
+  after `axi_rst_n` fell, and after a reset across one edge a master could
+  take a response that it never requested. `rtl/handshake_hold.sv` now holds
+  them low from the fall of the pin until the register file has taken its
+  reset: the pin itself through gates, a flop of the pin for the next cycle,
+  then the synchronized reset (commit `aaaf669` and the next two). The bench
+  test `axi_reset_handshake` checks the five outputs at every `axi_clk` edge
+  around 50 resets of one to five edges, and fails on the RTL before the
+  change with 20 errors, first `s_axi_bvalid is 1 at edge 1 after the fall`.
+  The change was reviewed by worked cases (design review, "Review of the AXI
+  reset hold"). Two weaknesses stay: a reset across one edge whose fall comes
+  inside that edge's sampling window, and a commit at the first edge from a
+  master that does not share `axi_rst_n` (interface note, "Resets").
+- The top's shift constraints put a combinational generated clock on each of
+  its three clock gates, from the gate's own source clock. With the kit's
+  stock library a gate held open by `scan_en` passes no edge, and 485 register
+  endpoints of the synthesized top were untimed in the shift mode.
+  `make shift-constrained` (scripts/shift_constrained.tcl), which CI runs on
+  the synthesized netlist, fails on any untimed register endpoint: 485 on the
+  old file, none now. On that netlist the 729 endpoints that only the
+  partitions drive cannot be judged, since the partitions are black boxes
+  there; `make shift-constrained-final` judges them on sign-off's netlist with
+  the partition's slow view.
+- The documents state the resets' assertion through the synchronizers and
+  their minimum width, the window and estimate spans, the cycles at which
+  STATUS and the counters change, the arming delay, the burst spacing and the
+  loop gains for which the loop is specified (KI at least 8, from the
+  reference model, scripts/loop_gain_sweep.py).
+
+No layout of this RTL has been signed off yet. The figures in the tables
+below come from layouts of the RTL before `aaaf669`.
 
 ## Targets and results
 
