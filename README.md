@@ -225,8 +225,9 @@ timing view and an abstract only.
 ## RTL freeze
 
 The RTL is frozen at commit `ceec435`: later changes to `rtl/` need a failing
-test or a report that calls for them. The last two changes came from the top's
-runs: the valid of the samples has its own pin register in each partition
+test or a report that calls for them. The latest, the AXI handshake hold
+(`aaaf669`), came with the bench test `axi_reset_handshake`, which fails on the
+RTL before it. The two before it came from the top's runs: the valid of the samples has its own pin register in each partition
 (it reaches all eight partitions from one top input and missed setup by 89.7
 ps), and the window queue's pop compare is a prefix difference (the ripple
 chain missed by 108.2 ps after placement). Both were checked against the
@@ -253,10 +254,16 @@ LVS, the drop and the outline goals pass at sign-off, and axi_clk lies within
 30 ps of the west-end clk registers at both corners. CI runs the function
 checks with coverage and mutants at both levels, the model's tests, the
 partition through global placement with its gate, the early checks of both
-levels and the four-state reset run.
+levels, the four-state reset run and the top's shift constraints on its
+synthesized netlist (`make shift-constrained`). The AXI handshake outputs are
+held low through the AXI reset, with their bench test.
 
 Open (each stands in `signoff/pending` with its figure), as of the sixteenth
 and seventeenth runs:
+
+- No layout of the RTL with the AXI handshake hold, or of the new partition
+  views, has been signed off, and the shift constraints' generated clocks have
+  not been judged by sign-off on a routed top.
 
 - Flat timing (-30.6 ps at SS on 5 endpoints with main's slew stage), the
   partition budgets in their contexts (99 pins at SS, 106 at FF), and the
