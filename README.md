@@ -311,6 +311,8 @@ the fourteenth run (next section).
 | `make sim-scan-slice`, `make sim-scan-top` | scan shift through every chain of the final netlists |
 | `make flat-timing`, `make partition-contexts`, `make layout-figures` | flat timing over both levels with the worst path of each crossing (fails on any violation), the partition budgets in all eight contexts (fails on any pin outside its budget), and utilization, Vt shares and channel widths (fails above 25% SLVT at either level), on sign-off's outputs |
 | `make pin-registers` | checks that every partition port has a register of its own, on sign-off's layout |
+| `make shift-constrained`, `make shift-constrained-final` | checks that the top's shift constraints leave no register endpoint untimed with the kit's stock library, on the synthesized netlist (partitions as black boxes) and on sign-off's netlist with the partition's slow view |
+| `python3 scripts/loop_gain_sweep.py` | the loop gains at which a 0.9-sample step drives the phase accumulator into an end, on the reference model (specification, loop) |
 | `make unit-tables` | the specification's tables of cells by unit, from a synthesis that keeps every module |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and the port budgets as JSON of both levels, with a manifest, into `build/handoff` (point `HANDOFF_TOP_SPEF` and `HANDOFF_SLICE_SPEF` at `build/signoff/LEVEL/parasitics` for sign-off's extraction) |
 | `make view-accuracy` | each level's views against its routed database at the ports, at SS and FF, on sign-off's outputs and the hand-off's views (fails beyond 10 ps) |
