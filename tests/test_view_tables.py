@@ -81,10 +81,11 @@ def test_tables(tmp_path):
     assert result.returncode == 0, result.stderr
     view = (tmp_path / "view.lib").read_text()
     assert "rise_constraint(check_edges) {" in view
-    assert 'values("40.00000, 50.00000", "110.00000, 120.00000");' in view
+    assert 'values("40.00000, 50.00000, 50.00000", "110.00000, 120.00000, 120.00000");' in view
     assert "cell_rise(clock_load) {" in view
-    assert 'values("310.00000, 320.00000", "320.00000, 330.00000");' in view
-    assert 'values("205.00000, 210.00000");' in view
+    assert 'values("310.00000, 320.00000", "320.00000, 330.00000", "320.00000, 330.00000");' in view
+    assert 'values("205.00000, 210.00000, 210.00000");' in view
+    assert 'index_1("10.00000, 20.00000, 2000.00000");' in view
 
 
 def test_margin_off_the_model(tmp_path):

@@ -4,6 +4,11 @@ import re
 import sys
 
 TOLERANCE = 0.01
+
+# Each table over the clock edge ends with a copy of its last column at this edge, so that it stays flat
+# beyond the edges measured. Before the tree is built the top's clock net has an edge of several ns at
+# the partition pins, and a linear table took the clock tree path to 1.7 ns there.
+FLAT_CLOCK_EDGE = 2000.0
 HEAD = re.compile(r'^(\w+)\s*\((.*)\)\s*\{$')
 
 
@@ -132,7 +137,7 @@ def main():
     models = [parse(args.work / f"clock_{edge}.lib") for edge in args.clock_edges]
     libraries = [model.groups("library")[0] for model in models]
     cells = [library.groups("cell")[0] for library in libraries]
-    clock_edges = [float(edge) for edge in args.clock_edges]
+    clock_edges = [float(edge) for edge in args.clock_edges] + [FLAT_CLOCK_EDGE]
     data_edges = [float(edge) for edge in args.data_edges]
 
     # MARGINS AGAINST THE MODEL
@@ -186,6 +191,7 @@ def main():
                     rf = constraint.kind.split("_")[0]
                     rows = [[margins[(clock, data)][(name, rf, check)] for clock in args.clock_edges]
                             for data in args.data_edges]
+                    rows = [row + row[-1:] for row in rows]
                     timing.items[position] = table(f"{constraint.kind}(check_edges) {{", data_edges,
                                                    clock_edges, rows)
                     checks += 1
@@ -200,9 +206,11 @@ def main():
                         if any(load != loads[0] for load in loads):
                             sys.exit(f"view_tables: {name} {delay.kind} has other loads at another clock edge")
                         rows = [group.complex("values") for group in per_edge]
+                        rows.append(rows[-1])
                         timing.items[position] = table(f"{delay.kind}(clock_load) {{", clock_edges, loads[0], rows)
                     else:
                         values = [group.complex("values")[0] for group in per_edge]
+                        values.append(values[-1])
                         timing.items[position] = table(f"{delay.kind}(clock_edge) {{", clock_edges, None, [values])
                     delays += 1
             elif kind is not None:
