@@ -469,7 +469,10 @@ The flow after release 1.0 writes the partition's views differently (record
 "recovery_slice: timing views with check tables over the pin edges"). Each
 input check is a table over the edge at the data pin and the edge at
 ``clk``, timed with the partition's 5% derates, and each clock to output
-delay is a table over the edge at ``clk`` and the load. The level above
+delay is a table over the edge at ``clk`` and the load. The clock edges are
+measured at 10, 20 and 40 ps, and each table stays flat from 40 ps on (its
+last point, at 2,000 ps, repeats the 40 ps values), so a slow or unbuffered
+clock edge does not extrapolate the delays. The level above
 applies its own derates to the delays and not to the checks. Timed with the
 partition's derates on both sides, those views come within 8.1 ps of the
 routed partition on every input check and latest output, and read the

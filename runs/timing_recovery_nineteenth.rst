@@ -36,3 +36,64 @@ The partition's stages gave the sixteenth and eighteenth runs' lines again:
    [INFO FLW-0981] eco before: setup -91.6 ps, hold 13.4 ps
    [INFO FLW-0981] eco after the clock buffers: setup 3.0 ps, hold 13.5 ps
    [INFO FLW-0990] eco share: 1236 cells swapped from SLVT to LVT, 11391 SLVT left (24.00%)
+
+The partition's sign-off read ``SIGNOFF PASS recovery_slice: 28 passed``, with
+setup +0.1 ps, hold +16.2 ps, 195,159.86 um of wire and 5,712.95 um2 of cells,
+the sixteenth run's figures to the last digit. ``make pin-registers`` found a
+register of its own at all 525 ports, and ``make sim-scan-slice`` shifted all
+4 chains (527 and 528 flops).
+
+Top on the views of ``8ee7329``
+-------------------------------
+
+The first top of the run stopped in its global route. Its placement had
+already read far outside the usual figures:
+
+::
+
+   logic cells 30565, taps and endcaps 5620
+   setup endpoints failing at slow: 1182
+   worst slack max -1495.8
+   worst slack min -1370.3
+
+The worst paths were ``cd_valid`` into ``samples_in_valid`` of every
+partition, with a macro clock tree delay of -1,674.1 ps. The views of
+``8ee7329`` give the clock tree path as a table over the edge at the ``clk``
+pin, measured at 10, 20 and 40 ps. Before the tree is built the clock net
+reaches the partition pins unbuffered, with an edge of several ns, and the
+timer extrapolated the table linearly to it. A one-instance session on the
+slow view reads -1,266.4 ps of macro clock tree delay at a 5 ns edge. The
+placement's repair then buffered these paths, and global routing was still in
+its overflow iterations (the second round after a non-default rule was
+dropped) after 55 minutes, where the eighteenth run took 20 minutes for the
+whole stage. The run was stopped there, since every later stage would have
+started from that placement.
+
+Commit ``0f776f8`` ends every table over the clock edge with a copy of its
+last column at 2,000 ps, so that it stays flat beyond the edges measured. The
+slow view written again from the same margins reads -171.1 ps at a 5 ns edge.
+
+Top on the flat-ended views
+---------------------------
+
+The top started again from its views stage in the same folder, at commit
+``0f776f8``. Synthesis did not run again, since the abstract was unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after placement
+     - Views of ``8ee7329``
+     - Flat-ended views
+   * - logic cells
+     - 30,565
+     - 29,694
+   * - setup endpoints failing at SS
+     - 1,182
+     - 11
+   * - worst setup slack (ps)
+     - -1,495.8
+     - -60.9
+   * - worst hold slack (ps)
+     - -1,370.3
+     - +5.4
