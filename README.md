@@ -14,158 +14,39 @@ mirrored pairs on a top spine (`timing_recovery`).
 
 ![routed top](runs/timing_recovery.png)
 
-## Release 1.0
+## Where main stands
 
-Release 1.0 is the tag `v1.0` on commit `f3c1845`. One `make signoff` in a
-clone of that commit with an empty build folder (the thirteenth run,
-runs/timing_recovery_thirteenth.rst) built both levels from RTL to GDS and
-signed them off, and `make handoff` then wrote the hand-off files
-(doc/release_notes.rst). Every figure below comes from that run unless it
-names another, from the RTL of commit `ceec435` and the flow of `f3c1845`.
+| Level | Last sign-off | Of what |
+| --- | --- | --- |
+| `recovery_slice` | SIGNOFF PASS (28 checks), setup +0.1 ps, hold +16.2 ps | main's partition, whose inputs have not changed since `49632d1`: nineteenth run (runs/timing_recovery_nineteenth.rst), with the same figures as the sixteenth and eighteenth runs |
+| `timing_recovery` | SIGNOFF PASS (30 checks), setup +6.0 ps, hold +9.6 ps | the top of the RTL before `aaaf669`, on the partition views before `8ee7329`: seventeenth run, with main's slew stage (`1919da1`, main's flow since `b6f2064`) on the sixteenth run's database (runs/timing_recovery_seventeenth.rst) |
 
-| Level | Verdict |
-| --- | --- |
-| `recovery_slice` | SIGNOFF PASS (29 checks), and PASS with `--release` |
-| `timing_recovery` | SIGNOFF FAIL, 27 checks passing: hold misses by 10.6 ps at FF on one endpoint; setup (-45.9 ps) and slew stay open; the record check failed against the twelfth run's setup figure |
+No top of main's RTL has been signed off. The nineteenth run builds it, on the
+flat-ended partition views of `0f776f8`, and had reached the top's detailed
+routing at this commit. Its first top, on the views of `8ee7329`, was stopped
+at global routing: those views extrapolated the partition's clock latency to
+1.7 ns on the unbuffered clock net before the tree was built, and placement
+read -1,495.8 ps. The figures in the tables below come from layouts of the RTL
+before `aaaf669` unless a row names the nineteenth run.
 
-The partition is signed off; the top is not.
-
-## Main after release 1.0: the fourteenth run
-
-Main changes the top's flow since `v1.0` (commit `d3615e5` and the next,
-record runs/timing_recovery_fourteenth.rst). After the tree is built, each
-partition's `clk` pin gets a buffer of the tree's own cell beside it, so that
-the long legs to those pins are clock nets inside the tree and route on the
-clock layers (four pins had 101 to 277 ps of slew on M2 and M4 before), and
-the delay chain ahead of the register tree gets one more stage so that the
-top's registers keep their place against the partitions'. Global routing keeps
-90% of M6 instead of 75%, since M4 in the spine was full and M6 was not. The
-repair stage keeps 25 ps of hold, and a second repair round (`top-repair2`)
-on sign-off's extraction of the first round's database repairs slew and setup
-and keeps hold at zero.
-
-The fourteenth run ran these stages from the tree stage on, on the thirteenth
-run's placement and partition, whose inputs were unchanged, in the release
-build's folder; it is not a build from an empty folder. A later commit only
-keeps the pin buffers out of the `CLOCK_TRUNK = 1` variant, so the default
-flow is the one that ran. Its top:
-
-| Level | Verdict |
-| --- | --- |
-| `recovery_slice` | unchanged since release 1.0 (SIGNOFF PASS in the thirteenth run) |
-| `timing_recovery` | SIGNOFF FAIL with 27 checks passing: setup misses by 19.5 ps on 2 endpoints (`cd_valid` into `u_slice_y3`) and 2 pins break the slew limit, both open items; hold passes (+9.2 ps), so the pending row for hold failed as obsolete; the record check failed against the thirteenth run's figures and was then written again (`--only slack,routing --record`) |
-
-With the pending list and record of that commit, sign-off's slack and
-electrical checks on this database read OPEN (`--only
-parasitics,slack,electrical`). The top is not signed off.
-
-## Main: the sixteenth run, a build from an empty folder
-
-The sixteenth run (runs/timing_recovery_sixteenth.rst) built commit
-`49632d1` from RTL in a fresh clone whose build folder was empty, on a
-machine that held no earlier build, through both levels' sign-off, our own
-checks and the hand-off. The targets that `make signoff` chains ran as
-separate commands, so that one level's checks could run beside the other
-level's stages; no setting was given by hand. The top's figures below come
-from this run unless they name another.
-
-| Level | Verdict |
-| --- | --- |
-| `recovery_slice` | SIGNOFF PASS (28 checks); setup +0.1 ps, hold +16.2 ps, as in the thirteenth run |
-| `timing_recovery` | SIGNOFF FAIL with 28 checks passing: setup passes (+5.4 ps) and hold passes (+9.2 ps); slew stays open (2 pins); the record check failed only because setup moved from the recorded -19.5 ps, and `--only parasitics,slack,electrical,routing --record` renewed it |
-
-The top followed the fourteenth run stage for stage until the new last stage,
-`top-eco2`, which swaps threshold-voltage flavours on the second repair
-round's database with sign-off's own extraction of it. It made the pin
-buffer of `u_slice_y3` and two buffers on the capture clock path slower, which took
-setup from -20.5 to +5.2 ps in its session and to +5.4 ps at sign-off. With
-this commit's pending list, `--only parasitics,slack,electrical` reads slack
-passing and electrical OPEN, and slew is the top's only open sign-off item. The
-whole top sign-off was not run again after the record was renewed.
-
-The repair stage's retry after DRT-1231 (a second session with the named
-pins' nets routed again) did not run, because the first session routed clean
-in this build, as in the fourteenth. The fifteenth run (a build of `535c9ca`
-that stopped at DRT-1231 in the repair stage, runs/timing_recovery_fifteenth.rst)
-had a different top from its tree stage on.
-
-## Main: the seventeenth run, the top signed off
-
-The seventeenth run (runs/timing_recovery_seventeenth.rst) ran the new last
-stage of the top, `top-slew` (commit `0c2cb79`), on the sixteenth run's
-database: every stage before it was unchanged. The two slew pins ended nets
-whose own wire was too slow for any driver (6.2 and 5.5 kOhm), so the stage
-put a buffer halfway along each, legalized the buffers and routed their nets
-again.
-
-| Level | Verdict |
-| --- | --- |
-| `recovery_slice` | SIGNOFF PASS (28 checks), sixteenth run |
-| `timing_recovery` | SIGNOFF PASS (30 checks): setup +5.8 ps, hold +9.5 ps, no cell pin over Liberty's slew limit (worst 306.7 ps) |
-
-Main then took the wider form of the slew stage (commit `b6f2064`), which
-holds output ports and partition pins to 320 ps as well. Its run on the same
-database read SIGNOFF PASS (30 checks, setup +6.0 ps, hold +9.6 ps) with no
-pin of the design over 320 ps, and flat setup 4.1 ps worse on the link into
-`u_slice_x0` (-30.6 ps), which is coupling from the new section of
-`scan_out[33]` along the spine (runs/timing_recovery_seventeenth.rst).
-
-Both levels are signed off, each in its own run of the `signoff` command on
-the databases of commit `49632d1` (partition) and `0c2cb79` (top). Our own
-checks other than flat timing and the partition contexts (view accuracy, the
-clock report, the layout figures, the scan simulation and the hand-off) were
-not run again on this top; their figures below are the sixteenth run's. Main's flow has
-changed since: the slew stage's wider form (`b6f2064`) and the partition's
-view tables (`8ee7329`).
-The build was the sixteenth run's folder with one more stage, not a build from
-an empty folder, and the two levels were not signed off by one `make signoff`.
-
-## Main after the seventeenth run: views, budgets and a clean build
-
-These commits change the partition's timing views and the check of their
-accuracy, and derive the partition budgets again. No top has been built on
-the new views yet.
-
-- The partition's views (commit `8ee7329`) hold each input check as a table
-  over the data and clock edges, timed with the partition's derates, and
-  their clock to output delays over the clock edge
-  (runs/recovery_slice_view_tables.rst). A first pass must repeat the plain
-  model's margins, and did so for all 968 to 0.000 ps. On the seventeenth
-  top, a session with the new views reads the link into `u_slice_x0` at
-  -28.8 ps against -30.6 ps flat, where the old views read +25.6 ps.
-- `make view-accuracy` takes the level's derates on both sides (commit
-  `da4d357`). The new views then meet 10 ps on every figure but the earliest
-  output (+28.4 ps at SS), against -62.5 ps on input setup with the old views.
-- One budget set derived from the seventeenth top's contexts (specification,
-  "Budgets derived from the routed top") cannot cover `halo_west_in`,
-  `samples_in` and the partial sums. A partition built against it missed
-  setup by 2.0 ps and hold by 0.6 ps (func) and 43.2 ps (shift), and broke
-  its own input bar of a minimum of at most 0
-  (runs/recovery_slice_budget_trial.rst). The committed budgets stay.
-- The eighteenth run, one `make signoff` in a clone of commit `b6f2064` with
-  an empty build folder (old views), repeated the sixteenth run's figures
-  stage for stage and signed off the partition (SIGNOFF PASS, 28 checks,
-  setup +0.1 ps, hold +16.2 ps). The machine was replaced before its top's
-  sign-off and our own checks ended, and their results were lost with the
-  build (runs/timing_recovery_eighteenth.rst).
-
-## Main: the AXI reset hold and the top's shift constraints
+Main differs from the signed-off top in these points:
 
 - The five AXI handshake outputs (`s_axi_awready`, `s_axi_wready`,
-  `s_axi_bvalid`, `s_axi_arready`, `s_axi_rvalid`) were registers with a
-  synchronous reset, so they stayed high for up to three `axi_clk` edges
-  after `axi_rst_n` fell, and after a reset across one edge a master could
-  take a response that it never requested. `rtl/handshake_hold.sv` now holds
-  them low from the fall of the pin until the register file has taken its
-  reset: the pin itself through gates, a flop of the pin for the next cycle,
-  then the synchronized reset (commit `aaaf669` and the next two). The bench
-  test `axi_reset_handshake` checks the five outputs at every `axi_clk` edge
-  around 50 resets of one to five edges, and fails on the RTL before the
-  change with 20 errors, first `s_axi_bvalid is 1 at edge 1 after the fall`.
-  The change was reviewed by worked cases (design review, "Review of the AXI
-  reset hold"). Two weaknesses stay: a reset across one edge whose fall comes
-  inside that edge's sampling window, and a commit at the first edge from a
-  master that does not share `axi_rst_n` (interface note, "Resets").
+  `s_axi_bvalid`, `s_axi_arready`, `s_axi_rvalid`) are held low from the fall
+  of `axi_rst_n` until the register file leaves its reset
+  (`rtl/handshake_hold.sv`, commit `aaaf669` and the next two): the pin itself
+  through gates, a flop of the pin for the next cycle, then the synchronized
+  reset. Before, they were plain registers with a synchronous reset, stayed
+  high for up to three `axi_clk` edges after the fall, and after a reset
+  across one edge a master could take a response that it never requested. The
+  bench test `axi_reset_handshake` checks the five outputs at every `axi_clk`
+  edge around 50 resets of one to five edges, and fails on the RTL before the
+  change (20 errors, first `s_axi_bvalid is 1 at edge 1 after the fall`). The
+  change was reviewed by worked cases (design review, "Review of the AXI reset
+  hold"). Two weaknesses stay, both written in the interface note under
+  "Resets": a reset across one edge whose fall comes inside that edge's
+  sampling window, and a commit at the first edge from a master that does not
+  share `axi_rst_n`.
 - The top's shift constraints put a combinational generated clock on each of
   its three clock gates, from the gate's own source clock. With the kit's
   stock library a gate held open by `scan_en` passes no edge, and 485 register
@@ -174,16 +55,30 @@ the new views yet.
   the synthesized netlist, fails on any untimed register endpoint: 485 on the
   old file, none now. On that netlist the 729 endpoints that only the
   partitions drive cannot be judged, since the partitions are black boxes
-  there; `make shift-constrained-final` judges them on sign-off's netlist with
-  the partition's slow view.
+  there. `make shift-constrained-final` judges them on sign-off's netlist with
+  the partition's slow view, and has not yet run.
+- The partition's views hold each input check as a table over the data and
+  clock edges, timed with the partition's derates, and their clock to output
+  delays and clock latency as tables over the clock edge, flat beyond 40 ps
+  (`8ee7329`, `0f776f8`, runs/recovery_slice_view_tables.rst). On the
+  seventeenth top, a session with these views reads the link into
+  `u_slice_x0` at -28.8 ps against -30.6 ps flat, where the old views read
+  +25.6 ps. `make view-accuracy` takes the level's derates on both sides
+  (`da4d357`).
+- One budget set derived from the seventeenth top's contexts (specification,
+  "Budgets derived from the routed top") cannot cover `halo_west_in`,
+  `samples_in` and the partial sums, and a partition built against it did not
+  close (runs/recovery_slice_budget_trial.rst). The committed budgets stay.
 - The documents state the resets' assertion through the synchronizers and
   their minimum width, the window and estimate spans, the cycles at which
-  STATUS and the counters change, the arming delay, the burst spacing and the
-  loop gains for which the loop is specified (KI at least 8, from the
+  STATUS and the counters change, the arming delay, the burst spacing, and
+  the loop gains for which the loop is specified (KI at least 8, from the
   reference model, scripts/loop_gain_sweep.py).
 
-No layout of this RTL has been signed off yet. The figures in the tables
-below come from layouts of the RTL before `aaaf669`.
+Release 1.0 is the tag `v1.0` on commit `f3c1845` (doc/release_notes.rst):
+its partition read SIGNOFF PASS and its top SIGNOFF FAIL (thirteenth run,
+runs/timing_recovery_thirteenth.rst). Every run since, with its commit and
+outcome, is in the run table (runs/README.rst) and its record.
 
 ## Targets and results
 
@@ -193,8 +88,8 @@ below come from layouts of the RTL before `aaaf669`.
 | Loop latency | at most 20 cycles | 18 | bench `loop_step`, measured at the ports |
 | Initial phase latency | at most 26 cycles | 23 | bench `acquire_edges`, measured at the ports |
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst, on raised-cosine bursts of amplitude 40 at eight delays, a 256-symbol preamble of the period-8 pattern and then random symbols, noise free; other noise-free bursts can give more, and the model's tests cover no other | `model/test_acquisition.py` |
-| Core clock 1.0 GHz at SS, partition | WNS 0 | +0.1 ps (sign-off) | thirteenth and sixteenth runs |
-| Hold at FF, partition | 0 | +16.2 ps (sign-off) | thirteenth and sixteenth runs |
+| Core clock 1.0 GHz at SS, partition | WNS 0 | +0.1 ps (sign-off) | thirteenth, sixteenth and nineteenth runs |
+| Hold at FF, partition | 0 | +16.2 ps (sign-off) | thirteenth, sixteenth and nineteenth runs |
 | Core clock 1.0 GHz at SS, top | WNS 0 | +6.0 ps (sign-off) with main's slew stage; +5.8 ps with its first form, +5.4 ps in the sixteenth run, -19.5 ps in the fourteenth, -45.9 ps in the thirteenth | seventeenth run, `1919da1` (main's flow since `b6f2064`) and `0c2cb79` |
 | Hold, top | 0 | +9.6 ps at FF (sign-off) with main's slew stage; +9.5 ps with its first form, -10.6 ps in the thirteenth run | seventeenth run, `1919da1` and `0c2cb79` |
 | Port skew, top | at most 50 ps | within the limit (sign-off clocks check) | thirteenth run |
@@ -246,58 +141,44 @@ self-checking testbench with mutants and coverage, constraints of both modes
 at both levels, scan insertion by our own scripts (35 chains), the four-state
 reset simulation, the gate-level scan shift through all 35 chains, the
 partition on its 53% outline through GDS with SIGNOFF PASS and a register of
-its own at every pin, the top on its outline through GDS with its ECO, repair
-and slew stages and SIGNOFF PASS (seventeenth run), the hand-off of both
-levels (last written from the sixteenth run's databases), the pin order, the integration
-notes and the release notes. On the top, port skew, the clocks check, DRC,
-LVS, the drop and the outline goals pass at sign-off, and axi_clk lies within
-30 ps of the west-end clk registers at both corners. CI runs the function
-checks with coverage and mutants at both levels, the model's tests, the
-partition through global placement with its gate, the early checks of both
-levels, the four-state reset run and the top's shift constraints on its
-synthesized netlist (`make shift-constrained`). The AXI handshake outputs are
-held low through the AXI reset, with their bench test.
+its own at every pin (nineteenth run), the top of the RTL before `aaaf669`
+through GDS with its ECO, repair and slew stages and SIGNOFF PASS
+(seventeenth run), the hand-off of both levels (last written from the
+sixteenth run's databases), the pin order, the integration notes and the
+release notes. CI runs the function checks with coverage and mutants at both
+levels, the model's tests, the partition through global placement with its
+gate, the early checks of both levels, the four-state reset run and the top's
+shift constraints on its synthesized netlist.
 
-Open (each stands in `signoff/pending` with its figure), as of the sixteenth
-and seventeenth runs:
+Open (each stands in `signoff/pending` with its figure, except the first):
 
-- No layout of the RTL with the AXI handshake hold, or of the new partition
-  views, has been signed off, and the shift constraints' generated clocks have
-  not been judged by sign-off on a routed top.
-
-- Flat timing (-30.6 ps at SS on 5 endpoints with main's slew stage), the
-  partition budgets in their contexts (99 pins at SS, 106 at FF), and the
-  views' accuracy: see the table above. The partition views carried no derate inside the partition,
-  ignored the slew at a data pin and assumed an ideal clock edge, so the top's
-  sign-off passed where the flat analysis misses. Main's views (`8ee7329`,
-  section above) mend that for the input checks, but no top has been built
-  on them yet, and their one clock to output table reads the earliest output
-  up to 28.4 ps late at SS.
-- The budgets: a set derived from the seventeenth top cannot cover
+- A top of main's RTL and views, signed off, with our own checks on it, the
+  shift constraints' generated clocks among them (nineteenth run, running).
+- Flat timing (-30.6 ps at SS on 5 endpoints), the partition budgets in their
+  contexts (99 pins at SS, 106 at FF) and the views' accuracy, all measured
+  on the seventeenth top: see the table above. The old partition views carried
+  no derate inside the partition, ignored the slew at a data pin and assumed
+  an ideal clock edge, so the top's sign-off passed where the flat analysis
+  misses. Main's views mend that for the input checks, and their one clock to
+  output table reads the earliest output up to 28.4 ps late at SS.
+- The budgets: no one set derived from the seventeenth top covers
   `halo_west_in` (one pin register takes both the column 0 link and the
-  direct link into `u_slice_x3`), `samples_in` and the partial sums, and a
-  partition built against it did not close. The hold chains on the inputs
-  come from the pin registers' late clocks, and clocking them ahead of the
-  mean was not tried.
+  direct link into `u_slice_x3`), `samples_in` and the partial sums. The hold
+  chains on the inputs come from the pin registers' late clocks, and clocking
+  them ahead of the mean was not tried.
 - The clock trunk along the spine beat the stock tree on a placed top but
   missed setup by 205 ps after global routing, so the top keeps the stock tree
   with the partition pin buffers (runs/timing_recovery_clock_trunk.rst).
+- The weaknesses of the AXI reset hold named above.
 
-Not run: `signoff run --release` at either level in the sixteenth and
-seventeenth runs; the view accuracy, the clock report, the layout figures,
-the scan simulation and the hand-off on the seventeenth top; `make signoff` as
-one command to its end (the sixteenth run ran its steps as separate commands,
-and the eighteenth had not finished at this commit); a top built on the new
-views; a drop analysis with the chip's own bump map;
-DRC and LVS with the banks' layout. The partition's detailed routing does not
-repeat exactly from build to build (195,160, 195,169 and 195,174 um of wire
-in the sixteenth, fifteenth and thirteenth builds), and the top's repair
-retry after DRT-1231 has not yet run on a top.
-
-Since `v1.0`, main adds `make view-accuracy` (scripts/view_accuracy.tcl),
-the top's port budgets in the specification, the budget table of the
-thirteenth run, the records of that run and its trials, and the top flow of
-the fourteenth run (next section).
+Not run: `signoff run --release` at either level since release 1.0; the view
+accuracy, the clock report, the layout figures, the scan simulation and the
+hand-off on the seventeenth top; `make signoff` as one command to its end; a
+drop analysis with the chip's own bump map; DRC and LVS with the banks'
+layout. The partition's detailed routing does not repeat exactly from build to
+build (195,160, 195,169 and 195,174 um of wire in the sixteenth, fifteenth and
+thirteenth builds; the eighteenth and nineteenth repeated the sixteenth), and
+the top's repair retry after DRT-1231 has not yet run on a top.
 
 ## Using the repository
 
