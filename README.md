@@ -40,8 +40,10 @@ Main differs from the signed-off top in these points:
   high for up to three `axi_clk` edges after the fall, and after a reset
   across one edge a master could take a response that it never requested. The
   bench test `axi_reset_handshake` checks the five outputs at every `axi_clk`
-  edge around 50 resets of one to five edges, and fails on the RTL before the
-  change (20 errors, first `s_axi_bvalid is 1 at edge 1 after the fall`). The
+  edge around 180 resets of one to five edges (the release in either `clk`
+  phase, requests at the first edge that AXI allows after it, both responses
+  held at once, and `rst_n` low as well in some), and fails on the RTL before
+  the change (20 errors, first `s_axi_bvalid is 1 at edge 1 after the fall`). The
   change was reviewed by worked cases (design review, "Review of the AXI reset
   hold"). Two weaknesses stay, both written in the interface note under
   "Resets": a reset across one edge whose fall comes inside that edge's
