@@ -97,3 +97,25 @@ The top started again from its views stage in the same folder, at commit
    * - worst hold slack (ps)
      - -1,370.3
      - +5.4
+
+Its stage times, in seconds: views 79, floorplan 49, global placement 170,
+placement 74, tree 185, global route 708 (no overflow), detailed route 2,393,
+finish 168, ECO 266. The ECO stage's lines:
+
+::
+
+   [INFO FLW-0981] eco before: setup -62.1 ps, hold -2.7 ps
+   [INFO FLW-0981] eco after the clock buffers: setup -26.3 ps, hold -2.7 ps
+
+The sixteenth run's top read -91.6 ps before its ECO and 3.0 ps after the
+clock buffers, on the old views. The worst paths of this top were not read at
+this stage.
+
+Not yet run
+-----------
+
+At the time of this record the top's repair stage was running. Its two repair
+rounds, the last flavour ECO, the slew stage, the top's sign-off and our own
+checks on it (flat timing, the partition contexts, the layout figures, the
+scan simulation of the top, ``make shift-constrained-final``) have not given
+any figure yet.
