@@ -107,8 +107,9 @@ finish 168, ECO 266. The ECO stage's lines:
    [INFO FLW-0981] eco before: setup -62.1 ps, hold -2.7 ps
    [INFO FLW-0981] eco after the clock buffers: setup -26.3 ps, hold -2.7 ps
 
-The sixteenth run's top read -91.6 ps before its ECO and 3.0 ps after the
-clock buffers, on the old views. The worst paths of this top were not read at
+The sixteenth run's top, on the old views, read setup -39.4 ps and hold
+-19.6 ps before its ECO, and its last clock buffer swap ended at setup +4.9 ps
+(eighteenth run's record). The worst paths of this top were not read at
 this stage.
 
 Not yet run
