@@ -5,25 +5,24 @@ create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 
 # CLOCK GATES
 # scan_en holds each of the top's clock gates open, and OpenSTA then passes no edge through the kit's
-# ICG, so each gate's output gets its own source clock again: axi_clk for the register file's settings
-# gate, clk for the estimator's two.
-set gate_sources {u_axi_regs.* axi_clk u_estimator.* clk}
+# ICG, so each gate's output gets the clock that reaches its clock pin again: axi_clk for the register
+# file's settings gate, clk for the estimator's two and for any copy that repair makes of them.
 set gate_index 0
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set gate_name [get_full_name $gate]
-  set gate_source ""
-  foreach {pattern source} $gate_sources {
-    if {[string match $pattern $gate_name]} {
-      set gate_source $source
-      break
+  set gate_clocks {}
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    foreach clock [get_property $pin clocks] {
+      lappend gate_clocks [get_name $clock]
     }
   }
-  if {$gate_source eq ""} {
-    error "clock gate $gate_name has no source clock in the shift constraints"
+  set gate_clocks [lsort -unique $gate_clocks]
+  if {[llength $gate_clocks] != 1} {
+    error "clock gate $gate_name is reached by [llength $gate_clocks] clocks ($gate_clocks), not one"
   }
   # the gate's output, clocked again
-  create_generated_clock -name ${gate_source}_gate_$gate_index -source [get_ports $gate_source] -combinational \
-    [get_pins -of_objects $gate -filter "direction == output"]
+  create_generated_clock -name [lindex $gate_clocks 0]_gate_$gate_index -source [get_ports [lindex $gate_clocks 0]] \
+    -combinational [get_pins -of_objects $gate -filter "direction == output"]
   incr gate_index
 }
 
