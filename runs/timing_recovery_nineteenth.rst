@@ -112,10 +112,24 @@ The sixteenth run's top, on the old views, read setup -39.4 ps and hold
 (eighteenth run's record). The worst paths of this top were not read at
 this stage.
 
+The repair stage stopped in its first step, sign-off's extraction of the ECO
+database, which reads the shift constraints:
+
+::
+
+   Error: constraints/timing_recovery.shift.sdc:12: clock gate clone_1_u_estimator.u_accumulate_gate.u_icg has no source
+
+The constraints of ``8c11d5f`` chose each gate's source clock by a pattern on
+its name, and an earlier repair had cloned the accumulator's gate under a new
+name. Commit ``86cd9e5`` takes the clock that reaches each gate's clock pin
+instead. The same extraction then passed on that database (``--only
+parasitics``, 3 of 3), and the top went on from its repair stage, since no
+input of the earlier stages had changed.
+
 Not yet run
 -----------
 
-At the time of this record the top's repair stage was running. Its two repair
+At the time of this record the top's repair stage was running again. Its two repair
 rounds, the last flavour ECO, the slew stage, the top's sign-off and our own
 checks on it (flat timing, the partition contexts, the layout figures, the
 scan simulation of the top, ``make shift-constrained-final``) have not given

@@ -22,8 +22,8 @@ mirrored pairs on a top spine (`timing_recovery`).
 | `timing_recovery` | SIGNOFF PASS (30 checks), setup +6.0 ps, hold +9.6 ps | the top of the RTL before `aaaf669`, on the partition views before `8ee7329`: seventeenth run, with main's slew stage (`1919da1`, main's flow since `b6f2064`) on the sixteenth run's database (runs/timing_recovery_seventeenth.rst) |
 
 No top of main's RTL has been signed off. The nineteenth run builds it, on the
-flat-ended partition views of `0f776f8`, and had reached the top's detailed
-routing at this commit. Its first top, on the views of `8ee7329`, was stopped
+flat-ended partition views of `0f776f8`, and was in the top's repair stage
+at this commit. Its first top, on the views of `8ee7329`, was stopped
 at global routing: those views extrapolated the partition's clock latency to
 1.7 ns on the unbuffered clock net before the tree was built, and placement
 read -1,495.8 ps. The figures in the tables below come from layouts of the RTL
