@@ -50,7 +50,8 @@ Main differs from the signed-off top in these points:
   sampling window, and a commit at the first edge from a master that does not
   share `axi_rst_n`.
 - The top's shift constraints put a combinational generated clock on each of
-  its three clock gates, from the gate's own source clock. With the kit's
+  its clock gates (three in the RTL, and any copy that repair makes), from the
+  clock that reaches the gate. With the kit's
   stock library a gate held open by `scan_en` passes no edge, and 485 register
   endpoints of the synthesized top were untimed in the shift mode.
   `make shift-constrained` (scripts/shift_constrained.tcl), which CI runs on
