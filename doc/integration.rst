@@ -362,7 +362,12 @@ Shift mode holds ``scan_en`` and ``test_mode`` high and runs both clocks at 100
 MHz. ``test_mode`` bypasses both reset synchronizers and the partitions' reset
 registers, so ``rst_n`` and ``axi_rst_n`` drive the resets straight from the
 pins. In functional operation both are low. Every port has 4 ns of the shift
-period outside the strip on each side.
+period outside the strip on each side. The shift constraints put a combinational generated
+clock on the output of each of the top's clock gates, from the clock that
+reaches the gate, because OpenSTA passes no edge through the kit's ICG while
+its test enable is held high. The partition's shift constraints do the same
+for its gates. Without them the registers behind the gates are untimed in
+shift mode with the stock library.
 
 .. list-table::
    :header-rows: 1
