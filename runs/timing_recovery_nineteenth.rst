@@ -126,10 +126,33 @@ instead. The same extraction then passed on that database (``--only
 parasitics``, 3 of 3), and the top went on from its repair stage, since no
 input of the earlier stages had changed.
 
+The repair session on sign-off's extraction of the ECO database read:
+
+::
+
+   [INFO FLW-0960] repair before: setup -35.7 ps, hold -2.7 ps, 23 slew and 0 load violations
+   [INFO FLW-0960] repair after hold: setup -35.7 ps, hold 22.4 ps, 0 slew and 0 load violations
+   [INFO RSZ-0094] Found 112 endpoints with setup violations.
+   [WARNING RSZ-0075] makeBufferedNet failed for driver input588/Y
+   [INFO FLW-0960] repair after setup: setup -35.7 ps, hold 18.8 ps, 0 slew and 0 load violations
+   [INFO FLW-0960] repair after the second hold pass: setup -35.7 ps, hold 22.4 ps, 0 slew and 0 load violations
+   [INFO FLW-0963] repair: 1830 new or resized cells legalized
+   [INFO FLW-0964] repair: 3476 nets to route again
+
+The worst endpoint is ``u_slice_x3/samples_in_valid``, on the ``cd_valid`` net
+that feeds every partition's valid pin register from one input. Repair
+resized 41 cells and left 4 endpoints failing, with setup unchanged at -35.7
+ps. That is the path that flat timing read at -30.6 ps on the seventeenth top
+(2 ``cd_valid`` endpoints into ``u_slice_x0``) while the old views passed it,
+so the new views now show at the top what only the flat analysis showed
+before. Its cause lies in the budget of ``cd_valid`` (400 ps outside the strip
+at SS) and the distance to the far partitions, and no repair of this stage can
+remove it.
+
 Not yet run
 -----------
 
-At the time of this record the top's repair stage was running again. Its two repair
+At the time of this record the top's repair stage was routing its changes. Its two repair
 rounds, the last flavour ECO, the slew stage, the top's sign-off and our own
 checks on it (flat timing, the partition contexts, the layout figures, the
 scan simulation of the top, ``make shift-constrained-final``) have not given
