@@ -145,9 +145,11 @@ resized 41 cells and left 4 endpoints failing, with setup unchanged at -35.7
 ps. That is the path that flat timing read at -30.6 ps on the seventeenth top
 (2 ``cd_valid`` endpoints into ``u_slice_x0``) while the old views passed it,
 so the new views now show at the top what only the flat analysis showed
-before. Its cause lies in the budget of ``cd_valid`` (400 ps outside the strip
-at SS) and the distance to the far partitions, and no repair of this stage can
-remove it.
+before. The path starts 400 ps after the clock at the ``cd_valid`` pin (its
+budget outside the strip at SS) and runs to the far partitions through one
+input buffer, whose net the repair could not buffer again
+(``makeBufferedNet failed``). The paths were read in the repair log only, not
+in a timing session of our own.
 
 Not yet run
 -----------
