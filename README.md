@@ -23,7 +23,10 @@ mirrored pairs on a top spine (`timing_recovery`).
 
 No top of main's RTL has been signed off. The nineteenth run builds it, on the
 flat-ended partition views of `0f776f8`, and was in the top's repair stage
-at this commit. Its first top, on the views of `8ee7329`, was stopped
+at this commit. The first repair round left setup at -35.7 ps on `cd_valid`
+into `u_slice_x3` (4 endpoints), the path that flat timing found on the
+seventeenth top and the old views hid, so this top is not expected to pass
+sign-off's slack check as it stands. Its first top, on the views of `8ee7329`, was stopped
 at global routing: those views extrapolated the partition's clock latency to
 1.7 ns on the unbuffered clock net before the tree was built, and placement
 read -1,495.8 ps. The figures in the tables below come from layouts of the RTL
