@@ -340,9 +340,9 @@ Resets
 ``axi_rst_n`` must be low across at least two rising ``axi_clk`` edges. The
 handshake outputs then fall with the pin itself, within 500 ps inside the
 block, and stay low until the register file leaves its reset, which it takes
-from the third edge after the fall. A reset across a single edge is held through as well,
-unless its fall comes so close to that edge that the synchronizer and the
-hold's own flop of the pin sample it differently. An AXI reset drops every
+from the third edge after the fall. A reset across a single edge is held
+through as well, unless its fall comes so close to that edge that the
+synchronizer and the hold's own flop of the pin sample it differently. An AXI reset drops every
 outstanding response. At the first edge after the fall the port already shows
 ready low, but the register file still takes a request whose valids are high
 there. AXI keeps the master's valids low during reset, so this needs a master

@@ -648,3 +648,36 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - -
      - timing_recovery_eighteenth.rst
+   * - recovery_slice, nineteenth run: main's partition from an empty folder
+     - f14139e (partition inputs as in 49632d1)
+     - recovery_slice
+     - GDS, ECO, reroute, sign-off (SIGNOFF PASS, 28 checks), pin registers, scan shift
+     - +0.1
+     - 0.00
+     - +16.2
+     - 0
+     - 0
+     - 5,713
+     - timing_recovery_nineteenth.rst
+   * - timing_recovery, nineteenth run, first top: the AXI reset hold on the views of 8ee7329
+     - 87144cf
+     - timing_recovery
+     - placement (-1,495.8 ps from the clock tree path extrapolated to the unbuffered clock edge); stopped in global routing, still iterating on overflow after 55 minutes
+     - -1,495.8
+     - -1,363.9
+     - -1,370.3
+     - not converged
+     - -
+     - 4,405
+     - timing_recovery_nineteenth.rst
+   * - timing_recovery, nineteenth run, second top: flat-ended views
+     - 0f776f8, then 86cd9e5 from the repair stage
+     - timing_recovery
+     - ECO stage (setup -26.3 ps, hold -2.7 ps); first repair round at setup -35.7 ps, hold +22.4 ps on cd_valid into u_slice_x3; the repair stage had stopped once on the shift constraints' gate name pattern; still running when recorded
+     - -35.7
+     - -
+     - +22.4
+     - 0
+     - -
+     - 4,314 at placement
+     - timing_recovery_nineteenth.rst

@@ -39,7 +39,8 @@ The partition's stages gave the sixteenth and eighteenth runs' lines again:
 
 The partition's sign-off read ``SIGNOFF PASS recovery_slice: 28 passed``, with
 setup +0.1 ps, hold +16.2 ps, 195,159.86 um of wire and 5,712.95 um2 of cells,
-the sixteenth run's figures to the last digit. ``make pin-registers`` found a
+the sixteenth run's figures to the last digit. Its layout picture, written again from
+this run's database, is the committed runs/recovery_slice.png byte for byte. ``make pin-registers`` found a
 register of its own at all 525 ports, and ``make sim-scan-slice`` shifted all
 4 chains (527 and 528 flops).
 
