@@ -203,8 +203,9 @@ bits outside the listed fields. Every response is OKAY. Writes honour
      - LOOP_GAIN
      - RW
      - 0x0C03
-     - [4:0] KP (proportional shift), [12:8] KI (integral shift); the loop
-       is specified for KI of at least 8 (specification, Loop)
+     - [4:0] KP (proportional shift), [12:8] KI (integral shift); any
+       shift from 0 to 31 is accepted, and at any gains ``acc`` can rest at
+       an end until the next load (specification, Loop)
    * - 0x010
      - CYCLE_COUNT
      - RO

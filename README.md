@@ -97,8 +97,8 @@ Main differs from the signed-off top in these points:
 - The documents state the resets' assertion through the synchronizers and
   their minimum width, the window and estimate spans, the cycles at which
   STATUS and the counters change, the arming delay, the burst spacing, and
-  the loop gains for which the loop is specified (KI at least 8, from the
-  reference model, scripts/loop_gain_sweep.py).
+  that no loop gains keep the accumulator off its ends (specification,
+  Loop).
 
 Release 1.0 is the tag `v1.0` on commit `f3c1845` (doc/release_notes.rst):
 its partition read SIGNOFF PASS and its top SIGNOFF FAIL (thirteenth run,
