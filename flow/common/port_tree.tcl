@@ -18,7 +18,8 @@
 # u_slice_x3 read -42.1 ps against +25.7 ps in the estimate from the global route. The detailed router
 # is not bound to those layers: in the nineteenth top's repair stage it laid the east trunk on M6 but
 # part of the west trunk on M4, and u_slice_x0 read -35.6 ps after extraction. The cells are only
-# placed here: the caller legalizes them and routes their nets.
+# placed here: the caller legalizes them and routes their nets. With WIDE, the trunks get wires of
+# twice the width and spacing (see the end of build).
 #
 # spine_y repeats the spine's placement from flow/timing_recovery/repeaters.tcl, which the global
 # placement stage sources; sharing it would change that stage's inputs and rebuild the top from there.
@@ -139,7 +140,7 @@ namespace eval port_tree {
     return [lmap station $stations {lindex $station 2}]
   }
 
-  proc build {port_name near spacing} {
+  proc build {port_name near spacing wide} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set near [expr {$near * $units}]
@@ -204,9 +205,27 @@ namespace eval port_tree {
     # hold buffers go behind the trunks' loads.
     [$port getNet] setDoNotTouch 1
     $net setDoNotTouch 1
+    set trunk_nets {}
     foreach inst $added {
       if {[$inst getName] ni $near_buffers} {
-        [[$inst findITerm Y] getNet] setDoNotTouch 1
+        set trunk [[$inst findITerm Y] getNet]
+        $trunk setDoNotTouch 1
+        lappend trunk_nets [$trunk getName]
+      }
+    }
+    # The detailed router does not keep to the global route's layers. In the nineteenth top's repair
+    # stage it laid 45 um of the west trunk's first net on M4 and part of its second on M2 to M4,
+    # where the global route had given both M6, and those stages took 62 to 68 ps at SS against 37 to
+    # 45 on the east trunk's M6. On a layer of the router's choosing, a wire of twice the width has
+    # half the resistance, and twice the spacing keeps its coupling down: the input buffer's net and
+    # the trunks get that rule on M4 to M7, where the router can lay them.
+    if {$wide} {
+      set rule [$block findNonDefaultRule port_tree_wide]
+      if {$rule eq "NULL"} {
+        create_ndr -name port_tree_wide -width {M4:M7 *2} -spacing {M4:M7 *2}
+      }
+      foreach name [concat [list [$net getName]] $trunk_nets] {
+        assign_ndr -ndr port_tree_wide -net $name
       }
     }
     utl::info FLW 927 [format "port_tree: %s, %d buffers removed, %d added for %d loads (%d west, %d near, %d east)" \

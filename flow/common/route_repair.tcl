@@ -61,13 +61,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # PORT TREES
 # Each port in REPAIR_PORT_TREES gets its buffer tree built again (flow/common/port_tree.tcl), with
-# REPAIR_PORT_TREE_NEAR and REPAIR_PORT_TREE_SPACING in um. Its new cells and nets are legalized and
+# REPAIR_PORT_TREE_NEAR and REPAIR_PORT_TREE_SPACING in um, and with wires of twice the width and spacing
+# where REPAIR_PORT_TREE_WIDE is 1. Its new cells and nets are legalized and
 # routed with the repair's own below. The extraction that this session reads has no parasitics for the
 # new nets, so the session times them as pin loads only; the next round reads them extracted.
 if {[info exists ::env(REPAIR_PORT_TREES)] && $::env(REPAIR_PORT_TREES) ne ""} {
   source [file join [file dirname [file normalize [info script]]] port_tree.tcl]
   foreach port $::env(REPAIR_PORT_TREES) {
-    port_tree::build $port $::env(REPAIR_PORT_TREE_NEAR) $::env(REPAIR_PORT_TREE_SPACING)
+    port_tree::build $port $::env(REPAIR_PORT_TREE_NEAR) $::env(REPAIR_PORT_TREE_SPACING) \
+      $::env(REPAIR_PORT_TREE_WIDE)
   }
 }
 

@@ -128,15 +128,20 @@ top-eco: top-finish
 # that meets a pin register in every partition, 270 to 280 um each way along the spine from its pin.
 # With stations every 90 um or less (four steps of 68 to 70 um each way) the west partitions read 61
 # to 63 ps better at global route than with 100 um (three steps, whose second west net the router
-# took on M2), and the east ones 7 ps worse. The four partitions within 120 um of the pin share one
-# buffer.
+# took on M2), and the east ones 7 ps worse. Every partition hangs off a trunk (no near buffer), and
+# the trunks have wires of twice the width and spacing. In sessions on the nineteenth top's ECO
+# database, the near buffer's net for the four partitions within 120 um took 235 um of guides in the
+# spine, 161 of them on M6; without it, and with the wide rule, the global route gave every trunk
+# net but the first west one mainly M6 (that one lost the rule to congestion, GRT-0273), and the
+# estimate from the global route read u_slice_y0 19 ps and u_slice_y3 15 ps better than with the
+# near buffer and default wires (runs/timing_recovery_nineteenth.rst).
 TOP_REPAIR := $(TOP_WORK)/results/asap7/timing_recovery/repair
 TOP_REPAIR_PARASITICS := $(TOP_WORK)/repair_parasitics
 TOP_REPAIR_SETTINGS := REPAIR_SLEW_MARGIN=20 REPAIR_CAP_MARGIN=10 REPAIR_SETUP_MARGIN=5 REPAIR_HOLD_MARGIN=25 \
   REPAIR_SKEW_TARGET=40 REPAIR_SKEW_BUFFER=BUFx2_ASAP7_75t_R REPAIR_BALANCE_CELLS='axi_clk_balance_*' \
   REPAIR_BALANCE_CLOCK=axi_clk REPAIR_BALANCE_REFERENCE='clk u_axi_regs.*' \
   REPAIR_BALANCE_MASTERS='BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL' \
-  REPAIR_PORT_TREES=cd_valid REPAIR_PORT_TREE_NEAR=120 REPAIR_PORT_TREE_SPACING=90
+  REPAIR_PORT_TREES=cd_valid REPAIR_PORT_TREE_NEAR=0 REPAIR_PORT_TREE_SPACING=90 REPAIR_PORT_TREE_WIDE=1
 
 # One repair session on a routed database with sign-off's extraction of it (flow/common/route_repair.tcl).
 # A session whose router stops at DRT-1231 writes the pins that it names to 6_1_fill.odb.access_pins. The
