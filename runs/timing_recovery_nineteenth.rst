@@ -361,6 +361,75 @@ many nets it had not touched, then a segmentation fault) and gave no figure.
 That session removed the fillers and routed without the repair stage's other
 preparation, which is the likelier cause.
 
+Global routes of the tree on the ECO database
+---------------------------------------------
+
+Sessions of our own took the ECO database (the repair stage's input), removed
+the fillers, sourced the platform's global route settings, started an
+incremental global route, built the tree with ``flow/common/port_tree.tcl``,
+legalized its cells with every other cell locked, ended the incremental route
+and wrote the guides. Each then read the functional constraints and timed
+``cd_valid`` on the global route's estimate (``estimate_parasitics
+-global_routing`` for every net, so that clock arrivals differ from the
+extraction's: these slacks rank trees and predict nothing for sign-off). The
+tree's nets in the guides, in um by layer (under 4 um left out), and the
+slack at SS (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Guides
+     - ``x0``, ``y0``
+     - ``x3``, ``y3``
+     - ``x1``, ``y1``
+   * - near buffer within 120 um, stations at most 90 um, default wires
+     - near net M6 161, M5 47, M4 27; trunks M6 69 to 76 each, but the last
+       west net M4 60, M5 25, M6 17
+     - +116.1, +1.7
+     - +72.9, +17.8
+     - +125.4, +159.3
+   * - same, M6 adjustment 0.10 as in the global route stage
+     - identical guides
+     -
+     -
+     -
+   * - same, stations at most 60, 50, 45 um
+     - (not read)
+     - +86.9, -27.5 / +97.7, -16.8 / +81.4, -33.2
+     - +62.7, +7.5 / +48.0, -7.1 / +35.1, -20.1
+     - +126.5, +160.4 / +124.9, +158.7 / +125.4, +159.3
+   * - near buffer, wide rule (twice width and spacing, M4 to M7) on the
+       input buffer's net and the trunks
+     - second west net lost the rule (GRT-0273) and took M2 to M4 in part;
+       near net M4 247, M5 198, M6 51
+     - +139.8, +25.2
+     - +88.4, +33.2
+     - +9.2, +43.3
+   * - no near buffer, default wires
+     - last west net M4 62; others M6 69 to 77
+     - +117.8, +4.1
+     - +66.6, +11.4
+     - +124.4, +161.7
+   * - no near buffer, wide rule
+     - first west net lost the rule (GRT-0273): M6 58, M5 29, M4 23; every
+       other net M6 69 to 78
+     - +135.2, +20.7
+     - +87.7, +32.5
+     - +123.0, +156.3
+
+On this estimate the stations' buffers cost more than shorter wires save, the
+near buffer's net crowds the spine's M6 (with the wide rule it detoured to
+496 um of guides), and the west end of the spine is the crowded part: the
+rule was dropped there in both wide trials. Commit ``dedfe45`` builds the
+last tree (``REPAIR_PORT_TREE_NEAR=0``, ``REPAIR_PORT_TREE_WIDE=1``). The
+detailed router is not bound to the guides, so only the extraction after the
+repair stage can say whether the west trunk kept M6.
+
+The scratch session with the wide rule that crashed (above) also ran the
+flow's own extraction before its detailed route, which the repair stage
+does not.
+
 Not yet run
 -----------
 
