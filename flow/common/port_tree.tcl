@@ -19,7 +19,7 @@
 # is not bound to those layers: in the nineteenth top's repair stage it laid the east trunk on M6 but
 # part of the west trunk on M4, and u_slice_x0 read -35.6 ps after extraction. The cells are only
 # placed here: the caller legalizes them and routes their nets. With WIDE, the trunks get wires of
-# twice the width and spacing (see the end of build).
+# twice the width and spacing on M6 and M7 (see the end of build).
 #
 # spine_y repeats the spine's placement from flow/timing_recovery/repeaters.tcl, which the global
 # placement stage sources; sharing it would change that stage's inputs and rebuild the top from there.
@@ -216,13 +216,14 @@ namespace eval port_tree {
     # The detailed router does not keep to the global route's layers. In the nineteenth top's repair
     # stage it laid 45 um of the west trunk's first net on M4 and part of its second on M2 to M4,
     # where the global route had given both M6, and those stages took 62 to 68 ps at SS against 37 to
-    # 45 on the east trunk's M6. On a layer of the router's choosing, a wire of twice the width has
-    # half the resistance, and twice the spacing keeps its coupling down: the input buffer's net and
-    # the trunks get that rule on M4 to M7, where the router can lay them.
+    # 45 on the east trunk's M6. A wire of twice the width has half the resistance, and twice the
+    # spacing keeps its coupling down: the input buffer's net and the trunks get that rule on M6 and
+    # M7. With the rule on M4 to M7 as well, the detailed router of the nineteenth top's repair stage
+    # was left with 78 RECTONLY violations on M4 (9) and M5 (69) after 21 iterations, and none on M6.
     if {$wide} {
       set rule [$block findNonDefaultRule port_tree_wide]
       if {$rule eq "NULL"} {
-        create_ndr -name port_tree_wide -width {M4:M7 *2} -spacing {M4:M7 *2}
+        create_ndr -name port_tree_wide -width {M6:M7 *2} -spacing {M6:M7 *2}
       }
       foreach name [concat [list [$net getName]] $trunk_nets] {
         assign_ndr -ndr port_tree_wide -net $name

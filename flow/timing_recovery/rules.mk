@@ -129,7 +129,7 @@ top-eco: top-finish
 # With stations every 90 um or less (four steps of 68 to 70 um each way) the west partitions read 61
 # to 63 ps better at global route than with 100 um (three steps, whose second west net the router
 # took on M2), and the east ones 7 ps worse. Every partition hangs off a trunk (no near buffer), and
-# the trunks have wires of twice the width and spacing. In sessions on the nineteenth top's ECO
+# the trunks have wires of twice the width and spacing on M6 and M7. In sessions on the nineteenth top's ECO
 # database, the near buffer's net for the four partitions within 120 um took 235 um of guides in the
 # spine, 161 of them on M6; without it, and with the wide rule, the global route gave every trunk
 # net but the first west one mainly M6 (that one lost the rule to congestion, GRT-0273), and the
