@@ -430,6 +430,32 @@ The scratch session with the wide rule that crashed (above) also ran the
 flow's own extraction before its detailed route, which the repair stage
 does not.
 
+Repair stage on ``dedfe45``
+---------------------------
+
+With the last tree above (no near buffer, the wide rule on M4 to M7), the
+repair session read, before and after its steps:
+
+::
+
+   [INFO FLW-0960] repair before: setup -35.7 ps, hold -2.7 ps, 23 slew and 0 load violations
+   [INFO FLW-0927] port_tree: cd_valid, 10 buffers removed, 8 added for 9 loads (5 west, 0 near, 4 east)
+   [INFO FLW-0960] repair after the second hold pass: setup 0.3 ps, hold 6.9 ps, 0 slew and 0 load violations
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: port_tree_net_2
+
+Its first two sessions stopped at DRT-1231 on the same two pins as on
+``832932f``. In the third, the detailed router fell from 11,148 violations
+to 99 by its 13th iteration and then stayed between 75 and 122 up to its
+21st, all of them RECTONLY (9 on M4, 69 on M5 at the 21st), at up to 37.8 GB.
+No earlier repair stage had ended with a violation. The kit's technology LEF
+sets RECTONLY on M2 to M7. That stage was stopped there, and commit
+``b416be1`` sets the rule on M6 and M7 only, where none of the violations
+lay. The stage then started again on ``b416be1``; its pins file was seeded
+with the two pins that both earlier stages had named, and the second round's
+with the pin that its first session on ``832932f`` had named
+(``u_detector.re_history[45]`` ``SE``), so that each can finish in its first
+session.
+
 Not yet run
 -----------
 
