@@ -44,7 +44,7 @@ TOP_SLICE_RESULTS := $(TOP_ROOT)/build/recovery_slice/results/asap7/recovery_sli
 TOP_SLICE_ODB ?= $(firstword $(wildcard $(TOP_SLICE_RESULTS)/../reroute/6_final.odb $(TOP_SLICE_RESULTS)/3_place.odb))
 TOP_VIEWS := $(TOP_WORK)/partition
 
-.PHONY: top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-eco top-repair top-repair2 top-eco2 top-slew top-final \
+.PHONY: top-port-tree-report top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-eco top-repair top-repair2 top-eco2 top-slew top-final \
   top-gpl-check top-floorplan-check top-pin-order top-power-sources top-clean top-clock-report
 
 # One corner a session (partition_views.tcl).
@@ -191,6 +191,16 @@ TOP_REPAIR2 := $(TOP_WORK)/results/asap7/timing_recovery/repair2
 TOP_REPAIR2_PARASITICS := $(TOP_WORK)/repair2_parasitics
 TOP_REPAIR2_SETTINGS := $(filter-out REPAIR_SKEW_TARGET=% REPAIR_BALANCE_CELLS=% REPAIR_HOLD_MARGIN=% REPAIR_PORT_TREES=%,\
   $(TOP_REPAIR_SETTINGS)) REPAIR_SKEW_TARGET=1000 REPAIR_BALANCE_CELLS= REPAIR_HOLD_MARGIN=0 REPAIR_PORT_TREES=
+
+# Timing and wires of cd_valid's buffer tree (scripts/port_tree_report.tcl), by default on the first
+# repair round's database with the extraction that the second round reads. Not part of the build or CI;
+# the nineteenth run's record quotes it.
+PORT_TREE_ODB ?= $(TOP_REPAIR)/6_final.odb
+PORT_TREE_PARASITICS ?= $(TOP_REPAIR2_PARASITICS)
+top-port-tree-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/port_tree_report.tcl RUN_LOG_NAME_STEM=port_tree_report \
+	  REPORT_ODB=$(PORT_TREE_ODB) REPORT_SDC=$(TOP_FLOW)/flow.sdc REPORT_PORT=cd_valid \
+	  REPORT_SPEF_SLOW=$(PORT_TREE_PARASITICS)/parasitics/SS.spef REPORT_SPEF_FAST=$(PORT_TREE_PARASITICS)/parasitics/FF.spef
 
 top-repair2: top-repair
 	$(call top_stage,repair2,$(TOP_STAMPS)/repair $(TOP_ROOT)/flow/common/route_repair.tcl \
