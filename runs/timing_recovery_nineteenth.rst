@@ -364,7 +364,10 @@ preparation, which is the likelier cause.
 Global routes of the tree on the ECO database
 ---------------------------------------------
 
-Sessions of our own took the ECO database (the repair stage's input), removed
+Sessions of our own (the trials with default wires and the last row again
+with ``make top-port-tree-trial``, scripts/port_tree_trial.tcl, which gave
+the same figures; the others with its scratch forerunners) took the ECO
+database (the repair stage's input), removed
 the fillers, sourced the platform's global route settings, started an
 incremental global route, built the tree with ``flow/common/port_tree.tcl``,
 legalized its cells with every other cell locked, ended the incremental route
@@ -417,6 +420,12 @@ slack at SS (ps):
      - +135.2, +20.7
      - +87.7, +32.5
      - +123.0, +156.3
+   * - no near buffer, wide rule on M6 and M7 only (``b416be1``)
+     - first west net lost the rule (GRT-0273): M6 59, M5 29, M4 21, M2 5;
+       every other net M6 69 to 77
+     - +118.8, +5.5
+     - +80.0, +24.9
+     - +110.1, +142.9
 
 On this estimate the stations' buffers cost more than shorter wires save, the
 near buffer's net crowds the spine's M6 (with the wide rule it detoured to

@@ -44,7 +44,7 @@ TOP_SLICE_RESULTS := $(TOP_ROOT)/build/recovery_slice/results/asap7/recovery_sli
 TOP_SLICE_ODB ?= $(firstword $(wildcard $(TOP_SLICE_RESULTS)/../reroute/6_final.odb $(TOP_SLICE_RESULTS)/3_place.odb))
 TOP_VIEWS := $(TOP_WORK)/partition
 
-.PHONY: top-port-tree-report top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-eco top-repair top-repair2 top-eco2 top-slew top-final \
+.PHONY: top-port-tree-report top-port-tree-trial top-partition-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-finish top-eco top-repair top-repair2 top-eco2 top-slew top-final \
   top-gpl-check top-floorplan-check top-pin-order top-power-sources top-clean top-clock-report
 
 # One corner a session (partition_views.tcl).
@@ -201,6 +201,18 @@ top-port-tree-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/port_tree_report.tcl RUN_LOG_NAME_STEM=port_tree_report \
 	  REPORT_ODB=$(PORT_TREE_ODB) REPORT_SDC=$(TOP_FLOW)/flow.sdc REPORT_PORT=cd_valid \
 	  REPORT_SPEF_SLOW=$(PORT_TREE_PARASITICS)/parasitics/SS.spef REPORT_SPEF_FAST=$(PORT_TREE_PARASITICS)/parasitics/FF.spef
+
+# A trial of cd_valid's tree at global route on the ECO database, the first repair round's input
+# (scripts/port_tree_trial.tcl), with the tree's settings of that round unless given. Not part of the
+# build or CI; the nineteenth run's record quotes trials made with it.
+TRIAL_NEAR ?= $(patsubst REPAIR_PORT_TREE_NEAR=%,%,$(filter REPAIR_PORT_TREE_NEAR=%,$(TOP_REPAIR_SETTINGS)))
+TRIAL_SPACING ?= $(patsubst REPAIR_PORT_TREE_SPACING=%,%,$(filter REPAIR_PORT_TREE_SPACING=%,$(TOP_REPAIR_SETTINGS)))
+TRIAL_WIDE ?= $(patsubst REPAIR_PORT_TREE_WIDE=%,%,$(filter REPAIR_PORT_TREE_WIDE=%,$(TOP_REPAIR_SETTINGS)))
+top-port-tree-trial:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/port_tree_trial.tcl RUN_LOG_NAME_STEM=port_tree_trial \
+	  TRIAL_ODB=$(TOP_ECO)/6_final.odb TRIAL_SDC=$(TOP_FLOW)/flow.sdc TRIAL_PORT=cd_valid \
+	  TRIAL_NEAR=$(TRIAL_NEAR) TRIAL_SPACING=$(TRIAL_SPACING) TRIAL_WIDE=$(TRIAL_WIDE) \
+	  TRIAL_GUIDES=$(TOP_REPORTS)/port_tree_trial.guide
 
 top-repair2: top-repair
 	$(call top_stage,repair2,$(TOP_STAMPS)/repair $(TOP_ROOT)/flow/common/route_repair.tcl \
