@@ -364,9 +364,10 @@ preparation, which is the likelier cause.
 Global routes of the tree on the ECO database
 ---------------------------------------------
 
-Sessions of our own (the trials with default wires and the last row again
-with ``make top-port-tree-trial``, scripts/port_tree_trial.tcl, which gave
-the same figures; the others with its scratch forerunners) took the ECO
+Sessions of our own (the last row, and the row without a near buffer with
+default wires again, with ``make top-port-tree-trial``,
+scripts/port_tree_trial.tcl, which gave that row's figures to the digit; the
+other rows with its scratch forerunners) took the ECO
 database (the repair stage's input), removed
 the fillers, sourced the platform's global route settings, started an
 incremental global route, built the tree with ``flow/common/port_tree.tcl``,
