@@ -466,6 +466,65 @@ with the pin that its first session on ``832932f`` had named
 (``u_detector.re_history[45]`` ``SE``), so that each can finish in its first
 session.
 
+Repair stage on ``b416be1``
+---------------------------
+
+The session's steps read as on ``dedfe45`` (the tree does not change the
+repair's own timing, which sees its nets without wires). With both seeded
+pins it finished in its first session: the detailed router went from 10,127
+violations to 610, 455, 15, 3, 3 and 0 (three RECTONLY on M6 at the fifth
+iteration), and the stage took 3,023 s. ``make top-port-tree-report`` on its
+database with the extraction that the second round read (SS, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (``samples_in_valid``)
+     - Setup
+     - Hold (FF)
+   * - ``u_slice_x3``, ``u_slice_y3``
+     - +7.6, +31.1
+     - +166.8, +128.2
+   * - ``u_slice_x0``, ``u_slice_y0``
+     - +21.9, +35.5
+     - +166.0, +122.4
+   * - ``u_slice_x1``, ``u_slice_y1``, ``u_slice_x2``, ``u_slice_y2``
+     - +95.5, +137.0, +111.8, +121.6
+     - +95.0, +73.0, +105.9, +85.7
+
+The rule did not keep the trunks on M6 either: of the eight trunk nets, two
+lay on M5 to M7 alone (the first west net, 75 um of M6, and the last east
+one, 69 um), and the other six took 7 to 35 um of M4 and up to 7 um of M2
+besides 34 to 68 um of M6. The last west
+net, to ``u_slice_x0``, ``u_slice_y0`` and ``_37722_``, lay on 42 um of M6,
+27 of M4, 33 of M5 and 10 of M2 and M3.
+
+The same extraction read the wrap links into the west partitions far
+worse than any earlier round had: the second round's session began at setup
+-434.7 ps with 61 slew violations. The worst endpoints:
+
+::
+
+   g_links[0].interp_wrap[30] QN -> u_slice_x0/interp_west_in[30]   -434.7
+   u_slice_x0/halo_east_out[51] -> u_slice_x2/halo_west2_in[3]      -399.1
+   g_links[1].halo_wrap[1] QN   -> u_slice_y0/halo_west_in[1]       -223.8
+   g_links[0].halo_wrap[23] QN  -> u_slice_x0/halo_west_in[23]      -212.2
+   g_links[1].live_wrap[9] QN   -> u_slice_y0/live_west_in[9]       -190.2
+
+These links run the length of the spine, where the wide trunks now take
+twice the tracks on M6. Their wires were not read in this record. The second
+round's own steps read:
+
+::
+
+   [INFO FLW-0960] repair before: setup -434.7 ps, hold 12.9 ps, 61 slew and 0 load violations
+   [INFO FLW-0960] repair after slew and load: setup -212.2 ps, hold 12.9 ps, 18 slew and 0 load violations
+   [INFO FLW-0960] repair after setup: setup 0.7 ps, hold 10.7 ps, 15 slew and 0 load violations
+   [INFO FLW-0963] repair: 148 new or resized cells legalized
+   [INFO FLW-0964] repair: 280 nets to route again
+
+Its first session routed the seeded pin's net again (FLW-0903).
+
 Not yet run
 -----------
 
