@@ -43,8 +43,10 @@ read_verilog [input_file [setting SHIFT_NETLIST]]
 link_design timing_recovery
 read_sdc [input_file [setting SHIFT_SDC]]
 
+# The partitions are found by their cell, not their name: in sign-off's netlist of the routed top, 32
+# instances match u_slice_*.
 set partitions {}
-foreach inst [get_cells -quiet u_slice_*] {
+foreach inst [get_cells -quiet -filter "ref_name == recovery_slice" *] {
   lappend partitions [get_full_name $inst]
 }
 if {[llength $partitions] != 8} {
@@ -94,6 +96,7 @@ set total 0
 set timed 0
 set behind 0
 set constant 0
+set held 0
 set misses {}
 foreach pin [all_registers -data_pins] {
   incr total
@@ -103,6 +106,12 @@ foreach pin [all_registers -data_pins] {
       error "cannot read the slack of [get_full_name $pin]: $slack"
     }
     incr timed
+    continue
+  }
+  # A data input that the mode holds constant has nothing to time: in sign-off's netlist every scan
+  # flop's SE, which scan_en drives under the shift mode's case analysis.
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr held
     continue
   }
   # A data input that only tie cells drive has nothing to time.
@@ -129,6 +138,7 @@ set report [open [setting SHIFT_REPORT] w]
 puts $report "register endpoints: $total"
 puts $report "timed: $timed"
 puts $report "behind partitions without a view: $behind"
+puts $report "held constant by the mode: $held"
 puts $report "driven by tie cells: $constant"
 puts $report "untimed: [llength $misses]"
 foreach miss [lsort -dictionary $misses] {
@@ -136,7 +146,7 @@ foreach miss [lsort -dictionary $misses] {
 }
 close $report
 puts "shift_constrained: $total register endpoints, $timed timed, $behind behind partitions without a view,\
-  $constant driven by tie cells, [llength $misses] untimed"
+  $held held constant by the mode, $constant driven by tie cells, [llength $misses] untimed"
 foreach miss [lrange [lsort -dictionary $misses] 0 9] {
   puts "shift_constrained: untimed $miss"
 }
