@@ -525,13 +525,77 @@ round's own steps read:
 
 Its first session routed the seeded pin's net again (FLW-0903).
 
-Not yet run
------------
+Second round, ECOs and sign-off on ``b416be1``
+-----------------------------------------------
 
-At the time of this record the second repair round on ``832932f`` was
-routing its changes in its second session: the first had stopped at DRT-1231
-on ``u_detector.re_history[45]`` ``SE``. The last flavour ECO, the slew stage, the top's sign-off
-and our own checks on it (flat timing, the partition contexts, the layout
-figures, the scan simulation of the top, ``make shift-constrained-final``)
-have not given any figure yet, and the top is not expected to pass sign-off's
-slack check with the west trunk as it is.
+The second round's first session finished with its seeded pin (1,842 s for
+the stage; the router went from 4,116 violations to 0 in four iterations, and
+the top's wire from 678,456 to 669,324 um). ``scripts/port_tree_report.tcl``
+on its database, with the extraction that the flavour ECO read, gave
+``cd_valid`` setup +6.7 ps (``u_slice_x3``), +21.0 (``u_slice_x0``), +32.0
+(``u_slice_y3``) and +37.1 (``u_slice_y0``), hold +71.4 ps and more, and the
+wrap links into the west partitions at -63.1 ps (``g_links[1]`` into
+``u_slice_y0/halo_west_in[36]``) and seven more endpoints down to -6.0 ps.
+The flavour ECO swapped 32 cells (251 s), and the slew stage then read setup
++5.4 ps, hold +10.6 ps and five slew violations on sign-off's extraction of
+that result. It sized or split 12 nets and routed 28 again (2,205 s).
+
+``signoff run signoff/timing_recovery.toml -j 12 --record`` on the result
+(about 16 minutes, in the run's clone, which has no lock folder beside it,
+so that its lock check read not applicable)::
+
+   SIGNOFF FAIL timing_recovery (not signed off): 27 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Nineteenth run, ``b416be1``
+   * - setup at SS
+     - +5.1 ps (``cd_data[115]`` to ``u_slice_x1/samples_in[51]``)
+   * - hold at FF
+     - +11.8 ps (``u_slice_x3/sums_line[20]`` to
+       ``u_combine_line_b.column[61]``)
+   * - worst slew
+     - 315.8 ps at ``wire18658/A`` (limit 320 ps)
+   * - wire
+     - 668,680 um
+   * - cells
+     - 37,738 standard cells, 4,927.3 um2 (outside the partitions)
+   * - power
+     - 326.21 mW
+   * - DRC
+     - 26 markers: ``M6.W.3`` (12, "M6 vertical width may not be an even
+       integer multiple of its minimum width") and ``M7.W.3`` (14), at
+       (302.67, 86.29), (393.64, 78.93), (300.50, 92.34), (247.25, 92.34)
+       and more, on 259 of the die's 1,292 windows
+
+The 26 markers lie in the spine between x = 245 and 394 um, at the
+``cd_valid`` tree's stations (245.1, 392.7 and 394.0 um), at its branch to
+``u_slice_x1`` (302.7 um) and along its west trunk, and each marks a wire
+0.064 um wide: the rule's wires on M6 and M7 are twice the minimum width,
+which the kit's deck forbids (an even multiple). The markers were read from
+the deck's list by position only, not traced to nets. Every other check
+passed, the slack check among them. ``--record`` wrote the run's figures to
+runs/signoff.csv in the clone; they are not copied, since the run did not
+pass.
+
+Our own checks on the result, in the clone:
+
+- ``make layout-figures``: passes (die 757.656 x 164.240 um, channels
+  9.984 to 10.032 um, spine columns 20.040 um; 37,738 standard cells,
+  SLVT 11.1%, LVT 24.7%, RVT 64.2% by count).
+- ``make sim-reset-x``: RESET X PASS (control outputs known over 1,380
+  cycles after reset).
+- ``make sim-scan-top``: SCAN SHIFT PASS, 35 chains, 3,706 shift cycles.
+- ``make shift-constrained-final``, its first run: it stopped at "32
+  partition instances, not 8", since 32 instances of sign-off's netlist match
+  ``u_slice_*``. Commit ``3b74e4f`` finds the partitions by their cell and
+  counts apart the endpoints that the mode holds constant (every scan flop's
+  SE, which ``scan_en`` drives under the shift mode's case analysis), which
+  the script had listed as untimed (3,706 of them). It then read 13,033
+  register endpoints, 9,301 timed, 3,732 held constant, 0 untimed; with the
+  shift constraints before ``8c11d5f`` it read 983 untimed and failed.
+- ``make flat-timing`` and ``make partition-contexts`` had not finished at
+  the time of this record.
+

@@ -14,6 +14,9 @@ mirrored pairs on a top spine (`timing_recovery`).
 
 ![routed top](runs/timing_recovery.png)
 
+The picture is the nineteenth run's top at `b416be1` (main's RTL), which
+meets timing at sign-off and fails its DRC (below).
+
 ## Where main stands
 
 | Level | Last sign-off | Of what |
@@ -21,22 +24,23 @@ mirrored pairs on a top spine (`timing_recovery`).
 | `recovery_slice` | SIGNOFF PASS (28 checks), setup +0.1 ps, hold +16.2 ps | main's partition, whose inputs have not changed since `49632d1`: nineteenth run (runs/timing_recovery_nineteenth.rst), with the same figures as the sixteenth and eighteenth runs |
 | `timing_recovery` | SIGNOFF PASS (30 checks), setup +6.0 ps, hold +9.6 ps | the top of the RTL before `aaaf669`, on the partition views before `8ee7329`: seventeenth run, with main's slew stage (`1919da1`, main's flow since `b6f2064`) on the sixteenth run's database (runs/timing_recovery_seventeenth.rst) |
 
-No top of main's RTL has been signed off. The nineteenth run builds it, on the
-flat-ended partition views of `0f776f8`, and was in the top's repair stages
-at this commit (runs/timing_recovery_nineteenth.rst). Its first repair round
-had left setup at -35.7 ps on `cd_valid` into `u_slice_x3` (4 endpoints), the
-path that flat timing found on the seventeenth top and the old views hid. The
-round now builds that net's buffer tree again (see below), and the top ran
-again from that round on `832932f`. After it, sign-off's extraction read
-`cd_valid` at +20.0 ps and more into the east partitions, but -35.6 ps into
-`u_slice_x0` and -28.4 ps into `u_slice_y0`, where the router laid part of the
-west trunk on M4 (our own timing session on that database). That top is
-therefore not expected to pass sign-off's slack check; its later stages and
-its sign-off had not run at this commit. Its first top, on the views of `8ee7329`, was stopped at global
-routing: those views extrapolated the partition's clock latency to 1.7 ns on
-the unbuffered clock net before the tree was built, and placement read
--1,495.8 ps. The figures in the tables below come from layouts of the RTL
-before `aaaf669` unless a row names the nineteenth run.
+No top of main's RTL has been signed off. The nineteenth run built one at
+`b416be1`, on the flat-ended partition views of `0f776f8`, through every stage
+to sign-off (runs/timing_recovery_nineteenth.rst): SIGNOFF FAIL, 27 checks
+passed, DRC failed. Its timing passed, setup +5.1 ps at SS and hold +11.8 ps at
+FF, slew within its limit (315.8 ps of 320). The 26 DRC markers (`M6.W.3`,
+`M7.W.3`: a width that is an even multiple of the minimum) lie on the
+`cd_valid` tree, whose trunks `b416be1` gives wires of twice the minimum width
+on M6 and M7; the kit forbids that width, and the tree must be built again
+without it. `cd_valid`, which had missed setup by up to 35.7 ps before, read
++6.7 ps and more after the second repair round. Its lock check read not
+applicable, since the run's clone has no lock folder beside it; `signoff lock`
+passes on main. `make layout-figures`, `make sim-reset-x`, `make
+sim-scan-top` and `make shift-constrained-final` (with the script of
+`3b74e4f`) passed on it; flat timing and
+the partition contexts had not finished at this commit. The figures in the
+tables below come from layouts of the RTL before `aaaf669` unless a row names
+the nineteenth run.
 
 Main differs from the signed-off top in these points:
 
@@ -68,18 +72,27 @@ Main differs from the signed-off top in these points:
   old file, none now. On that netlist the 729 endpoints that only the
   partitions drive cannot be judged, since the partitions are black boxes
   there. `make shift-constrained-final` judges them on sign-off's netlist with
-  the partition's slow view, and has not yet run.
+  the partition's slow view: on the nineteenth top, 9,301 timed, 3,732 held
+  constant by the mode (every scan flop's SE), none untimed.
 - The first repair round builds the buffer tree of `cd_valid` again
-  (flow/common/port_tree.tcl, `551f36b` and `832932f`). That one input meets a
-  pin register in all eight partitions, 273 and 278 um along the spine from
-  its pin at the far ends. The placement's repair had made it a chain of three
-  BUFx12f whose long nets the router laid on M2, and it missed setup by 35.7 ps
-  into `u_slice_x3` with a 124 ps edge at the pin. The new tree has a buffer for
-  the four near partitions and a trunk each way with a station every 90 um or
-  less; its nets are typed CLOCK so that the router keeps them on the clock
-  layers, and the trunks are dont_touch, since the session that builds them
-  times them without wires and its hold repair once put four buffers on them
-  (-250.8 ps into `u_slice_x0`, nineteenth run).
+  (flow/common/port_tree.tcl). That one input meets a pin register in all
+  eight partitions, 273 and 278 um along the spine from its pin at the far
+  ends. The placement's repair had made it a chain of three BUFx12f whose long
+  nets the router laid on M2, and it missed setup by 35.7 ps into
+  `u_slice_x3` with a 124 ps edge at the pin. The new tree has a trunk each way
+  with a station every 90 um or less, each partition hanging off the last
+  station before its pin; its nets are typed CLOCK, and the trunks are
+  dont_touch, since the session that builds them times them without wires and
+  its hold repair once put four buffers on them (-250.8 ps into `u_slice_x0`).
+  In `b416be1` the input buffer's net and the trunks also have wires of twice
+  the width and spacing on M6 and M7, which sign-off's DRC rejects (above).
+  With a buffer for the four near partitions and default wires (`832932f`),
+  the router laid part of the west trunk on M4 and `u_slice_x0` read -35.6 ps;
+  with the wide rule on M4 to M7 as well (`dedfe45`), the router stalled at
+  78 RECTONLY violations on M4 and M5. Without a near buffer and with default
+  wires the tree has not been routed. `make top-port-tree-report` and `make
+  top-port-tree-trial` read a tree on a routed top and try one at global
+  route.
 - The repair stage runs up to four sessions when the router stops at DRT-1231,
   each with the nets of every pin named so far routed again (`ee5f419`).
 - The partition's views hold each input check as a table over the data and
@@ -115,8 +128,8 @@ outcome, is in the run table (runs/README.rst) and its record.
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst, on raised-cosine bursts of amplitude 40 at eight delays, a 256-symbol preamble of the period-8 pattern and then random symbols, noise free; other noise-free bursts can give more, and the model's tests cover no other | `model/test_acquisition.py` |
 | Core clock 1.0 GHz at SS, partition | WNS 0 | +0.1 ps (sign-off) | thirteenth, sixteenth and nineteenth runs |
 | Hold at FF, partition | 0 | +16.2 ps (sign-off) | thirteenth, sixteenth and nineteenth runs |
-| Core clock 1.0 GHz at SS, top | WNS 0 | +6.0 ps (sign-off) with main's slew stage; +5.8 ps with its first form, +5.4 ps in the sixteenth run, -19.5 ps in the fourteenth, -45.9 ps in the thirteenth | seventeenth run, `1919da1` (main's flow since `b6f2064`) and `0c2cb79` |
-| Hold, top | 0 | +9.6 ps at FF (sign-off) with main's slew stage; +9.5 ps with its first form, -10.6 ps in the thirteenth run | seventeenth run, `1919da1` and `0c2cb79` |
+| Core clock 1.0 GHz at SS, top | WNS 0 | +5.1 ps (sign-off) on main's RTL, nineteenth run at `b416be1`, which failed DRC; +6.0 ps (sign-off) with main's slew stage on the RTL before `aaaf669`; +5.8 ps with its first form, +5.4 ps in the sixteenth run, -19.5 ps in the fourteenth, -45.9 ps in the thirteenth | seventeenth run, `1919da1` (main's flow since `b6f2064`) and `0c2cb79` |
+| Hold, top | 0 | +11.8 ps at FF (sign-off) on main's RTL, nineteenth run at `b416be1`; +9.6 ps at FF (sign-off) with main's slew stage on the RTL before `aaaf669`; +9.5 ps with its first form, -10.6 ps in the thirteenth run | seventeenth run, `1919da1` and `0c2cb79` |
 | Port skew, top | at most 50 ps | within the limit (sign-off clocks check) | thirteenth run |
 | Clock skew over the top's registers at SS | | 117.9 ps (131.1 ps in the thirteenth run) | sign-off, sixteenth run |
 | axi_clk against the west-end clk registers | within 30 ps | +22.9 ps at SS, -15.9 ps at FF | `make top-clock-report`, sixteenth run |
@@ -132,7 +145,7 @@ outcome, is in the run table (runs/README.rst) and its record.
 | Static IR drop, partition | 0.4% | 0.333%, estimate | thirteenth run |
 | Static IR drop, top | 2.6% | 2.516% on VDD, estimate | sixteenth run |
 | Power, strip | | 326.2 mW, estimate (38.0 mW per partition) | sixteenth run |
-| DRC, LVS | clean | clean at both levels (sign-off) | sixteenth run |
+| DRC, LVS | clean | clean at both levels (sign-off), sixteenth run; the nineteenth top at `b416be1`: 26 DRC markers, `M6.W.3` and `M7.W.3`, on the `cd_valid` tree's wires of twice the minimum width (miss), LVS clean | sixteenth and nineteenth runs |
 | Slew and load, top | Liberty's | no cell pin over 320 ps (worst 306.7 ps at SS, sign-off); loads within their limits; 2 pins over 320 ps in the sixteenth run. Ports and partition pins, which Liberty gives no limit: 4 over 320 ps, worst 1,613 ps at `scan_out[33]`, and none with main's slew stage (`b6f2064`) | seventeenth run |
 | Setup and hold, flat, extracted, both corners | no violation | func: setup -30.6 ps at SS on 5 endpoints with main's slew stage (3 on the group 3 to 0 link, 2 `cd_valid` into `u_slice_x0`), hold +3.0 ps at FF (miss); -26.5 ps on 6 endpoints with the first form; shift mode passes at both corners; -25.0 ps in the sixteenth run, -79.0 ps in the thirteenth | `make flat-timing`, seventeenth run, `1919da1` and `0c2cb79` |
 | Partition budgets in all eight contexts | every pin within its budget | 99 pins at SS (worst -54.1 ps), 106 at FF (worst -14.4 ps) with main's slew stage; 101 and 110 with the first form, whose column mean clocks at FF span 441.0 to 468.0 ps (miss; 100 and 109 pins in the sixteenth run, 171 and 115 in the fourteenth) | `make partition-contexts`, seventeenth run, `1919da1` and `0c2cb79` |
@@ -177,11 +190,14 @@ shift constraints on its synthesized netlist.
 
 Open (each stands in `signoff/pending` with its figure, except the first):
 
-- A top of main's RTL and views, signed off, with our own checks on it, the
-  shift constraints' generated clocks among them (nineteenth run, running).
-  Its `cd_valid` tree still misses setup into the west partitions (-35.6 ps
-  into `u_slice_x0` after the first repair round); wider wires or more
-  stations on the west trunk have not been tried.
+- A top of main's RTL and views, signed off. The nineteenth run's top at
+  `b416be1` meets timing and fails DRC on the `cd_valid` tree's wires of
+  twice the minimum width (26 markers, `M6.W.3` and `M7.W.3`). The tree is to
+  be routed again without that width (default wires, or a width the deck
+  allows), and its wide trunks had also crowded the wrap links into the west
+  partitions, which read -434.7 ps before the second repair round and passed
+  only after it and the flavour ECO. Flat timing and the partition contexts
+  have not run on it.
 - Flat timing (-30.6 ps at SS on 5 endpoints), the partition budgets in their
   contexts (99 pins at SS, 106 at FF) and the views' accuracy, all measured
   on the seventeenth top: see the table above. The old partition views carried
