@@ -140,6 +140,41 @@ namespace eval port_tree {
     return [lmap station $stations {lindex $station 2}]
   }
 
+  # A later round reads the tree extracted: the port's net, its input buffer's net and every net that a
+  # port_tree_ cell drives lose dont_touch, so that its repair may size or buffer them.
+  proc release {port_name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $port_name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      utl::error FLW 928 "port_tree: no port $port_name with a net"
+    }
+    set nets [list [$port getNet]]
+    foreach iterm [[$port getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[string match port_tree_* [$inst getName]]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    set released 0
+    foreach net $nets {
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        incr released
+      }
+    }
+    utl::info FLW 929 "port_tree: $port_name, $released of [llength $nets] nets open to repair"
+  }
+
   proc build {port_name near spacing wide} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]

@@ -128,8 +128,11 @@ top-eco: top-finish
 # that meets a pin register in every partition, 270 to 280 um each way along the spine from its pin.
 # With stations every 90 um or less (four steps of 68 to 70 um each way) the west partitions read 61
 # to 63 ps better at global route than with 100 um (three steps, whose second west net the router
-# took on M2), and the east ones 7 ps worse. Every partition hangs off a trunk (no near buffer), and
-# the trunks have wires of twice the width and spacing on M6 and M7. In sessions on the nineteenth top's ECO
+# took on M2), and the east ones 7 ps worse. Every partition hangs off a trunk (no near buffer), with
+# default wires: the nineteenth top's trunks with twice the width on M6 and M7 met setup (+6.7 ps and
+# more after the second round) but broke the kit's M6.W.3 and M7.W.3 (no width an even multiple of the
+# minimum), and crowded the wrap links into the west partitions (-434.7 ps before the second round). The
+# second round opens the tree to repair (REPAIR_PORT_TREES_RELEASE), since it reads it extracted. In sessions on the nineteenth top's ECO
 # database, the near buffer's net for the four partitions within 120 um took 235 um of guides in the
 # spine, 161 of them on M6; without it, and with the wide rule, the global route gave every trunk
 # net but the first west one mainly M6 (that one lost the rule to congestion, GRT-0273), and the
@@ -141,7 +144,7 @@ TOP_REPAIR_SETTINGS := REPAIR_SLEW_MARGIN=20 REPAIR_CAP_MARGIN=10 REPAIR_SETUP_M
   REPAIR_SKEW_TARGET=40 REPAIR_SKEW_BUFFER=BUFx2_ASAP7_75t_R REPAIR_BALANCE_CELLS='axi_clk_balance_*' \
   REPAIR_BALANCE_CLOCK=axi_clk REPAIR_BALANCE_REFERENCE='clk u_axi_regs.*' \
   REPAIR_BALANCE_MASTERS='BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL' \
-  REPAIR_PORT_TREES=cd_valid REPAIR_PORT_TREE_NEAR=0 REPAIR_PORT_TREE_SPACING=90 REPAIR_PORT_TREE_WIDE=1
+  REPAIR_PORT_TREES=cd_valid REPAIR_PORT_TREE_NEAR=0 REPAIR_PORT_TREE_SPACING=90 REPAIR_PORT_TREE_WIDE=0
 
 # One repair session on a routed database with sign-off's extraction of it (flow/common/route_repair.tcl).
 # A session whose router stops at DRT-1231 writes the pins that it names to 6_1_fill.odb.access_pins. The
@@ -190,7 +193,8 @@ top-repair: top-eco
 TOP_REPAIR2 := $(TOP_WORK)/results/asap7/timing_recovery/repair2
 TOP_REPAIR2_PARASITICS := $(TOP_WORK)/repair2_parasitics
 TOP_REPAIR2_SETTINGS := $(filter-out REPAIR_SKEW_TARGET=% REPAIR_BALANCE_CELLS=% REPAIR_HOLD_MARGIN=% REPAIR_PORT_TREES=%,\
-  $(TOP_REPAIR_SETTINGS)) REPAIR_SKEW_TARGET=1000 REPAIR_BALANCE_CELLS= REPAIR_HOLD_MARGIN=0 REPAIR_PORT_TREES=
+  $(TOP_REPAIR_SETTINGS)) REPAIR_SKEW_TARGET=1000 REPAIR_BALANCE_CELLS= REPAIR_HOLD_MARGIN=0 REPAIR_PORT_TREES= \
+  REPAIR_PORT_TREES_RELEASE=cd_valid
 
 # Timing and wires of cd_valid's buffer tree (scripts/port_tree_report.tcl), by default on the first
 # repair round's database with the extraction that the second round reads. Not part of the build or CI;
