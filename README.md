@@ -28,19 +28,21 @@ No top of main's RTL has been signed off. The nineteenth run built one at
 `b416be1`, on the flat-ended partition views of `0f776f8`, through every stage
 to sign-off (runs/timing_recovery_nineteenth.rst): SIGNOFF FAIL, 27 checks
 passed, DRC failed. Its timing passed, setup +5.1 ps at SS and hold +11.8 ps at
-FF, slew within its limit (315.8 ps of 320). The 26 DRC markers (`M6.W.3`,
-`M7.W.3`: a width that is an even multiple of the minimum) lie on the
-`cd_valid` tree, whose trunks `b416be1` gives wires of twice the minimum width
-on M6 and M7; the kit forbids that width, and the tree must be built again
-without it. `cd_valid`, which had missed setup by up to 35.7 ps before, read
-+6.7 ps and more after the second repair round. Its lock check read not
-applicable, since the run's clone has no lock folder beside it; `signoff lock`
-passes on main. `make layout-figures`, `make sim-reset-x`, `make
-sim-scan-top` and `make shift-constrained-final` (with the script of
-`3b74e4f`) passed on it; flat timing and
-the partition contexts had not finished at this commit. The figures in the
-tables below come from layouts of the RTL before `aaaf669` unless a row names
-the nineteenth run.
+FF, slew within its limit (315.8 ps of 320); `cd_valid`, which had missed
+setup by up to 35.7 ps on the placement's buffer chain, read +6.7 ps and more
+after the second repair round. The 26 DRC markers (`M6.W.3`, `M7.W.3`: a
+width that is an even multiple of the minimum) lie on the `cd_valid` tree,
+whose trunks `b416be1` gives wires of twice the minimum width on M6 and M7; the
+kit forbids that width. The run's lock check read not applicable, since its
+clone has no lock folder beside it; `signoff lock` passes on main. `make
+layout-figures`, `make sim-reset-x`, `make sim-scan-top` and `make
+shift-constrained-final` (with the script of `3b74e4f`) passed on that top;
+flat timing and the partition contexts had not finished at this commit.
+
+Main (`a1b3caf`) builds the tree with default wires. The run went on from its
+first repair round on that commit and was in that round at this commit; none
+of its figures are in this README. The figures in the tables below come from
+layouts of the RTL before `aaaf669` unless a row names the nineteenth run.
 
 Main differs from the signed-off top in these points:
 
@@ -69,7 +71,7 @@ Main differs from the signed-off top in these points:
   endpoints of the synthesized top were untimed in the shift mode.
   `make shift-constrained` (scripts/shift_constrained.tcl), which CI runs on
   the synthesized netlist, fails on any untimed register endpoint: 485 on the
-  old file, none now. On that netlist the 729 endpoints that only the
+  old file with the script of `8c11d5f`, none now. On that netlist the 728 endpoints that only the
   partitions drive cannot be judged, since the partitions are black boxes
   there. `make shift-constrained-final` judges them on sign-off's netlist with
   the partition's slow view: on the nineteenth top, 9,301 timed, 3,732 held
@@ -84,8 +86,10 @@ Main differs from the signed-off top in these points:
   station before its pin; its nets are typed CLOCK, and the trunks are
   dont_touch, since the session that builds them times them without wires and
   its hold repair once put four buffers on them (-250.8 ps into `u_slice_x0`).
-  In `b416be1` the input buffer's net and the trunks also have wires of twice
-  the width and spacing on M6 and M7, which sign-off's DRC rejects (above).
+  In `b416be1` the input buffer's net and the trunks also had wires of twice
+  the width and spacing on M6 and M7, which sign-off's DRC rejects (above);
+  main (`a1b3caf`) gives them default wires again, and its second repair
+  round opens the tree to repair, since that round reads it extracted.
   With a buffer for the four near partitions and default wires (`832932f`),
   the router laid part of the west trunk on M4 and `u_slice_x0` read -35.6 ps;
   with the wide rule on M4 to M7 as well (`dedfe45`), the router stalled at
@@ -192,12 +196,13 @@ Open (each stands in `signoff/pending` with its figure, except the first):
 
 - A top of main's RTL and views, signed off. The nineteenth run's top at
   `b416be1` meets timing and fails DRC on the `cd_valid` tree's wires of
-  twice the minimum width (26 markers, `M6.W.3` and `M7.W.3`). The tree is to
-  be routed again without that width (default wires, or a width the deck
-  allows), and its wide trunks had also crowded the wrap links into the west
-  partitions, which read -434.7 ps before the second repair round and passed
-  only after it and the flavour ECO. Flat timing and the partition contexts
-  have not run on it.
+  twice the minimum width (26 markers, `M6.W.3` and `M7.W.3`). Its wide
+  trunks had also crowded the wrap links into the west partitions, which read
+  -434.7 ps before the second repair round and passed only after it and the
+  flavour ECO. Main's tree (`a1b3caf`, default wires) has not been routed:
+  without the wider wires the east partitions may miss setup on `cd_valid`
+  again (+6.7 ps at `u_slice_x3` with them). Flat timing and the partition
+  contexts had not finished on the `b416be1` top at this commit.
 - Flat timing (-30.6 ps at SS on 5 endpoints), the partition budgets in their
   contexts (99 pins at SS, 106 at FF) and the views' accuracy, all measured
   on the seventeenth top: see the table above. The old partition views carried
