@@ -692,3 +692,25 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - -
      - timing_recovery_nineteenth.rst
+   * - timing_recovery, nineteenth run, second top from its repair stage: cd_valid's tree with wide wires
+     - dedfe45, then b416be1
+     - timing_recovery
+     - on dedfe45 (no near buffer, twice the width and spacing on M4 to M7) the repair stage's router stalled at 75 to 122 RECTONLY violations on M4 and M5 and was stopped; on b416be1 (the rule on M6 and M7) every stage finished, cd_valid +6.7 ps and more after the second round; sign-off failed DRC only, on 26 M6.W.3 and M7.W.3 markers at the tree's wires of twice the minimum width
+     - +5.1
+     - -
+     - +11.8
+     - 0
+     - 26
+     - 668,680
+     - timing_recovery_nineteenth.rst
+   * - timing_recovery, nineteenth run, second top from its repair stage: cd_valid's tree with default wires
+     - a1b3caf
+     - timing_recovery
+     - in its first repair round when recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - timing_recovery_nineteenth.rst

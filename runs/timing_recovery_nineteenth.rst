@@ -599,3 +599,12 @@ Our own checks on the result, in the clone:
 - ``make flat-timing`` and ``make partition-contexts`` had not finished at
   the time of this record.
 
+Default wires on ``a1b3caf``
+----------------------------
+
+Commit ``a1b3caf`` builds the same tree with default wires and opens it to
+the second round's repair (``port_tree::release``: the port's net, the input
+buffer's net and the eight trunk nets lose dont_touch; on the ``b416be1``
+second round's database it released 10 of 10). The run went on from its
+repair stage on that commit, with the same two pins seeded, and was in that
+stage at the time of this record.
