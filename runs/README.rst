@@ -701,7 +701,7 @@ Figures that rest on the SRAM abstracts are estimates.
      - +11.8
      - 0
      - 26
-     - 668,680
+     - 4,927
      - timing_recovery_nineteenth.rst
    * - timing_recovery, nineteenth run, second top from its repair stage: cd_valid's tree with default wires
      - a1b3caf
