@@ -514,7 +514,7 @@ worse than any earlier round had: the second round's session began at setup
 These links run the length of the spine, where the wide trunks took more
 tracks on M6. On the worst path (read in a scratch session on the same
 database and extraction), the net from ``wire18551`` at x = 229 um to
-``repeater_620`` at x = 114 um, a buffer that the first round had added, lay
+``repeater_620`` at x = 114 um lay
 on 291.6 um of M2 and 195.8 um of M3, and ``repeater_620`` took 548.9 ps; the
 net before it climbed to M7 (73.8 um) and M5 (83.7 um) for 36 um along the
 spine. The other links' wires were not read. The second
