@@ -601,8 +601,26 @@ Our own checks on the result, in the clone:
   the script had listed as untimed (3,706 of them). It then read 13,033
   register endpoints, 9,301 timed, 3,732 held constant, 0 untimed; with the
   shift constraints before ``8c11d5f`` it read 983 untimed and failed.
-- ``make flat-timing`` and ``make partition-contexts`` had not finished at
-  the time of this record.
+- ``make flat-timing`` (both netlists with sign-off's parasitics, one corner
+  a session):
+
+  ::
+
+     mode   corner  setup worst      setup tns  failing   hold worst       hold tns  failing
+     func   fast          192.1            0.0        0          0.3            0.0        0
+     func   slow            3.2            0.0        0         16.0            0.0        0
+     shift  fast          907.9            0.0        0          0.3            0.0        0
+     shift  slow          812.1            0.0        0         16.0            0.0        0
+
+  The worst functional setup path at SS runs from ``u_coef_gen.coef[17]``
+  into ``u_slice_x3/coef[17]``; the worst hold path at FF from
+  ``u_slice_x3/sums_line[20]`` into ``u_combine_line_b.column[61]``, which
+  the hierarchical sign-off read at +11.8 ps. Worst by crossing at FF: the
+  group 3 to 0 link +100.2 ps of hold, partition to partition +36.3 ps,
+  ``cd_data[295]`` into ``u_slice_y0`` +8.2 ps. The seventeenth top had read
+  -30.6 ps of setup on five endpoints (three on the group 3 to 0 link, two
+  on ``cd_valid``).
+- ``make partition-contexts`` had not finished at the time of this record.
 
 Default wires on ``a1b3caf``
 ----------------------------

@@ -36,8 +36,13 @@ whose trunks `b416be1` gives wires of twice the minimum width on M6 and M7; the
 kit forbids that width. The run's lock check read not applicable, since its
 clone has no lock folder beside it; `signoff lock` passes on main. `make
 layout-figures`, `make sim-reset-x`, `make sim-scan-top` and `make
-shift-constrained-final` (with the script of `3b74e4f`) passed on that top;
-flat timing and the partition contexts had not finished at this commit.
+shift-constrained-final` (with the script of `3b74e4f`) passed on that top.
+Flat timing over both levels read no failing endpoint in either mode at
+either corner: in the functional mode setup +3.2 ps at SS
+(`u_coef_gen.coef[17]` into `u_slice_x3`) and hold +0.3 ps at FF
+(`u_slice_x3/sums_line[20]` into `u_combine_line_b.column[61]`, which the
+hierarchical sign-off reads at +11.8 ps). The partition contexts had not
+finished at this commit.
 
 Main (`a1b3caf`) builds the tree with default wires. The run went on from its
 first repair round on that commit and was in that round at this commit; none
@@ -151,7 +156,7 @@ outcome, is in the run table (runs/README.rst) and its record.
 | Power, strip | | 326.2 mW, estimate (38.0 mW per partition) | sixteenth run |
 | DRC, LVS | clean | clean at both levels (sign-off), sixteenth run; the nineteenth top at `b416be1`: 26 DRC markers, `M6.W.3` and `M7.W.3`, on the `cd_valid` tree's wires of twice the minimum width (miss), LVS clean | sixteenth and nineteenth runs |
 | Slew and load, top | Liberty's | no cell pin over 320 ps (worst 306.7 ps at SS, sign-off); loads within their limits; 2 pins over 320 ps in the sixteenth run. Ports and partition pins, which Liberty gives no limit: 4 over 320 ps, worst 1,613 ps at `scan_out[33]`, and none with main's slew stage (`b6f2064`) | seventeenth run |
-| Setup and hold, flat, extracted, both corners | no violation | func: setup -30.6 ps at SS on 5 endpoints with main's slew stage (3 on the group 3 to 0 link, 2 `cd_valid` into `u_slice_x0`), hold +3.0 ps at FF (miss); -26.5 ps on 6 endpoints with the first form; shift mode passes at both corners; -25.0 ps in the sixteenth run, -79.0 ps in the thirteenth | `make flat-timing`, seventeenth run, `1919da1` and `0c2cb79` |
+| Setup and hold, flat, extracted, both corners | no violation | nineteenth top at `b416be1` (main's RTL, failed DRC): no failing endpoint in either mode; func setup +3.2 ps at SS, hold +0.3 ps at FF. Seventeenth top: func: setup -30.6 ps at SS on 5 endpoints with main's slew stage (3 on the group 3 to 0 link, 2 `cd_valid` into `u_slice_x0`), hold +3.0 ps at FF (miss); -26.5 ps on 6 endpoints with the first form; shift mode passes at both corners; -25.0 ps in the sixteenth run, -79.0 ps in the thirteenth | `make flat-timing`, seventeenth run, `1919da1` and `0c2cb79` |
 | Partition budgets in all eight contexts | every pin within its budget | 99 pins at SS (worst -54.1 ps), 106 at FF (worst -14.4 ps) with main's slew stage; 101 and 110 with the first form, whose column mean clocks at FF span 441.0 to 468.0 ps (miss; 100 and 109 pins in the sixteenth run, 171 and 115 in the fourteenth) | `make partition-contexts`, seventeenth run, `1919da1` and `0c2cb79` |
 | Views against the routed databases at the ports | within 10 ps | partition 18.1 ps, top 70.6 ps, as in the fourteenth run (miss). With the level's derates on both sides, the partition's old views 62.5 ps, its new views 28.4 ps on the earliest output and 8.1 ps at most elsewhere (miss) | `make view-accuracy` after `make handoff`, sixteenth run; derated figures from sessions on the sixteenth partition (runs/recovery_slice_view_tables.rst) |
 
@@ -201,11 +206,14 @@ Open (each stands in `signoff/pending` with its figure, except the first):
   -434.7 ps before the second repair round and passed only after it and the
   flavour ECO. Main's tree (`a1b3caf`, default wires) has not been routed:
   without the wider wires the east partitions may miss setup on `cd_valid`
-  again (+6.7 ps at `u_slice_x3` with them). Flat timing and the partition
-  contexts had not finished on the `b416be1` top at this commit.
+  again (+6.7 ps at `u_slice_x3` with them). The partition contexts had not
+  finished on the `b416be1` top at this commit.
 - Flat timing (-30.6 ps at SS on 5 endpoints), the partition budgets in their
   contexts (99 pins at SS, 106 at FF) and the views' accuracy, all measured
-  on the seventeenth top: see the table above. The old partition views carried
+  on the seventeenth top: see the table above. On the nineteenth top at
+  `b416be1`, which failed DRC, flat timing read no failing endpoint (hold
+  +0.3 ps at FF); its pending row stays until a signed-off top reads the
+  same. The old partition views carried
   no derate inside the partition, ignored the slew at a data pin and assumed
   an ideal clock edge, so the top's sign-off passed where the flat analysis
   misses. Main's views mend that for the input checks, and their one clock to
