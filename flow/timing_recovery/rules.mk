@@ -125,19 +125,11 @@ top-eco: top-finish
 # (runs/timing_recovery_thirteenth.rst), and flat timing read hold 4.3 ps worse than the partition's fast
 # view on the eleventh run (runs/timing_recovery_eleventh.rst).
 # The first round also builds the buffer tree of cd_valid again (flow/common/port_tree.tcl): one input
-# that meets a pin register in every partition, 270 to 280 um each way along the spine from its pin.
-# With stations every 90 um or less (four steps of 68 to 70 um each way) the west partitions read 61
-# to 63 ps better at global route than with 100 um (three steps, whose second west net the router
-# took on M2), and the east ones 7 ps worse. Every partition hangs off a trunk (no near buffer), with
-# default wires: the nineteenth top's trunks with twice the width on M6 and M7 met setup (+6.7 ps and
-# more after the second round) but broke the kit's M6.W.3 and M7.W.3 (no width an even multiple of the
-# minimum), and crowded the wrap links into the west partitions (-434.7 ps before the second round). The
-# second round opens the tree to repair (REPAIR_PORT_TREES_RELEASE), since it reads it extracted. In sessions on the nineteenth top's ECO
-# database, the near buffer's net for the four partitions within 120 um took 235 um of guides in the
-# spine, 161 of them on M6; without it, and with the wide rule, the global route gave every trunk
-# net but the first west one mainly M6 (that one lost the rule to congestion, GRT-0273), and the
-# estimate from the global route read u_slice_y0 19 ps and u_slice_y3 15 ps better than with the
-# near buffer and default wires (runs/timing_recovery_nineteenth.rst).
+# that meets a pin register in every partition, 270 to 280 um each way along the spine from its pin. The
+# tree has a trunk each way with a station every 90 um or less, every partition hanging off a trunk, with
+# default wires; the second round, which reads the tree extracted, opens it to repair
+# (REPAIR_PORT_TREES_RELEASE). Wires of twice the width break the kit's M6.W.3 and M7.W.3, and a near
+# buffer's net and wider trunks crowd the spine's M6 (runs/timing_recovery_nineteenth.rst).
 TOP_REPAIR := $(TOP_WORK)/results/asap7/timing_recovery/repair
 TOP_REPAIR_PARASITICS := $(TOP_WORK)/repair_parasitics
 TOP_REPAIR_SETTINGS := REPAIR_SLEW_MARGIN=20 REPAIR_CAP_MARGIN=10 REPAIR_SETUP_MARGIN=5 REPAIR_HOLD_MARGIN=25 \

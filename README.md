@@ -197,23 +197,24 @@ levels, the model's tests, the partition through global placement with its
 gate, the early checks of both levels, the four-state reset run and the top's
 shift constraints on its synthesized netlist.
 
-Open (each stands in `signoff/pending` with its figure, except the first):
+Open (each miss stands in `signoff/pending` with its figure):
 
 - A top of main's RTL and views, signed off. The nineteenth run's top at
   `b416be1` meets timing and fails DRC on the `cd_valid` tree's wires of
-  twice the minimum width (26 markers, `M6.W.3` and `M7.W.3`). Its wide
+  twice the minimum width (26 markers, `M6.W.3` and `M7.W.3`; pending row
+  `timing_recovery:drc:rule/M*.W.3`). Its wide
   trunks had also crowded the wrap links into the west partitions, which read
   -434.7 ps before the second repair round and passed only after it and the
   flavour ECO. Main's tree (`a1b3caf`, default wires) has not been routed:
   without the wider wires the east partitions may miss setup on `cd_valid`
   again (+6.7 ps at `u_slice_x3` with them). The partition contexts had not
   finished on the `b416be1` top at this commit.
-- Flat timing (-30.6 ps at SS on 5 endpoints), the partition budgets in their
-  contexts (99 pins at SS, 106 at FF) and the views' accuracy, all measured
-  on the seventeenth top: see the table above. On the nineteenth top at
-  `b416be1`, which failed DRC, flat timing read no failing endpoint (hold
-  +0.3 ps at FF); its pending row stays until a signed-off top reads the
-  same. The old partition views carried
+- The partition budgets in their contexts (99 pins at SS, 106 at FF) and the
+  views' accuracy, both measured on the seventeenth top: see the table above.
+  Flat timing, which missed by 30.6 ps there, read no failing endpoint on the
+  nineteenth top at `b416be1` (hold +0.3 ps at FF), so its pending row is
+  gone; main's tree of `a1b3caf` changes the `cd_valid` paths, and flat timing
+  has to be read again on that top. The old partition views carried
   no derate inside the partition, ignored the slew at a data pin and assumed
   an ideal clock edge, so the top's sign-off passed where the flat analysis
   misses. Main's views mend that for the input checks, and their one clock to
@@ -230,7 +231,10 @@ Open (each stands in `signoff/pending` with its figure, except the first):
 
 Not run: `signoff run --release` at either level since release 1.0; the view
 accuracy, the clock report, the layout figures, the scan simulation and the
-hand-off on the seventeenth top; `make signoff` as one command to its end; a
+hand-off on the seventeenth top; the view accuracy, the clock report, the
+hand-off and the partition contexts (still running at this commit) on the
+nineteenth top at `b416be1`; any stage after the first repair round on
+main's tree of `a1b3caf`; `make signoff` as one command to its end; a
 drop analysis with the chip's own bump map; DRC and LVS with the banks'
 layout. The partition's detailed routing does not repeat exactly from build to
 build (195,160, 195,169 and 195,174 um of wire in the sixteenth, fifteenth and
