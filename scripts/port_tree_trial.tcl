@@ -9,7 +9,7 @@
 # sign-off. Nothing is written back.
 #
 # Run in the flow's environment (make top-port-tree-trial), with TRIAL_ODB, TRIAL_SDC, TRIAL_PORT,
-# TRIAL_NEAR and TRIAL_SPACING (um), TRIAL_WIDE (0 or 1) and TRIAL_GUIDES (file to write the guides to).
+# TRIAL_NEAR and TRIAL_SPACING (um), TRIAL_WIDTH (an odd multiple of the minimum width) and TRIAL_GUIDES (file to write the guides to).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
@@ -25,7 +25,7 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 source [file join [file dirname [file normalize [info script]]] .. flow common port_tree.tcl]
-port_tree::build $::env(TRIAL_PORT) $::env(TRIAL_NEAR) $::env(TRIAL_SPACING) $::env(TRIAL_WIDE)
+port_tree::build $::env(TRIAL_PORT) $::env(TRIAL_NEAR) $::env(TRIAL_SPACING) $::env(TRIAL_WIDTH)
 
 # The tree's nets: those on the new cells' pins.
 set tree_nets {}

@@ -18,8 +18,9 @@
 # u_slice_x3 read -42.1 ps against +25.7 ps in the estimate from the global route. The detailed router
 # is not bound to those layers: in the nineteenth top's repair stage it laid the east trunk on M6 but
 # part of the west trunk on M4, and u_slice_x0 read -35.6 ps after extraction. The cells are only
-# placed here: the caller legalizes them and routes their nets. With WIDE, the trunks get wires of
-# twice the width and spacing on M6 and M7 (see the end of build).
+# placed here: the caller legalizes them and routes their nets. With a WIDTH above 1, the input
+# buffer's net and the trunks get wires of WIDTH times the minimum width, and twice the spacing, on M6
+# and M7 (see the end of build).
 #
 # spine_y repeats the spine's placement from flow/timing_recovery/repeaters.tcl, which the global
 # placement stage sources; sharing it would change that stage's inputs and rebuild the top from there.
@@ -140,42 +141,7 @@ namespace eval port_tree {
     return [lmap station $stations {lindex $station 2}]
   }
 
-  # A later round reads the tree extracted: the port's net, its input buffer's net and every net that a
-  # port_tree_ cell drives lose dont_touch, so that its repair may size or buffer them.
-  proc release {port_name} {
-    set block [ord::get_db_block]
-    set port [$block findBTerm $port_name]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-      utl::error FLW 928 "port_tree: no port $port_name with a net"
-    }
-    set nets [list [$port getNet]]
-    foreach iterm [[$port getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-    foreach inst [$block getInsts] {
-      if {[string match port_tree_* [$inst getName]]} {
-        set output [$inst findITerm Y]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-    set released 0
-    foreach net $nets {
-      if {[$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        incr released
-      }
-    }
-    utl::info FLW 929 "port_tree: $port_name, $released of [llength $nets] nets open to repair"
-  }
-
-  proc build {port_name near spacing wide} {
+  proc build {port_name near spacing width} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set near [expr {$near * $units}]
@@ -251,17 +217,24 @@ namespace eval port_tree {
     # The detailed router does not keep to the global route's layers. In the nineteenth top's repair
     # stage it laid 45 um of the west trunk's first net on M4 and part of its second on M2 to M4,
     # where the global route had given both M6, and those stages took 62 to 68 ps at SS against 37 to
-    # 45 on the east trunk's M6. A wire of twice the width has half the resistance, and twice the
-    # spacing keeps its coupling down: the input buffer's net and the trunks get that rule on M6 and
-    # M7. With the rule on M4 to M7 as well, the detailed router of the nineteenth top's repair stage
-    # was left with 78 RECTONLY violations on M4 (9) and M5 (69) after 21 iterations, and none on M6.
-    if {$wide} {
-      set rule [$block findNonDefaultRule port_tree_wide]
-      if {$rule eq "NULL"} {
-        create_ndr -name port_tree_wide -width {M6:M7 *2} -spacing {M6:M7 *2}
+    # 45 on the east trunk's M6. A wider wire has less resistance, and twice the spacing keeps its
+    # coupling down: the input buffer's net and the trunks get that rule on M6 and M7. The kit's deck
+    # forbids a width that is an even multiple of the minimum (M6.W.3, M7.W.3: 26 markers on the
+    # nineteenth top's wires of twice the width), so WIDTH must be odd. A wire of three times the
+    # width with twice the spacing keeps two tracks free on each side, as one of twice the width does
+    # (half-widths 48 or 32 nm, spacing 64 nm, the neighbour's half-width 16 nm, on a 64 nm pitch).
+    # With the rule on M4 to M7 as well, the detailed router of the nineteenth top's repair stage was
+    # left with 78 RECTONLY violations on M4 (9) and M5 (69) after 21 iterations, and none on M6.
+    if {$width != 1} {
+      if {$width < 1 || $width % 2 == 0} {
+        utl::error FLW 930 "port_tree: width $width is not an odd multiple of the minimum width"
       }
-      foreach name [concat [list [$net getName]] $trunk_nets] {
-        assign_ndr -ndr port_tree_wide -net $name
+      set name port_tree_width_$width
+      if {[$block findNonDefaultRule $name] eq "NULL"} {
+        create_ndr -name $name -width [list M6:M7 *$width] -spacing {M6:M7 *2}
+      }
+      foreach net_name [concat [list [$net getName]] $trunk_nets] {
+        assign_ndr -ndr $name -net $net_name
       }
     }
     utl::info FLW 927 [format "port_tree: %s, %d buffers removed, %d added for %d loads (%d west, %d near, %d east)" \

@@ -7,7 +7,7 @@
 # top (runs/timing_recovery_eleventh.rst), so this session reads the parasitics that sign-off extracted
 # from the same database, one file a corner.
 #
-# REPAIR_ODB (routed database), REPAIR_PORT_TREES and REPAIR_PORT_TREES_RELEASE (see PORT TREES), REPAIR_SPEF_SLOW, REPAIR_SPEF_FAST (sign-off's parasitics of it),
+# REPAIR_ODB (routed database), REPAIR_PORT_TREES (see PORT TREES), REPAIR_SPEF_SLOW, REPAIR_SPEF_FAST (sign-off's parasitics of it),
 # REPAIR_SDC (read with the tree built), REPAIR_OUTPUT (database to write), REPAIR_DRC (the router's
 # report), REPAIR_SLEW_MARGIN and REPAIR_CAP_MARGIN (percent), REPAIR_SETUP_MARGIN and
 # REPAIR_HOLD_MARGIN (ps), REPAIR_SKEW_TARGET (ps from the mean of the port registers' clock arrival
@@ -61,23 +61,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # PORT TREES
 # Each port in REPAIR_PORT_TREES gets its buffer tree built again (flow/common/port_tree.tcl), with
-# REPAIR_PORT_TREE_NEAR and REPAIR_PORT_TREE_SPACING in um, and with wires of twice the width and spacing
-# where REPAIR_PORT_TREE_WIDE is 1. Its new cells and nets are legalized and
+# REPAIR_PORT_TREE_NEAR and REPAIR_PORT_TREE_SPACING in um, and with wires of REPAIR_PORT_TREE_WIDTH times
+# the minimum width (an odd number; 1 for default wires). Its new cells and nets are legalized and
 # routed with the repair's own below. The extraction that this session reads has no parasitics for the
 # new nets, so the session times them as pin loads only; the next round reads them extracted.
 if {[info exists ::env(REPAIR_PORT_TREES)] && $::env(REPAIR_PORT_TREES) ne ""} {
   source [file join [file dirname [file normalize [info script]]] port_tree.tcl]
   foreach port $::env(REPAIR_PORT_TREES) {
     port_tree::build $port $::env(REPAIR_PORT_TREE_NEAR) $::env(REPAIR_PORT_TREE_SPACING) \
-      $::env(REPAIR_PORT_TREE_WIDE)
-  }
-}
-# A round after the one that built a tree reads its nets extracted. The ports in
-# REPAIR_PORT_TREES_RELEASE have their trees opened to repair again (port_tree::release).
-if {[info exists ::env(REPAIR_PORT_TREES_RELEASE)] && $::env(REPAIR_PORT_TREES_RELEASE) ne ""} {
-  source [file join [file dirname [file normalize [info script]]] port_tree.tcl]
-  foreach port $::env(REPAIR_PORT_TREES_RELEASE) {
-    port_tree::release $port
+      $::env(REPAIR_PORT_TREE_WIDTH)
   }
 }
 

@@ -126,17 +126,19 @@ top-eco: top-finish
 # view on the eleventh run (runs/timing_recovery_eleventh.rst).
 # The first round also builds the buffer tree of cd_valid again (flow/common/port_tree.tcl): one input
 # that meets a pin register in every partition, 270 to 280 um each way along the spine from its pin. The
-# tree has a trunk each way with a station every 90 um or less, every partition hanging off a trunk, with
-# default wires; the second round, which reads the tree extracted, opens it to repair
-# (REPAIR_PORT_TREES_RELEASE). Wires of twice the width break the kit's M6.W.3 and M7.W.3, and a near
-# buffer's net and wider trunks crowd the spine's M6 (runs/timing_recovery_nineteenth.rst).
+# tree has a trunk each way with a station every 90 um or less, every partition hanging off a trunk. The
+# input buffer's net and the trunks have wires of three times the minimum width and twice the spacing
+# on M6 and M7. Twice the width met timing on the nineteenth top (cd_valid +6.7 ps at u_slice_x3 after
+# the second round) and broke the kit's M6.W.3 and M7.W.3, which forbid an even multiple; three times
+# takes the same tracks (port_tree.tcl). A near buffer's net crowds the spine's M6
+# (runs/timing_recovery_nineteenth.rst).
 TOP_REPAIR := $(TOP_WORK)/results/asap7/timing_recovery/repair
 TOP_REPAIR_PARASITICS := $(TOP_WORK)/repair_parasitics
 TOP_REPAIR_SETTINGS := REPAIR_SLEW_MARGIN=20 REPAIR_CAP_MARGIN=10 REPAIR_SETUP_MARGIN=5 REPAIR_HOLD_MARGIN=25 \
   REPAIR_SKEW_TARGET=40 REPAIR_SKEW_BUFFER=BUFx2_ASAP7_75t_R REPAIR_BALANCE_CELLS='axi_clk_balance_*' \
   REPAIR_BALANCE_CLOCK=axi_clk REPAIR_BALANCE_REFERENCE='clk u_axi_regs.*' \
   REPAIR_BALANCE_MASTERS='BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL' \
-  REPAIR_PORT_TREES=cd_valid REPAIR_PORT_TREE_NEAR=0 REPAIR_PORT_TREE_SPACING=90 REPAIR_PORT_TREE_WIDE=0
+  REPAIR_PORT_TREES=cd_valid REPAIR_PORT_TREE_NEAR=0 REPAIR_PORT_TREE_SPACING=90 REPAIR_PORT_TREE_WIDTH=3
 
 # One repair session on a routed database with sign-off's extraction of it (flow/common/route_repair.tcl).
 # A session whose router stops at DRT-1231 writes the pins that it names to 6_1_fill.odb.access_pins. The
@@ -185,8 +187,7 @@ top-repair: top-eco
 TOP_REPAIR2 := $(TOP_WORK)/results/asap7/timing_recovery/repair2
 TOP_REPAIR2_PARASITICS := $(TOP_WORK)/repair2_parasitics
 TOP_REPAIR2_SETTINGS := $(filter-out REPAIR_SKEW_TARGET=% REPAIR_BALANCE_CELLS=% REPAIR_HOLD_MARGIN=% REPAIR_PORT_TREES=%,\
-  $(TOP_REPAIR_SETTINGS)) REPAIR_SKEW_TARGET=1000 REPAIR_BALANCE_CELLS= REPAIR_HOLD_MARGIN=0 REPAIR_PORT_TREES= \
-  REPAIR_PORT_TREES_RELEASE=cd_valid
+  $(TOP_REPAIR_SETTINGS)) REPAIR_SKEW_TARGET=1000 REPAIR_BALANCE_CELLS= REPAIR_HOLD_MARGIN=0 REPAIR_PORT_TREES=
 
 # Timing and wires of cd_valid's buffer tree (scripts/port_tree_report.tcl), by default on the first
 # repair round's database with the extraction that the second round reads. Not part of the build or CI;
@@ -203,11 +204,11 @@ top-port-tree-report:
 # build or CI; the nineteenth run's record quotes trials made with it.
 TRIAL_NEAR ?= $(patsubst REPAIR_PORT_TREE_NEAR=%,%,$(filter REPAIR_PORT_TREE_NEAR=%,$(TOP_REPAIR_SETTINGS)))
 TRIAL_SPACING ?= $(patsubst REPAIR_PORT_TREE_SPACING=%,%,$(filter REPAIR_PORT_TREE_SPACING=%,$(TOP_REPAIR_SETTINGS)))
-TRIAL_WIDE ?= $(patsubst REPAIR_PORT_TREE_WIDE=%,%,$(filter REPAIR_PORT_TREE_WIDE=%,$(TOP_REPAIR_SETTINGS)))
+TRIAL_WIDTH ?= $(patsubst REPAIR_PORT_TREE_WIDTH=%,%,$(filter REPAIR_PORT_TREE_WIDTH=%,$(TOP_REPAIR_SETTINGS)))
 top-port-tree-trial:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/port_tree_trial.tcl RUN_LOG_NAME_STEM=port_tree_trial \
 	  TRIAL_ODB=$(TOP_ECO)/6_final.odb TRIAL_SDC=$(TOP_FLOW)/flow.sdc TRIAL_PORT=cd_valid \
-	  TRIAL_NEAR=$(TRIAL_NEAR) TRIAL_SPACING=$(TRIAL_SPACING) TRIAL_WIDE=$(TRIAL_WIDE) \
+	  TRIAL_NEAR=$(TRIAL_NEAR) TRIAL_SPACING=$(TRIAL_SPACING) TRIAL_WIDTH=$(TRIAL_WIDTH) \
 	  TRIAL_GUIDES=$(TOP_REPORTS)/port_tree_trial.guide
 
 top-repair2: top-repair
