@@ -17,21 +17,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The constraints pick their reference registers from the annotated clock tree, so the parasitics are
 # read before and after them, as in flow/common/route_repair.tcl.
-proc read_parasitics {} {
-  foreach corner {slow fast} {
-    set spef $::env(REPORT_SPEF_[string toupper $corner])
-    if {![file exists $spef]} {
-      error "port_tree_report: no parasitics $spef"
-    }
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef -corner $corner $spef
-    sta::set_path_divider /
-  }
-}
-read_parasitics
-set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
-read_parasitics
+source [file join [file dirname [file normalize [info script]]] [file join .. flow common signoff_parasitics.tcl]]
+read_signoff_timing $::env(REPORT_SPEF_SLOW) $::env(REPORT_SPEF_FAST) $::env(REPORT_SDC)
 
 set port $::env(REPORT_PORT)
 if {[get_ports -quiet $port] eq ""} {

@@ -25,18 +25,8 @@ set block [ord::get_db_block]
 # PARASITICS AND CONSTRAINTS
 # The constraints pick their reference registers from the annotated clock tree, and a load that they set
 # after the parasitics is timed only once the parasitics are read again.
-proc read_parasitics {} {
-  foreach corner {slow fast} {
-    set spef $::env(REPAIR_SPEF_[string toupper $corner])
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef -corner $corner $spef
-    sta::set_path_divider /
-  }
-}
-read_parasitics
-set ::clock_tree_built 1
-read_sdc $::env(REPAIR_SDC)
-read_parasitics
+source [file join [file dirname [file normalize [info script]]] signoff_parasitics.tcl]
+read_signoff_timing $::env(REPAIR_SPEF_SLOW) $::env(REPAIR_SPEF_FAST) $::env(REPAIR_SDC)
 
 proc report_state {label} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]

@@ -30,21 +30,8 @@ set block [ord::get_db_block]
 # PARASITICS AND CONSTRAINTS
 # As in the repair sessions: the constraints pick their reference registers from the annotated clock
 # tree, and a load that they set after the parasitics is timed only once the parasitics are read again.
-proc read_parasitics {} {
-  foreach corner {slow fast} {
-    set spef $::env(ECO_SPEF_[string toupper $corner])
-    if {![file exists $spef]} {
-      utl::error FLW 980 "slew_eco: no parasitics $spef"
-    }
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef -corner $corner $spef
-    sta::set_path_divider /
-  }
-}
-read_parasitics
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-read_parasitics
+source [file join [file dirname [file normalize [info script]]] signoff_parasitics.tcl]
+read_signoff_timing $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST) $::env(ECO_SDC)
 
 proc setup_wns {} { return [expr {[sta::worst_slack_cmd max] * 1e12}] }
 proc hold_wns {} { return [expr {[sta::worst_slack_cmd min] * 1e12}] }

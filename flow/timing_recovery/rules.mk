@@ -167,6 +167,7 @@ top_repair_run = pins=$(4)/access_pins.$$hash && touch $$pins && \
 # the database that sign-off judged until make top-final replaces it.
 top-repair: top-eco
 	$(call top_stage,repair,$(TOP_STAMPS)/eco $(TOP_ROOT)/flow/common/route_repair.tcl $(TOP_ROOT)/flow/common/port_tree.tcl \
+	  $(TOP_ROOT)/flow/common/signoff_parasitics.tcl \
 	  $(TOP_ROOT)/flow/common/clock_report.tcl $(TOP_SDC),\
 	  mkdir -p $(TOP_REPAIR) && \
 	  cd $(TOP_ROOT) && signoff run signoff/timing_recovery.toml --only parasitics -j $(TOP_THREADS) \
@@ -212,7 +213,7 @@ top-port-tree-trial:
 	  TRIAL_GUIDES=$(TOP_REPORTS)/port_tree_trial.guide
 
 top-repair2: top-repair
-	$(call top_stage,repair2,$(TOP_STAMPS)/repair $(TOP_ROOT)/flow/common/route_repair.tcl \
+	$(call top_stage,repair2,$(TOP_STAMPS)/repair $(TOP_ROOT)/flow/common/route_repair.tcl $(TOP_ROOT)/flow/common/signoff_parasitics.tcl \
 	  $(TOP_ROOT)/flow/common/clock_report.tcl $(TOP_SDC),\
 	  mkdir -p $(TOP_REPAIR2) && \
 	  cd $(TOP_ROOT) && signoff run signoff/timing_recovery.toml --only parasitics -j $(TOP_THREADS) \
@@ -233,7 +234,8 @@ TOP_ECO2_PARASITICS := $(TOP_WORK)/eco2_parasitics
 TOP_ECO2_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_FLOOR=5 ECO_SLVT_SHARE=25
 
 top-eco2: top-repair2
-	$(call top_stage,eco2,$(TOP_STAMPS)/repair2 $(TOP_ROOT)/flow/common/eco_signoff.tcl $(TOP_SDC),\
+	$(call top_stage,eco2,$(TOP_STAMPS)/repair2 $(TOP_ROOT)/flow/common/eco_signoff.tcl \
+	  $(TOP_ROOT)/flow/common/signoff_parasitics.tcl $(TOP_SDC),\
 	  mkdir -p $(TOP_ECO2) && \
 	  cd $(TOP_ROOT) && signoff run signoff/timing_recovery.toml --only parasitics -j $(TOP_THREADS) \
 	    -D top_odb=$(patsubst $(TOP_ROOT)/%,%,$(TOP_REPAIR2))/6_final.odb --out $(TOP_ECO2_PARASITICS) && \
@@ -261,7 +263,8 @@ TOP_SLEW_PARASITICS := $(TOP_WORK)/slew_parasitics
 TOP_SLEW_SETTINGS := ECO_SLEW_MARGIN=20 ECO_HOLD_FLOOR=5 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L ECO_SLEW_LIMIT=320
 
 top-slew: top-eco2
-	$(call top_stage,slew,$(TOP_STAMPS)/eco2 $(TOP_ROOT)/flow/common/slew_eco.tcl $(TOP_SDC),\
+	$(call top_stage,slew,$(TOP_STAMPS)/eco2 $(TOP_ROOT)/flow/common/slew_eco.tcl \
+	  $(TOP_ROOT)/flow/common/signoff_parasitics.tcl $(TOP_SDC),\
 	  mkdir -p $(TOP_SLEW) && \
 	  cd $(TOP_ROOT) && signoff run signoff/timing_recovery.toml --only parasitics -j $(TOP_THREADS) \
 	    -D top_odb=$(patsubst $(TOP_ROOT)/%,%,$(TOP_ECO2))/6_final.odb --out $(TOP_SLEW_PARASITICS) && \
