@@ -706,7 +706,7 @@ Figures that rest on the SRAM abstracts are estimates.
    * - timing_recovery, nineteenth run, second top from its repair stage: cd_valid's tree with default wires
      - a1b3caf
      - timing_recovery
-     - in its first repair round when recorded
+     - in its first repair round when recorded; ended with the machine's session, and its build folder was lost with the machine
      - -
      - -
      - -

@@ -630,4 +630,8 @@ the second round's repair (``port_tree::release``: the port's net, the input
 buffer's net and the eight trunk nets lose dont_touch; on the ``b416be1``
 second round's database it released 10 of 10). The run went on from its
 repair stage on that commit, with the same two pins seeded, and was in that
-stage at the time of this record.
+stage at the time of this record. The machine's session ended with the stage
+running, and the next session's machine held no build folder, so this top
+has no figure after its ECO stage, and partition contexts on the ``b416be1``
+top have none either. The twentieth run (runs/timing_recovery_twentieth.rst)
+builds both levels again on the tree of ``b1d17af``.
