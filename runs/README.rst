@@ -714,3 +714,25 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - -
      - timing_recovery_nineteenth.rst
+   * - recovery_slice, twentieth run: main's partition from an empty folder on a new machine
+     - 29bc22c (partition inputs as in 49632d1)
+     - recovery_slice
+     - GDS, ECO, reroute, sign-off (SIGNOFF PASS, 28 checks); the fifteenth build's figures
+     - +2.6
+     - 0.00
+     - +16.3
+     - 0
+     - 0
+     - 5,713
+     - timing_recovery_twentieth.rst
+   * - timing_recovery, twentieth run: cd_valid's tree with wires of three times the width
+     - b1d17af, af9c5d6
+     - timing_recovery
+     - ECO stage (setup +3.2 ps, hold -3.1 ps, left to the repair stage); in its first repair round when recorded
+     - +3.2
+     - -
+     - -3.1
+     - 0
+     - -
+     - -
+     - timing_recovery_twentieth.rst

@@ -1,0 +1,123 @@
+timing_recovery: the twentieth run, the cd_valid tree at three times the width
+==============================================================================
+
+The twentieth run builds both levels in a fresh clone whose build folder was
+an empty link, on a machine that held no earlier build (the nineteenth run's
+folder went with the machine before its ``a1b3caf`` top had a figure after
+its ECO stage), with the defaults ``SLICE_CORES=8``, ``TOP_THREADS=12`` and
+``SIGNOFF_CORES=12`` (the partition's sign-off with ``-j 3``, beside the top's
+stages). The partition was started from commit ``29bc22c``, whose partition
+inputs are those of ``49632d1``. The clone moved to ``b1d17af`` and then to
+``af9c5d6`` before the top's first stage; neither changes an input of the
+partition's stages. The top's synthesis (its ``yosys`` stage, which reads no
+partition view) ran by hand beside the partition's global route, with the
+stage's own command and stamp, so that ``make`` took it as done.
+
+The top is the first built with the tree of ``b1d17af``: the input buffer's
+net and the trunks of ``cd_valid`` get wires of three times the minimum width
+and twice the spacing on M6 and M7. The kit's deck forbids a width that is an
+even multiple of the minimum (``M6.W.3``, ``M7.W.3``), which the nineteenth
+run's top at ``b416be1`` broke with twice the width (26 markers) while meeting
+timing. At a 64 nm pitch both widths keep two tracks free on each side of
+the wire (half-widths of 48 or 32 nm, 64 nm of spacing and the neighbour's
+half-width of 16 nm); that is arithmetic on the rule, not a routed figure.
+The second repair round leaves the tree dont_touch, as on ``b416be1``.
+``af9c5d6`` reads sign-off's parasitics and the constraints in the repair,
+flavour and slew sessions through one procedure
+(flow/common/signoff_parasitics.tcl) where four copies stood; the sessions
+read the same files in the same order as before.
+
+The DRT-1231 pins that the nineteenth run's repair rounds had named
+(``u_window_queue.opening_length[0]`` ``D`` and
+``u_combine_corr_re.column[57]`` ``SE`` in the first round,
+``u_detector.re_history[45]`` ``SE`` in the second) go into each stage's
+pins file before the stage starts, so that each round can finish in its
+first session: a script of the run, outside the repository, writes them, the first round's at
+04:44 (UTC), the second's once the first round ends. A fresh build reaches
+them through the stage's loop of sessions.
+
+Stage times
+-----------
+
+This machine ran the partition's stages 1.3 to 2.3 times as long as the
+nineteenth run's machine did, and the top's stages up to its ECO 1.4
+to 2.6 times as long (detailed routing 6,182 s against 2,393 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - partition: synthesis, floorplan, placement, tree
+     - 229 + 23 + 83 + 309 + 85 + 438
+   * - partition: global route, detailed route, finish, ECO, reroute
+     - 3,290 + 2,480 + 193 + 298 + 1,423
+   * - top: views, synthesis (netlist, database), floorplan, global placement, placement, tree, global route
+     - 152, 129 + 26, 97, 388, 148, 441, 1,175
+   * - top: detailed route, finish, ECO
+     - 6,182, 234, 426
+
+Partition
+---------
+
+The partition's ECO stage read:
+
+::
+
+   [INFO FLW-0981] eco before: setup -92.5 ps, hold 15.0 ps
+   [INFO FLW-0981] eco after the clock buffers: setup 5.1 ps, hold 15.1 ps
+   [INFO FLW-0990] eco share: 1098 cells swapped from SLVT to LVT, 11391 SLVT left (24.00%)
+
+The nineteenth run's partition had read -91.6, +3.0 and 1,236 cells swapped
+at those lines, so this build's detailed routing did not repeat that one.
+
+The partition's sign-off (``signoff run signoff/recovery_slice.toml -j 3
+--record``, in the clone, beside the top's stages) read:
+
+::
+
+   SIGNOFF PASS recovery_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +2.6 ps at SS (2.572 ps), hold +16.3 ps at FF (16.315 ps),
+195,169 um of wire, 5,712.95 um2 of cells and 38.005 mW. These are the
+fifteenth build's figures (runs/timing_recovery_fifteenth.rst), which
+runs/signoff.csv already holds, so the recorded file is unchanged; the
+sixteenth, eighteenth and nineteenth builds had read +0.1 ps and 195,160 um.
+
+Top
+---
+
+The top's placement, on the views written from this partition, read:
+
+::
+
+   logic cells 29694, taps and endcaps 5620
+   setup endpoints failing at slow: 28
+   worst slack max -77.1
+   worst slack min 6.6
+
+against 11 endpoints, -60.9 ps and +5.4 ps on the nineteenth run's views.
+Its global route ended without overflow (713,763 um of guides). The repair
+after it left setup at -53.3 ps on 4 endpoints (worst
+``u_slice_y3/samples_in_valid``, the ``cd_valid`` path whose tree the first
+repair round builds again) and took hold from -29.1 to +20.0 ps, as the
+estimate of that session reads them.
+
+The detailed router ended with no violation. The ECO stage of flavour swaps
+read:
+
+::
+
+   [INFO FLW-0981] eco before: setup -65.9 ps, hold -3.1 ps
+   [INFO FLW-0981] eco after repair: setup -16.0 ps, hold -3.1 ps
+   [INFO FLW-0981] eco after the clock buffers: setup 3.2 ps, hold -3.1 ps
+   [INFO FLW-0989] eco share: 3637 of 35692 cells SLVT (10.19%), 0 over 25.0%
+
+(the nineteenth run's second top: -62.1 ps and -2.7 ps before, -26.3 ps and
+-2.7 ps after its clock buffers). Hold is left to the repair stage, which
+keeps 25 ps.
+
+The repair stage, the first that builds the tree, started at 04:44 (UTC) with
+its pins file seeded, and was running at the time of this record. No figure
+of the tree, of the later stages, of the top's sign-off or of our own checks
+on the top exists yet.

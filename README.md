@@ -21,7 +21,7 @@ meets timing at sign-off and fails its DRC (below).
 
 | Level | Last sign-off | Of what |
 | --- | --- | --- |
-| `recovery_slice` | SIGNOFF PASS (28 checks), setup +0.1 ps, hold +16.2 ps | main's partition, whose inputs have not changed since `49632d1`: nineteenth run (runs/timing_recovery_nineteenth.rst), with the same figures as the sixteenth and eighteenth runs |
+| `recovery_slice` | SIGNOFF PASS (28 checks), setup +2.6 ps, hold +16.3 ps | main's partition, whose inputs have not changed since `49632d1`: twentieth run (runs/timing_recovery_twentieth.rst), with the fifteenth build's figures; the sixteenth, eighteenth and nineteenth builds read +0.1 ps and +16.2 ps |
 | `timing_recovery` | SIGNOFF PASS (30 checks), setup +6.0 ps, hold +9.6 ps | the top of the RTL before `aaaf669`, on the partition views before `8ee7329`: seventeenth run, with main's slew stage (`1919da1`, main's flow since `b6f2064`) on the sixteenth run's database (runs/timing_recovery_seventeenth.rst) |
 
 No top of main's RTL has been signed off. The nineteenth run built one at
@@ -41,13 +41,16 @@ Flat timing over both levels read no failing endpoint in either mode at
 either corner: in the functional mode setup +3.2 ps at SS
 (`u_coef_gen.coef[17]` into `u_slice_x3`) and hold +0.3 ps at FF
 (`u_slice_x3/sums_line[20]` into `u_combine_line_b.column[61]`, which the
-hierarchical sign-off reads at +11.8 ps). The partition contexts had not
-finished at this commit.
+hierarchical sign-off reads at +11.8 ps). The partition contexts on that top
+did not finish, and its build folder went with the machine.
 
-Main (`a1b3caf`) builds the tree with default wires. The run went on from its
-first repair round on that commit and was in that round at this commit; none
-of its figures are in this README. The figures in the tables below come from
-layouts of the RTL before `aaaf669` unless a row names the nineteenth run.
+Main (`b1d17af`) gives the tree's trunks wires of three times the minimum
+width, an odd multiple as the kit's rules require. The twentieth run builds
+both levels on main from an empty folder (runs/timing_recovery_twentieth.rst);
+its partition read SIGNOFF PASS (below), and its top had passed its ECO stage
+(setup +3.2 ps, hold -3.1 ps, left to the repair stage) and was in its first
+repair round, the first that builds the tree, at this commit. The figures in the tables below come from layouts of the
+RTL before `aaaf669` unless a row names the nineteenth or twentieth run.
 
 Main differs from the signed-off top in these points:
 
@@ -91,17 +94,18 @@ Main differs from the signed-off top in these points:
   station before its pin; its nets are typed CLOCK, and the trunks are
   dont_touch, since the session that builds them times them without wires and
   its hold repair once put four buffers on them (-250.8 ps into `u_slice_x0`).
-  In `b416be1` the input buffer's net and the trunks also had wires of twice
-  the width and spacing on M6 and M7, which sign-off's DRC rejects (above);
-  main (`a1b3caf`) gives them default wires again, and its second repair
-  round opens the tree to repair, since that round reads it extracted.
-  With a buffer for the four near partitions and default wires (`832932f`),
-  the router laid part of the west trunk on M4 and `u_slice_x0` read -35.6 ps;
-  with the wide rule on M4 to M7 as well (`dedfe45`), the router stalled at
-  78 RECTONLY violations on M4 and M5. Without a near buffer and with default
-  wires the tree has not been routed. `make top-port-tree-report` and `make
-  top-port-tree-trial` read a tree on a routed top and try one at global
-  route.
+  The input buffer's net and the trunks have wires of three times the
+  minimum width and twice the spacing on M6 and M7 (`b1d17af`). In `b416be1`
+  they had twice the width, which met timing and which sign-off's DRC
+  rejects (above); at a 64 nm pitch both widths keep two tracks free on
+  each side. With a buffer for the four near partitions and default wires
+  (`832932f`), the router laid part of the west trunk on M4 and `u_slice_x0`
+  read -35.6 ps; with the wide rule on M4 to M7 as well (`dedfe45`), the
+  router stalled at 78 RECTONLY violations on M4 and M5. Without a near
+  buffer and with default wires (`a1b3caf`) the tree was never routed: that
+  run's build folder went with the machine. `make top-port-tree-report` and
+  `make top-port-tree-trial` read a tree on a routed top and try one at
+  global route.
 - The repair stage runs up to four sessions when the router stops at DRT-1231,
   each with the nets of every pin named so far routed again (`ee5f419`).
 - The partition's views hold each input check as a table over the data and
@@ -135,8 +139,8 @@ outcome, is in the run table (runs/README.rst) and its record.
 | Loop latency | at most 20 cycles | 18 | bench `loop_step`, measured at the ports |
 | Initial phase latency | at most 26 cycles | 23 | bench `acquire_edges`, measured at the ports |
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst, on raised-cosine bursts of amplitude 40 at eight delays, a 256-symbol preamble of the period-8 pattern and then random symbols, noise free; other noise-free bursts can give more, and the model's tests cover no other | `model/test_acquisition.py` |
-| Core clock 1.0 GHz at SS, partition | WNS 0 | +0.1 ps (sign-off) | thirteenth, sixteenth and nineteenth runs |
-| Hold at FF, partition | 0 | +16.2 ps (sign-off) | thirteenth, sixteenth and nineteenth runs |
+| Core clock 1.0 GHz at SS, partition | WNS 0 | +2.6 ps (sign-off); +0.1 ps in the sixteenth, eighteenth and nineteenth builds | twentieth and fifteenth runs |
+| Hold at FF, partition | 0 | +16.3 ps (sign-off); +16.2 ps in the sixteenth, eighteenth and nineteenth builds | twentieth and fifteenth runs |
 | Core clock 1.0 GHz at SS, top | WNS 0 | +5.1 ps (sign-off) on main's RTL, nineteenth run at `b416be1`, which failed DRC; +6.0 ps (sign-off) with main's slew stage on the RTL before `aaaf669`; +5.8 ps with its first form, +5.4 ps in the sixteenth run, -19.5 ps in the fourteenth, -45.9 ps in the thirteenth | seventeenth run, `1919da1` (main's flow since `b6f2064`) and `0c2cb79` |
 | Hold, top | 0 | +11.8 ps at FF (sign-off) on main's RTL, nineteenth run at `b416be1`; +9.6 ps at FF (sign-off) with main's slew stage on the RTL before `aaaf669`; +9.5 ps with its first form, -10.6 ps in the thirteenth run | seventeenth run, `1919da1` and `0c2cb79` |
 | Port skew, top | at most 50 ps | within the limit (sign-off clocks check) | thirteenth run |
@@ -188,7 +192,7 @@ self-checking testbench with mutants and coverage, constraints of both modes
 at both levels, scan insertion by our own scripts (35 chains), the four-state
 reset simulation, the gate-level scan shift through all 35 chains, the
 partition on its 53% outline through GDS with SIGNOFF PASS and a register of
-its own at every pin (nineteenth run), the top of the RTL before `aaaf669`
+its own at every pin (nineteenth run; SIGNOFF PASS again in the twentieth), the top of the RTL before `aaaf669`
 through GDS with its ECO, repair and slew stages and SIGNOFF PASS
 (seventeenth run), the hand-off of both levels (last written from the
 sixteenth run's databases), the pin order, the integration notes and the
@@ -205,16 +209,15 @@ Open (each miss stands in `signoff/pending` with its figure):
   `timing_recovery:drc:rule/M*.W.3`). Its wide
   trunks had also crowded the wrap links into the west partitions, which read
   -434.7 ps before the second repair round and passed only after it and the
-  flavour ECO. Main's tree (`a1b3caf`, default wires) has not been routed:
-  without the wider wires the east partitions may miss setup on `cd_valid`
-  again (+6.7 ps at `u_slice_x3` with them). The partition contexts had not
-  finished on the `b416be1` top at this commit.
+  flavour ECO. Main's tree (`b1d17af`, three times the width) was in its first repair round in the twentieth run at this commit, so neither
+its timing on `cd_valid` nor its DRC has a figure. Partition contexts on a
+top of main's RTL have not finished on any run.
 - The partition budgets in their contexts (99 pins at SS, 106 at FF) and the
   views' accuracy, both measured on the seventeenth top: see the table above.
   Flat timing, which missed by 30.6 ps there, read no failing endpoint on the
   nineteenth top at `b416be1` (hold +0.3 ps at FF), so its pending row is
-  gone; main's tree of `a1b3caf` changes the `cd_valid` paths, and flat timing
-  has to be read again on that top. The old partition views carried
+  gone; main's tree of `b1d17af` changes the `cd_valid` wires, and flat
+  timing has to be read again on that top. The old partition views carried
   no derate inside the partition, ignored the slew at a data pin and assumed
   an ideal clock edge, so the top's sign-off passed where the flat analysis
   misses. Main's views mend that for the input checks, and their one clock to
@@ -232,13 +235,14 @@ Open (each miss stands in `signoff/pending` with its figure):
 Not run: `signoff run --release` at either level since release 1.0; the view
 accuracy, the clock report, the layout figures, the scan simulation and the
 hand-off on the seventeenth top; the view accuracy, the clock report, the
-hand-off and the partition contexts (still running at this commit) on the
-nineteenth top at `b416be1`; any stage after the first repair round on
-main's tree of `a1b3caf`; `make signoff` as one command to its end; a
+hand-off and the partition contexts on the nineteenth top at `b416be1`;
+on the twentieth run's top (`b1d17af`), every stage from its first repair round on,
+its sign-off and our own checks, which were still to come at this commit; `make signoff` as one command to its end; a
 drop analysis with the chip's own bump map; DRC and LVS with the banks'
 layout. The partition's detailed routing does not repeat exactly from build to
 build (195,160, 195,169 and 195,174 um of wire in the sixteenth, fifteenth and
-thirteenth builds; the eighteenth and nineteenth repeated the sixteenth). On
+thirteenth builds; the eighteenth and nineteenth repeated the sixteenth, the
+twentieth the fifteenth). On
 the nineteenth top the repair stage's router stopped at DRT-1231 in its first
 two sessions, at a different pin each time, so the stage runs up to four
 sessions.
