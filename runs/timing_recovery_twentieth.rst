@@ -121,3 +121,8 @@ The repair stage, the first that builds the tree, started at 04:44 (UTC) with
 its pins file seeded, and was running at the time of this record. No figure
 of the tree, of the later stages, of the top's sign-off or of our own checks
 on the top exists yet.
+
+At this machine's pace the top's later stages (two repair rounds, flavour
+ECO, slew stage), which took 2 h 2 min on the nineteenth run's machine, take
+about 4 hours (an estimate from the ratios above), so a build of both levels
+from an empty folder takes longer than one session of the machine.

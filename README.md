@@ -231,6 +231,10 @@ top of main's RTL have not finished on any run.
   missed setup by 205 ps after global routing, so the top keeps the stock tree
   with the partition pin buffers (runs/timing_recovery_clock_trunk.rst).
 - The weaknesses of the AXI reset hold named above.
+- Build time: on the twentieth run's machine the partition took 2 h 24 min
+  and the top 2 h 35 min to its ECO stage, and its later stages are
+  estimated at about 4 hours more, so both levels from an empty folder take
+  longer than one session of the machine.
 
 Not run: `signoff run --release` at either level since release 1.0; the view
 accuracy, the clock report, the layout figures, the scan simulation and the
