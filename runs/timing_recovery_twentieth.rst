@@ -32,8 +32,8 @@ The DRT-1231 pins that the nineteenth run's repair rounds had named
 ``u_combine_corr_re.column[57]`` ``SE`` in the first round,
 ``u_detector.re_history[45]`` ``SE`` in the second) go into each stage's
 pins file before the stage starts, so that each round can finish in its
-first session: a script of the run, outside the repository, writes them, the first round's at
-04:44 (UTC), the second's once the first round ends. A fresh build reaches
+first session: a script of the run, outside the repository, writes them, the first round's
+before it starts, the second's once the first round ends. A fresh build reaches
 them through the stage's loop of sessions.
 
 Stage times
@@ -118,9 +118,28 @@ read:
 keeps 25 ps.
 
 The repair stage, the first that builds the tree, started at 04:44 (UTC) with
-its pins file seeded, and was running at the time of this record. No figure
-of the tree, of the later stages, of the top's sign-off or of our own checks
-on the top exists yet.
+its pins file seeded. Its session read, on sign-off's extraction of the ECO
+database (the tree's new nets timed without wires):
+
+::
+
+   [INFO FLW-0960] repair before: setup -25.2 ps, hold 7.8 ps, 31 slew and 0 load violations
+   [INFO FLW-0927] port_tree: cd_valid, 9 buffers removed, 8 added for 9 loads (5 west, 0 near, 4 east)
+   [INFO FLW-0960] repair after hold: setup -15.7 ps, hold 23.1 ps, 0 slew and 0 load violations
+   [INFO FLW-0960] repair after setup: setup 1.9 ps, hold 13.9 ps, 0 slew and 0 load violations
+   [INFO FLW-0963] repair: 1925 new or resized cells legalized
+   [ERROR FLW-0904] repair: no instance for the pin u_window_queue.opening_length[0]/D
+
+The seeded pins had been written as the nineteenth run's record names them,
+without the flops' own suffixes, and the database has no such instance. The
+stage stopped there, before any routing, and wrote no stamp. The pins file
+was written again with the database's names
+(``u_window_queue.opening_length\[0\]$_SDFF_PP1_/D`` and
+``u_combine_corr_re.column\[57\]$_DFF_P_/SE``; the second round's seed
+``u_detector.re_history\[45\]$_DFF_P_/SE``), and the stage started again on
+the same inputs at 05:08 (UTC). It was running at the time of this record. No
+figure of the routed tree, of the later stages, of the top's sign-off or of
+our own checks on the top exists yet.
 
 At this machine's pace the top's later stages (two repair rounds, flavour
 ECO, slew stage), which took 2 h 2 min on the nineteenth run's machine, take

@@ -49,7 +49,9 @@ width, an odd multiple as the kit's rules require. The twentieth run builds
 both levels on main from an empty folder (runs/timing_recovery_twentieth.rst);
 its partition read SIGNOFF PASS (below), and its top had passed its ECO stage
 (setup +3.2 ps, hold -3.1 ps, left to the repair stage) and was in its first
-repair round, the first that builds the tree, at this commit. The figures in the tables below come from layouts of the
+repair round, the first that builds the tree, at this commit (that round had
+stopped once before routing, on seeded pin names that lacked the flops'
+suffixes, and started again). The figures in the tables below come from layouts of the
 RTL before `aaaf669` unless a row names the nineteenth or twentieth run.
 
 Main differs from the signed-off top in these points:
