@@ -83,6 +83,10 @@ with setup +2.6 ps at SS (2.572 ps), hold +16.3 ps at FF (16.315 ps),
 fifteenth build's figures (runs/timing_recovery_fifteenth.rst), which
 runs/signoff.csv already holds, so the recorded file is unchanged; the
 sixteenth, eighteenth and nineteenth builds had read +0.1 ps and 195,160 um.
+``make slice-picture`` on this build wrote the committed
+runs/recovery_slice.png byte for byte. The top has no picture of this run,
+since it has no final database yet; runs/timing_recovery.png stays the
+nineteenth run's top at ``b416be1``.
 
 Top
 ---

@@ -21,7 +21,7 @@ meets timing at sign-off and fails its DRC (below).
 
 | Level | Last sign-off | Of what |
 | --- | --- | --- |
-| `recovery_slice` | SIGNOFF PASS (28 checks), setup +2.6 ps, hold +16.3 ps | main's partition, whose inputs have not changed since `49632d1`: twentieth run (runs/timing_recovery_twentieth.rst), with the fifteenth build's figures; the sixteenth, eighteenth and nineteenth builds read +0.1 ps and +16.2 ps |
+| `recovery_slice` | SIGNOFF PASS (28 checks), setup +2.6 ps, hold +16.3 ps | main's partition, whose inputs have not changed since `49632d1`: twentieth run at `29bc22c` (runs/timing_recovery_twentieth.rst), with the fifteenth build's figures; the sixteenth, eighteenth and nineteenth builds read +0.1 ps and +16.2 ps |
 | `timing_recovery` | SIGNOFF PASS (30 checks), setup +6.0 ps, hold +9.6 ps | the top of the RTL before `aaaf669`, on the partition views before `8ee7329`: seventeenth run, with main's slew stage (`1919da1`, main's flow since `b6f2064`) on the sixteenth run's database (runs/timing_recovery_seventeenth.rst) |
 
 No top of main's RTL has been signed off. The nineteenth run built one at
@@ -51,8 +51,9 @@ its partition read SIGNOFF PASS (below), and its top had passed its ECO stage
 (setup +3.2 ps, hold -3.1 ps, left to the repair stage) and was in its first
 repair round, the first that builds the tree, at this commit (that round had
 stopped once before routing, on seeded pin names that lacked the flops'
-suffixes, and started again). The figures in the tables below come from layouts of the
-RTL before `aaaf669` unless a row names the nineteenth or twentieth run.
+suffixes, and started again). The figures in the tables below come from
+layouts of the RTL before `aaaf669` unless a row names the nineteenth or
+twentieth run.
 
 Main differs from the signed-off top in these points:
 
@@ -141,8 +142,8 @@ outcome, is in the run table (runs/README.rst) and its record.
 | Loop latency | at most 20 cycles | 18 | bench `loop_step`, measured at the ports |
 | Initial phase latency | at most 26 cycles | 23 | bench `acquire_edges`, measured at the ports |
 | Initial phase error, noise-free, roll-off 0.1 / 0.2 / 0.5 | unbiased | 0.0069 / 0.0044 / 0.0041 symbol worst, on raised-cosine bursts of amplitude 40 at eight delays, a 256-symbol preamble of the period-8 pattern and then random symbols, noise free; other noise-free bursts can give more, and the model's tests cover no other | `model/test_acquisition.py` |
-| Core clock 1.0 GHz at SS, partition | WNS 0 | +2.6 ps (sign-off); +0.1 ps in the sixteenth, eighteenth and nineteenth builds | twentieth and fifteenth runs |
-| Hold at FF, partition | 0 | +16.3 ps (sign-off); +16.2 ps in the sixteenth, eighteenth and nineteenth builds | twentieth and fifteenth runs |
+| Core clock 1.0 GHz at SS, partition | WNS 0 | +2.6 ps (sign-off); +0.1 ps in the sixteenth, eighteenth and nineteenth builds | twentieth run at `29bc22c` (partition inputs of `49632d1`), fifteenth run |
+| Hold at FF, partition | 0 | +16.3 ps (sign-off); +16.2 ps in the sixteenth, eighteenth and nineteenth builds | twentieth run at `29bc22c` (partition inputs of `49632d1`), fifteenth run |
 | Core clock 1.0 GHz at SS, top | WNS 0 | +5.1 ps (sign-off) on main's RTL, nineteenth run at `b416be1`, which failed DRC; +6.0 ps (sign-off) with main's slew stage on the RTL before `aaaf669`; +5.8 ps with its first form, +5.4 ps in the sixteenth run, -19.5 ps in the fourteenth, -45.9 ps in the thirteenth | seventeenth run, `1919da1` (main's flow since `b6f2064`) and `0c2cb79` |
 | Hold, top | 0 | +11.8 ps at FF (sign-off) on main's RTL, nineteenth run at `b416be1`; +9.6 ps at FF (sign-off) with main's slew stage on the RTL before `aaaf669`; +9.5 ps with its first form, -10.6 ps in the thirteenth run | seventeenth run, `1919da1` and `0c2cb79` |
 | Port skew, top | at most 50 ps | within the limit (sign-off clocks check) | thirteenth run |
@@ -194,7 +195,9 @@ self-checking testbench with mutants and coverage, constraints of both modes
 at both levels, scan insertion by our own scripts (35 chains), the four-state
 reset simulation, the gate-level scan shift through all 35 chains, the
 partition on its 53% outline through GDS with SIGNOFF PASS and a register of
-its own at every pin (nineteenth run; SIGNOFF PASS again in the twentieth), the top of the RTL before `aaaf669`
+its own at every pin (nineteenth run; SIGNOFF PASS again in the
+twentieth, whose layout picture is the committed runs/recovery_slice.png byte
+for byte), the top of the RTL before `aaaf669`
 through GDS with its ECO, repair and slew stages and SIGNOFF PASS
 (seventeenth run), the hand-off of both levels (last written from the
 sixteenth run's databases), the pin order, the integration notes and the
@@ -211,9 +214,10 @@ Open (each miss stands in `signoff/pending` with its figure):
   `timing_recovery:drc:rule/M*.W.3`). Its wide
   trunks had also crowded the wrap links into the west partitions, which read
   -434.7 ps before the second repair round and passed only after it and the
-  flavour ECO. Main's tree (`b1d17af`, three times the width) was in its first repair round in the twentieth run at this commit, so neither
-its timing on `cd_valid` nor its DRC has a figure. Partition contexts on a
-top of main's RTL have not finished on any run.
+  flavour ECO. Main's tree (`b1d17af`, three times the width) was in its
+  first repair round in the twentieth run at this commit, so neither its
+  timing on `cd_valid` nor its DRC has a figure. Partition contexts on a top
+  of main's RTL have not finished on any run.
 - The partition budgets in their contexts (99 pins at SS, 106 at FF) and the
   views' accuracy, both measured on the seventeenth top: see the table above.
   Flat timing, which missed by 30.6 ps there, read no failing endpoint on the
@@ -241,9 +245,10 @@ top of main's RTL have not finished on any run.
 Not run: `signoff run --release` at either level since release 1.0; the view
 accuracy, the clock report, the layout figures, the scan simulation and the
 hand-off on the seventeenth top; the view accuracy, the clock report, the
-hand-off and the partition contexts on the nineteenth top at `b416be1`;
-on the twentieth run's top (`b1d17af`), every stage from its first repair round on,
-its sign-off and our own checks, which were still to come at this commit; `make signoff` as one command to its end; a
+hand-off and the partition contexts on the nineteenth top at `b416be1`; on
+the twentieth run's top (`b1d17af`), every stage from its first repair round
+on, its sign-off and our own checks, which were still to come at this commit;
+`make signoff` as one command to its end; a
 drop analysis with the chip's own bump map; DRC and LVS with the banks'
 layout. The partition's detailed routing does not repeat exactly from build to
 build (195,160, 195,169 and 195,174 um of wire in the sixteenth, fifteenth and
