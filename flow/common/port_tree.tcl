@@ -220,9 +220,13 @@ namespace eval port_tree {
     # 45 on the east trunk's M6. A wider wire has less resistance, and twice the spacing keeps its
     # coupling down: the input buffer's net and the trunks get that rule on M6 and M7. The kit's deck
     # forbids a width that is an even multiple of the minimum (M6.W.3, M7.W.3: 26 markers on the
-    # nineteenth top's wires of twice the width), so WIDTH must be odd. A wire of three times the
-    # width with twice the spacing keeps two tracks free on each side, as one of twice the width does
-    # (half-widths 48 or 32 nm, spacing 64 nm, the neighbour's half-width 16 nm, on a 64 nm pitch).
+    # nineteenth top's wires of twice the width), so WIDTH must be odd. Twice the minimum spacing is
+    # 64 nm, less than the 72 nm that the technology LEF's spacing table asks beside any wire wider than
+    # 33 nm, so the table, not this rule, sets how near a neighbour may run: on the 64 nm pitch, with the
+    # neighbour's half-width of 16 nm, a wire of three times the width (half-width 48 nm) keeps it three
+    # tracks away (128 nm), and one of twice the width (32 nm) two tracks away (80 nm). The router takes
+    # the rule, and with it the table's gap, only when the rule is made before its first run in the
+    # session, as here (make ndr-spacing-probe).
     # With the rule on M4 to M7 as well, the detailed router of the nineteenth top's repair stage was
     # left with 78 RECTONLY violations on M4 (9) and M5 (69) after 21 iterations, and none on M6.
     if {$width != 1} {

@@ -130,8 +130,8 @@ top-eco: top-finish
 # input buffer's net and the trunks have wires of three times the minimum width and twice the spacing
 # on M6 and M7. Twice the width met timing on the nineteenth top (cd_valid +6.7 ps at u_slice_x3 after
 # the second round) and broke the kit's M6.W.3 and M7.W.3, which forbid an even multiple; three times
-# takes the same tracks (port_tree.tcl). A near buffer's net crowds the spine's M6
-# (runs/timing_recovery_nineteenth.rst).
+# keeps its neighbours one track further away (port_tree.tcl). A near buffer's net crowds the spine's
+# M6 (runs/timing_recovery_nineteenth.rst).
 TOP_REPAIR := $(TOP_WORK)/results/asap7/timing_recovery/repair
 TOP_REPAIR_PARASITICS := $(TOP_WORK)/repair_parasitics
 TOP_REPAIR_SETTINGS := REPAIR_SLEW_MARGIN=20 REPAIR_CAP_MARGIN=10 REPAIR_SETUP_MARGIN=5 REPAIR_HOLD_MARGIN=25 \
@@ -211,6 +211,26 @@ top-port-tree-trial:
 	  TRIAL_ODB=$(TOP_ECO)/6_final.odb TRIAL_SDC=$(TOP_FLOW)/flow.sdc TRIAL_PORT=cd_valid \
 	  TRIAL_NEAR=$(TRIAL_NEAR) TRIAL_SPACING=$(TRIAL_SPACING) TRIAL_WIDTH=$(TRIAL_WIDTH) \
 	  TRIAL_GUIDES=$(TOP_REPORTS)/port_tree_trial.guide
+
+# A probe of the tree's wide rule on the kit alone (scripts/ndr_spacing_probe.tcl), in three sessions:
+# 21 nets on M6 and M7 routed; three of them given wires of three times the minimum width with
+# PROBE_SPACING (um) and routed again among the others, as the repair stage routes the tree on a routed
+# top; the others routed again beside them, as later stages route their nets. Then the first two steps
+# in one session, which the flow never does. After each route it prints the router's violations and the
+# nearest M6 wires beside a wide one (scripts/wire_gaps.py). Not part of the build or CI.
+PROBE_SPACING ?= 0.064
+PROBE_OUT = $(TOP_ROOT)/build/probe/ndr_spacing_$(PROBE_SPACING)
+.PHONY: ndr-spacing-probe
+ndr-spacing-probe:
+	rm -rf $(PROBE_OUT) && mkdir -p $(PROBE_OUT)
+	for phase in field rule eco one; do \
+	  FLOW_HOME=$(FLOW_HOME) PROBE_OUT=$(PROBE_OUT) PROBE_PHASE=$$phase PROBE_SPACING=$(PROBE_SPACING) \
+	    openroad -exit -no_init $(TOP_ROOT)/scripts/ndr_spacing_probe.tcl > $(PROBE_OUT)/$$phase.log 2>&1 || exit 1; \
+	done
+	for phase in rule eco one; do \
+	  echo "$$phase: the router's violations: $$(grep -c '^violation type:' $(PROBE_OUT)/$${phase}_drc.rpt)"; \
+	  python3 $(TOP_ROOT)/scripts/wire_gaps.py $(PROBE_OUT)/$$phase.def || exit 1; \
+	done
 
 top-repair2: top-repair
 	$(call top_stage,repair2,$(TOP_STAMPS)/repair $(TOP_ROOT)/flow/common/route_repair.tcl $(TOP_ROOT)/flow/common/signoff_parasitics.tcl \

@@ -62,8 +62,33 @@ main's tree misses timing on this top, and the next change to the tree is
 open. Sign-off's DRC deck, run alone on that round's GDS, found no marker on
 the 259 windows that it draws (the nineteenth top's sign-off had found its 26
 on as many windows; whether they are the same windows was not read); that is
-no sign-off of the DRC. The figures in the tables below come from layouts of
-the RTL before `aaaf669` unless a row names the nineteenth or twentieth run.
+no sign-off of the DRC.
+
+A sign-off of `ef911db` built from a clean checkout with `make signoff` (on
+two machines; not run here, and its figures are those its report gives) failed
+on two kinds of item that `signoff/pending` did not list; both now stand
+there with these figures. The routing check read 8 `Metal_Spacing` markers
+on M6, each between a net of the `cd_valid` tree and a neighbour (for one,
+`port_tree_net_0` and `net1149` at 325.919, 75.136 um). Their cause is not
+established, since no database of that top was read here. The tree's rule
+gives its wires of three times the minimum width (96 nm) a spacing of 64 nm,
+where the technology LEF's spacing table asks 72 nm beside such a wire; but
+in a probe on the kit alone (`make ndr-spacing-probe`,
+runs/ndr_spacing_probe.rst) the router kept other nets' M6 wires 128 nm from
+such wires with 64 nm or 72 nm in the rule, both in the session that routes
+the wide nets among routed ones and in a later session that routes the
+others again, so the rule was left as it is. The record check read three
+figures of the constraints away from runs/signoff.csv, which holds the
+sixteenth run's figures: 15 exceptions against 14, 6.9 ns of maximum delays
+against 5.5, and 1,751 excepted endpoints against 1,722. The bound on the
+AXI handshake outputs (`aaaf669`) is the fifteenth exception; the early run
+in CI reads 15 exceptions and 6.9 ns on main's synthesized netlist (1,679
+excepted endpoints there, with the partitions as black boxes). Only a whole
+run of main's top can renew the record (`--record`), and none here has
+finished.
+
+The figures in the tables below come from layouts of the RTL before `aaaf669`
+unless a row names the nineteenth or twentieth run.
 
 Main differs from the signed-off top in these points:
 
@@ -108,11 +133,13 @@ Main differs from the signed-off top in these points:
   dont_touch, since the session that builds them times them without wires and
   its hold repair once put four buffers on them (-250.8 ps into `u_slice_x0`).
   The input buffer's net and the trunks have wires of three times the
-  minimum width and twice the spacing on M6 and M7 (`b1d17af`). In `b416be1`
-  they had twice the width, which met timing and which sign-off's DRC
-  rejects (above); at a 64 nm pitch both widths keep two tracks free on
-  each side. On the twentieth top that rule did not hold the trunks on M6
-  and M7 (see "Where main stands"). With a buffer for the four near
+  minimum width and twice the minimum spacing (64 nm) on M6 and M7
+  (`b1d17af`). The technology LEF's table asks 72 nm beside such a wire, so
+  the table, not the rule, sets the gap: a neighbour lies three tracks away
+  on the 64 nm pitch, one track further than beside the wires of twice the
+  width that `b416be1` had, which met timing and which sign-off's DRC
+  rejects (above). On the twentieth top the rule did not hold the trunks on
+  M6 and M7 (see "Where main stands"). With a buffer for the four near
   partitions and default wires
   (`832932f`), the router laid part of the west trunk on M4 and `u_slice_x0`
   read -35.6 ps; with the wide rule on M4 to M7 as well (`dedfe45`), the
@@ -230,6 +257,15 @@ Open (each miss stands in `signoff/pending` with its figure):
   on the twentieth top (pending row `timing_recovery:slack:setup/func/SS`;
   see "Where main stands"), and its DRC has no sign-off. Partition contexts
   on a top of main's RTL have not finished on any run.
+- The routing check: 8 `Metal_Spacing` markers on M6 at the `cd_valid`
+  tree in the sign-off of `ef911db` from a clean checkout (pending row
+  `timing_recovery:routing:rules/Metal_Spacing/M6`), whose cause has not been
+  traced; it needs that top's routed database, and a build of both levels
+  from an empty folder takes longer than one session here.
+- The record: runs/signoff.csv holds the sixteenth run's figures, and three
+  figures of main's constraints differ from them (pending rows
+  `timing_recovery:record:exceptions`, `:max_delays_ns` and
+  `:excepted_endpoints`), until a whole run of main's top renews it.
 - The partition budgets in their contexts (99 pins at SS, 106 at FF) and the
   views' accuracy, both measured on the seventeenth top: see the table above.
   Flat timing, which missed by 30.6 ps there, read no failing endpoint on the
@@ -282,6 +318,7 @@ sessions.
 | `make sim-reset-x` | four-state reset simulation of the RTL in Icarus |
 | `make sim-scan-slice`, `make sim-scan-top` | scan shift through every chain of the final netlists |
 | `make flat-timing`, `make partition-contexts`, `make layout-figures` | flat timing over both levels with the worst path of each crossing (fails on any violation), the partition budgets in all eight contexts (fails on any pin outside its budget), and utilization, Vt shares and channel widths (fails above 25% SLVT at either level), on sign-off's outputs |
+| `make ndr-spacing-probe PROBE_SPACING=0.064` | the `cd_valid` tree's wide rule on the kit alone, in a strip of 21 nets routed in the flow's order of sessions and in one session, with the nearest M6 wires beside a wide one (runs/ndr_spacing_probe.rst) |
 | `make pin-registers` | checks that every partition port has a register of its own, on sign-off's layout |
 | `make shift-constrained`, `make shift-constrained-final` | checks that the top's shift constraints leave no register endpoint untimed with the kit's stock library, on the synthesized netlist (partitions as black boxes) and on sign-off's netlist with the partition's slow view |
 | `python3 scripts/loop_gain_sweep.py` | the loop gains at which a 0.9-sample step drives the phase accumulator into an end, on the reference model (specification, loop) |
