@@ -737,7 +737,7 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - timing_recovery_twentieth.rst
    * - probe of the tree's wide rule on the kit alone (21 nets in a 60 x 12 um strip)
-     - the commit that adds scripts/ndr_spacing_probe.tcl
+     - 98978a5
      - none (probe)
      - global and detailed route, three sessions and one; with 64 nm or 72 nm in the rule the router kept minimum-width M6 wires 128 nm from the wide ones, and 64 nm only when the rule was made after its first run in the session
      - -
