@@ -81,9 +81,10 @@ others again, so the rule was left as it is. The record check read three
 figures of the constraints away from runs/signoff.csv, which holds the
 sixteenth run's figures: 15 exceptions against 14, 6.9 ns of maximum delays
 against 5.5, and 1,751 excepted endpoints against 1,722. The bound on the
-AXI handshake outputs (`aaaf669`) is the fifteenth exception; the early run
-in CI reads 15 exceptions and 6.9 ns on main's synthesized netlist (1,679
-excepted endpoints there, with the partitions as black boxes). Only a whole
+AXI handshake outputs (`aaaf669`) is the fifteenth exception; the CI's early
+run reads 15 exceptions and 6.9 ns on main's synthesized netlist (1,679
+excepted endpoints there, with the partitions as black boxes; CI trials at
+`ef911db` and `b4e64b4` on a clean clone). Only a whole
 run of main's top can renew the record (`--record`), and none here has
 finished.
 
