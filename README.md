@@ -65,9 +65,9 @@ on as many windows; whether they are the same windows was not read); that is
 no sign-off of the DRC.
 
 A sign-off of `ef911db` built from a clean checkout with `make signoff` (on
-two machines; not run here, and its figures are those its report gives) failed
-on two kinds of item that `signoff/pending` did not list; both now stand
-there with these figures. The routing check read 8 `Metal_Spacing` markers
+two machines; not run here, and its figures are those its report gives)
+fails on two kinds of item, which stand in `signoff/pending` with these
+figures. The routing check read 8 `Metal_Spacing` markers
 on M6, each between a net of the `cd_valid` tree and a neighbour (for one,
 `port_tree_net_0` and `net1149` at 325.919, 75.136 um). Their cause is not
 established, since no database of that top was read here. The tree's rule
@@ -84,9 +84,8 @@ against 5.5, and 1,751 excepted endpoints against 1,722. The bound on the
 AXI handshake outputs (`aaaf669`) is the fifteenth exception; the CI's early
 run reads 15 exceptions and 6.9 ns on main's synthesized netlist (1,679
 excepted endpoints there, with the partitions as black boxes; CI trials at
-`ef911db` and `b4e64b4` on a clean clone). Only a whole
-run of main's top can renew the record (`--record`), and none here has
-finished.
+`ef911db` and `b4e64b4` on a clean clone). Only a whole run of main's top
+can renew the record (`--record`), and none here has finished.
 
 The figures in the tables below come from layouts of the RTL before `aaaf669`
 unless a row names the nineteenth or twentieth run.
