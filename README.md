@@ -297,7 +297,10 @@ hand-off on the seventeenth top; the view accuracy, the clock report, the
 hand-off and the partition contexts on the nineteenth top at `b416be1`; on
 the twentieth run's top (`b1d17af`), every stage after its first repair
 round, its sign-off and our own checks, since its tree misses timing;
-`make signoff` as one command to its end; a
+`make signoff` as one command to its end on this project's machine (the
+sign-off of `ef911db` above ran elsewhere, and the shapes of its routing
+markers were not read); a whole top with `--record` since the sixteenth
+run; a
 drop analysis with the chip's own bump map; DRC and LVS with the banks'
 layout. The partition's detailed routing does not repeat exactly from build to
 build (195,160, 195,169 and 195,174 um of wire in the sixteenth, fifteenth and
