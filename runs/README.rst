@@ -747,3 +747,14 @@ Figures that rest on the SRAM abstracts are estimates.
      - 0 (router)
      - -
      - ndr_spacing_probe.rst
+   * - timing_recovery, trial: cd_valid's tree built after the clock tree
+     - b73063b with the change of the next commit
+     - timing_recovery
+     - global route, on views from the partition's clock tree database; trunk guides 69 to 75 um on M6 each, no overflow, no rule taken off; cd_valid -67.1 ps into u_slice_x3 on the global route's estimate
+     - -67.1
+     - -
+     - -69.6
+     - 0
+     - -
+     - -
+     - timing_recovery_tree_at_cts.rst

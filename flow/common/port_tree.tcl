@@ -199,11 +199,12 @@ namespace eval port_tree {
         lappend added {*}[trunk $block $net $port_x $y $members $spacing]
       }
     }
-    # The session that builds the tree times its new nets without wires, so hold repair saw the paths
-    # through it as fast and put its buffers on them: on the nineteenth top, one before the input
-    # buffer, one after it and two between the west stations took u_slice_x0 to -250.8 ps at SS after
-    # extraction. The port's net, the input buffer's net and the trunks are therefore dont_touch, and
-    # hold buffers go behind the trunks' loads.
+    # A repair session that times the new nets without wires sees the paths through the tree as fast,
+    # and hold repair put its buffers on them: on the nineteenth top, whose repair stage built the tree
+    # on an extraction made before it, one before the input buffer, one after it and two between the
+    # west stations took u_slice_x0 to -250.8 ps at SS after extraction. The port's net, the input
+    # buffer's net and the trunks are therefore dont_touch for every later repair, and hold buffers go
+    # behind the trunks' loads.
     [$port getNet] setDoNotTouch 1
     $net setDoNotTouch 1
     set trunk_nets {}

@@ -17,6 +17,36 @@ if {$::env(CLOCK_TRUNK)} {
 }
 
 read_sdc $::env(TOP_FLOW_SDC)
+
+# PORT TREES
+# Each port in PORT_TREES gets its buffer tree built again (flow/common/port_tree.tcl), with
+# PORT_TREE_NEAR and PORT_TREE_SPACING in um and wires of PORT_TREE_WIDTH times the minimum width, before
+# the repair below, so that this repair and every later stage time its nets with wires, and the global
+# and detailed routers route them with the whole design, under their rule from their first run. The
+# tree's cells are legalized with every other cell locked.
+if {[info exists ::env(PORT_TREES)] && $::env(PORT_TREES) ne ""} {
+  source $::env(TOP_HOOKS)/../common/port_tree.tcl
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  foreach port $::env(PORT_TREES) {
+    port_tree::build $port $::env(PORT_TREE_NEAR) $::env(PORT_TREE_SPACING) $::env(PORT_TREE_WIDTH)
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {60 100}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

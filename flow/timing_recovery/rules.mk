@@ -85,10 +85,26 @@ top-place: top-gpl
 	  $(call TOP_RUN,top_place_timing,$(TOP_FLOW)/report_place.tcl) && \
 	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb $(call TOP_RUN,check_floorplan_top,$(TOP_ROOT)/scripts/check_floorplan_top.tcl))
 
+# After the clock tree, and before the repair there, cd_valid gets its buffer tree built again
+# (flow/common/port_tree.tcl, cts_post.tcl): one input that meets a pin register in every partition, 270
+# to 280 um each way along the spine from its pin. The tree has a trunk each way with a station every
+# 90 um or less, every partition hanging off a trunk. The input buffer's net and the trunks have wires
+# of three times the minimum width and twice the spacing on M6 and M7. Twice the width met timing on
+# the nineteenth top (cd_valid +6.7 ps at u_slice_x3 after the second repair round) and broke the kit's
+# M6.W.3 and M7.W.3, which forbid an even multiple; three times keeps its neighbours one track further
+# away (port_tree.tcl). A near buffer's net crowds the spine's M6 (runs/timing_recovery_nineteenth.rst).
+# Built in the first repair round on the routed top, as the twentieth run did, the tree's nets were
+# routed in an ECO among finished wires: the detailed router laid 82 to 99% of three trunk nets on M2 to
+# M5 at the default width, the global router took the rule off one, and cd_valid missed setup by
+# 38.7 ps (runs/timing_recovery_twentieth.rst). Built here, the tree is timed with wires by every later
+# repair and routed with the whole design.
+TOP_PORT_TREE_SETTINGS := PORT_TREES=cd_valid PORT_TREE_NEAR=0 PORT_TREE_SPACING=90 PORT_TREE_WIDTH=3
+
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_STAMPS)/place $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts_pre.tcl $(TOP_FLOW)/cts_post.tcl $(TOP_FLOW)/far_sinks.tcl $(TOP_FLOW)/block_clock_pins.tcl \
-	  $(TOP_FLOW)/balance_axi_clock.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_ROOT)/flow/common/clock_report.tcl $(TOP_SDC),\
-	  $(TOP_ORFS) do-cts)
+	  $(TOP_FLOW)/balance_axi_clock.tcl $(TOP_FLOW)/clock_trunk.tcl $(TOP_ROOT)/flow/common/clock_report.tcl \
+	  $(TOP_ROOT)/flow/common/port_tree.tcl $(TOP_SDC),\
+	  $(TOP_ORFS) do-cts $(TOP_PORT_TREE_SETTINGS),$(TOP_PORT_TREE_SETTINGS))
 
 top-grt: top-cts
 	$(call top_stage,grt,$(TOP_STAMPS)/cts $(TOP_FLOW)/config.mk $(TOP_FLOW)/grt_pre.tcl,\
@@ -124,21 +140,14 @@ top-eco: top-finish
 # a launch behind the estimator's accumulate clock gate, 20.7 ps worse than the repair session had
 # (runs/timing_recovery_thirteenth.rst), and flat timing read hold 4.3 ps worse than the partition's fast
 # view on the eleventh run (runs/timing_recovery_eleventh.rst).
-# The first round also builds the buffer tree of cd_valid again (flow/common/port_tree.tcl): one input
-# that meets a pin register in every partition, 270 to 280 um each way along the spine from its pin. The
-# tree has a trunk each way with a station every 90 um or less, every partition hanging off a trunk. The
-# input buffer's net and the trunks have wires of three times the minimum width and twice the spacing
-# on M6 and M7. Twice the width met timing on the nineteenth top (cd_valid +6.7 ps at u_slice_x3 after
-# the second round) and broke the kit's M6.W.3 and M7.W.3, which forbid an even multiple; three times
-# keeps its neighbours one track further away (port_tree.tcl). A near buffer's net crowds the spine's
-# M6 (runs/timing_recovery_nineteenth.rst).
+# The session can build an input's buffer tree again too (REPAIR_PORT_TREES); the build does not use
+# that, since the clock tree stage builds cd_valid's (top-cts).
 TOP_REPAIR := $(TOP_WORK)/results/asap7/timing_recovery/repair
 TOP_REPAIR_PARASITICS := $(TOP_WORK)/repair_parasitics
 TOP_REPAIR_SETTINGS := REPAIR_SLEW_MARGIN=20 REPAIR_CAP_MARGIN=10 REPAIR_SETUP_MARGIN=5 REPAIR_HOLD_MARGIN=25 \
   REPAIR_SKEW_TARGET=40 REPAIR_SKEW_BUFFER=BUFx2_ASAP7_75t_R REPAIR_BALANCE_CELLS='axi_clk_balance_*' \
   REPAIR_BALANCE_CLOCK=axi_clk REPAIR_BALANCE_REFERENCE='clk u_axi_regs.*' \
-  REPAIR_BALANCE_MASTERS='BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL' \
-  REPAIR_PORT_TREES=cd_valid REPAIR_PORT_TREE_NEAR=0 REPAIR_PORT_TREE_SPACING=90 REPAIR_PORT_TREE_WIDTH=3
+  REPAIR_BALANCE_MASTERS='BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL'
 
 # One repair session on a routed database with sign-off's extraction of it (flow/common/route_repair.tcl).
 # A session whose router stops at DRT-1231 writes the pins that it names to 6_1_fill.odb.access_pins. The
@@ -166,7 +175,7 @@ top_repair_run = pins=$(4)/access_pins.$$hash && touch $$pins && \
 # Sign-off extracts the ECO's database through the configuration's top_odb, so results/final.odb keeps
 # the database that sign-off judged until make top-final replaces it.
 top-repair: top-eco
-	$(call top_stage,repair,$(TOP_STAMPS)/eco $(TOP_ROOT)/flow/common/route_repair.tcl $(TOP_ROOT)/flow/common/port_tree.tcl \
+	$(call top_stage,repair,$(TOP_STAMPS)/eco $(TOP_ROOT)/flow/common/route_repair.tcl \
 	  $(TOP_ROOT)/flow/common/signoff_parasitics.tcl \
 	  $(TOP_ROOT)/flow/common/clock_report.tcl $(TOP_SDC),\
 	  mkdir -p $(TOP_REPAIR) && \
@@ -187,8 +196,8 @@ top-repair: top-eco
 # session timed without wires, and sign-off then read setup -43.5 ps on 55 endpoints there.
 TOP_REPAIR2 := $(TOP_WORK)/results/asap7/timing_recovery/repair2
 TOP_REPAIR2_PARASITICS := $(TOP_WORK)/repair2_parasitics
-TOP_REPAIR2_SETTINGS := $(filter-out REPAIR_SKEW_TARGET=% REPAIR_BALANCE_CELLS=% REPAIR_HOLD_MARGIN=% REPAIR_PORT_TREES=%,\
-  $(TOP_REPAIR_SETTINGS)) REPAIR_SKEW_TARGET=1000 REPAIR_BALANCE_CELLS= REPAIR_HOLD_MARGIN=0 REPAIR_PORT_TREES=
+TOP_REPAIR2_SETTINGS := $(filter-out REPAIR_SKEW_TARGET=% REPAIR_BALANCE_CELLS=% REPAIR_HOLD_MARGIN=%,\
+  $(TOP_REPAIR_SETTINGS)) REPAIR_SKEW_TARGET=1000 REPAIR_BALANCE_CELLS= REPAIR_HOLD_MARGIN=0
 
 # Timing and wires of cd_valid's buffer tree (scripts/port_tree_report.tcl), by default on the first
 # repair round's database with the extraction that the second round reads. Not part of the build or CI;
@@ -200,12 +209,12 @@ top-port-tree-report:
 	  REPORT_ODB=$(PORT_TREE_ODB) REPORT_SDC=$(TOP_FLOW)/flow.sdc REPORT_PORT=cd_valid \
 	  REPORT_SPEF_SLOW=$(PORT_TREE_PARASITICS)/parasitics/SS.spef REPORT_SPEF_FAST=$(PORT_TREE_PARASITICS)/parasitics/FF.spef
 
-# A trial of cd_valid's tree at global route on the ECO database, the first repair round's input
-# (scripts/port_tree_trial.tcl), with the tree's settings of that round unless given. Not part of the
-# build or CI; the nineteenth run's record quotes trials made with it.
-TRIAL_NEAR ?= $(patsubst REPAIR_PORT_TREE_NEAR=%,%,$(filter REPAIR_PORT_TREE_NEAR=%,$(TOP_REPAIR_SETTINGS)))
-TRIAL_SPACING ?= $(patsubst REPAIR_PORT_TREE_SPACING=%,%,$(filter REPAIR_PORT_TREE_SPACING=%,$(TOP_REPAIR_SETTINGS)))
-TRIAL_WIDTH ?= $(patsubst REPAIR_PORT_TREE_WIDTH=%,%,$(filter REPAIR_PORT_TREE_WIDTH=%,$(TOP_REPAIR_SETTINGS)))
+# A trial of cd_valid's tree at global route on the ECO database (scripts/port_tree_trial.tcl), which
+# takes off the tree there and builds one again, with the clock tree stage's settings unless given. Not
+# part of the build or CI; the nineteenth run's record quotes trials made with it.
+TRIAL_NEAR ?= $(patsubst PORT_TREE_NEAR=%,%,$(filter PORT_TREE_NEAR=%,$(TOP_PORT_TREE_SETTINGS)))
+TRIAL_SPACING ?= $(patsubst PORT_TREE_SPACING=%,%,$(filter PORT_TREE_SPACING=%,$(TOP_PORT_TREE_SETTINGS)))
+TRIAL_WIDTH ?= $(patsubst PORT_TREE_WIDTH=%,%,$(filter PORT_TREE_WIDTH=%,$(TOP_PORT_TREE_SETTINGS)))
 top-port-tree-trial:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/port_tree_trial.tcl RUN_LOG_NAME_STEM=port_tree_trial \
 	  TRIAL_ODB=$(TOP_ECO)/6_final.odb TRIAL_SDC=$(TOP_FLOW)/flow.sdc TRIAL_PORT=cd_valid \
