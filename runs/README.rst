@@ -748,7 +748,7 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - ndr_spacing_probe.rst
    * - timing_recovery, trial: cd_valid's tree built after the clock tree
-     - b73063b with the change of the next commit
+     - b73063b with the flow change of 526fe1a
      - timing_recovery
      - global route, on views from the partition's clock tree database; trunk guides 69 to 75 um on M6 each, no overflow, no rule taken off; cd_valid -67.1 ps into u_slice_x3 on the global route's estimate
      - -67.1
