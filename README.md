@@ -122,32 +122,28 @@ Main differs from the signed-off top in these points:
   there. `make shift-constrained-final` judges them on sign-off's netlist with
   the partition's slow view: on the nineteenth top, 9,301 timed, 3,732 held
   constant by the mode (every scan flop's SE), none untimed.
-- The first repair round builds the buffer tree of `cd_valid` again
-  (flow/common/port_tree.tcl). That one input meets a pin register in all
-  eight partitions, 273 and 278 um along the spine from its pin at the far
-  ends. The placement's repair had made it a chain of three BUFx12f whose long
-  nets the router laid on M2, and it missed setup by 35.7 ps into
-  `u_slice_x3` with a 124 ps edge at the pin. The new tree has a trunk each way
-  with a station every 90 um or less, each partition hanging off the last
-  station before its pin; its nets are typed CLOCK, and the trunks are
-  dont_touch, since the session that builds them times them without wires and
-  its hold repair once put four buffers on them (-250.8 ps into `u_slice_x0`).
-  The input buffer's net and the trunks have wires of three times the
-  minimum width and twice the minimum spacing (64 nm) on M6 and M7
-  (`b1d17af`). The technology LEF's table asks 72 nm beside such a wire, so
-  the table, not the rule, sets the gap: a neighbour lies three tracks away
-  on the 64 nm pitch, one track further than beside the wires of twice the
-  width that `b416be1` had, which met timing and which sign-off's DRC
-  rejects (above). On the twentieth top the rule did not hold the trunks on
-  M6 and M7 (see "Where main stands"). With a buffer for the four near
-  partitions and default wires
-  (`832932f`), the router laid part of the west trunk on M4 and `u_slice_x0`
-  read -35.6 ps; with the wide rule on M4 to M7 as well (`dedfe45`), the
-  router stalled at 78 RECTONLY violations on M4 and M5. Without a near
-  buffer and with default wires (`a1b3caf`) the tree was never routed: that
-  run's build folder went with the machine. `make top-port-tree-report` and
-  `make top-port-tree-trial` read a tree on a routed top and try one at
-  global route.
+- The clock tree stage builds the buffer tree of `cd_valid` again, before
+  its repair (flow/common/port_tree.tcl, flow/timing_recovery/cts_post.tcl).
+  That one input meets a pin register in all eight partitions, 273 and 278 um
+  along the spine from its pin at the far ends. The placement's repair makes
+  it a chain of three BUFx12f, whose long nets the router laid on M2: it
+  missed setup by 35.7 ps into `u_slice_x3` on the nineteenth top. The tree
+  has a trunk each way with a station every 90 um or less, each partition
+  hanging off the last station before its pin; its nets are typed CLOCK, and
+  the trunks are dont_touch for every later repair. The input buffer's net
+  and the trunks have wires of three times the minimum width and twice the
+  minimum spacing (64 nm) on M6 and M7 (`b1d17af`); the technology LEF's
+  table asks 72 nm beside such a wire, so a neighbour lies three tracks away
+  on the 64 nm pitch. Wires of twice the width (`b416be1`) met timing and
+  broke the kit's `M6.W.3` and `M7.W.3`. The nineteenth and twentieth runs
+  built the tree in the first repair round, on the routed top, where the
+  router laid most of three trunk nets on M2 to M5 outside the rule and
+  `cd_valid` missed setup by 38.7 ps on the twentieth. Built before global
+  routing (`526fe1a`), the trunks' guides lie on M6 under the rule, 69 to
+  75 um a net, with no rule taken off (trial at global route on early
+  partition views, runs/timing_recovery_tree_at_cts.rst). `make
+  top-port-tree-report` and `make top-port-tree-trial` read a tree on a
+  routed top and try one at global route.
 - The repair stage runs up to four sessions when the router stops at DRT-1231,
   each with the nets of every pin named so far routed again (`ee5f419`).
 - The partition's views hold each input check as a table over the data and
