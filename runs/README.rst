@@ -758,3 +758,25 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - -
      - timing_recovery_tree_at_cts.rst
+   * - recovery_slice, twenty-first run: both levels from an empty folder
+     - b73063b
+     - recovery_slice
+     - GDS, ECO, reroute, sign-off (SIGNOFF PASS, 29 checks)
+     - +2.6
+     - 0.00
+     - +16.3
+     - 0
+     - 0
+     - 5,713
+     - timing_recovery_twenty_first.rst
+   * - timing_recovery, twenty-first run: cd_valid's tree built in the clock tree stage
+     - 526fe1a
+     - timing_recovery
+     - detailed route (no violation) and the ECO of flavour swaps; sign-off's routing check on the routed database read no marker; cd_valid +10.4 ps at worst on sign-off's extraction of the ECO's database; no repair round or sign-off yet
+     - +5.2
+     - -
+     - -78.7
+     - 0
+     - 0 (router, routing check)
+     - -
+     - timing_recovery_twenty_first.rst

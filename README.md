@@ -21,7 +21,7 @@ meets timing at sign-off and fails its DRC (below).
 
 | Level | Last sign-off | Of what |
 | --- | --- | --- |
-| `recovery_slice` | SIGNOFF PASS (28 checks), setup +2.6 ps, hold +16.3 ps | main's partition, whose inputs have not changed since `49632d1`: twentieth run at `29bc22c` (runs/timing_recovery_twentieth.rst), with the fifteenth build's figures; the sixteenth, eighteenth and nineteenth builds read +0.1 ps and +16.2 ps |
+| `recovery_slice` | SIGNOFF PASS (29 checks), setup +2.6 ps, hold +16.3 ps | main's partition, whose inputs have not changed since `49632d1`: twenty-first run, built from an empty folder at `b73063b` (runs/timing_recovery_twenty_first.rst), with the fifteenth and twentieth builds' figures; the sixteenth, eighteenth and nineteenth builds read +0.1 ps and +16.2 ps |
 | `timing_recovery` | SIGNOFF PASS (30 checks), setup +6.0 ps, hold +9.6 ps | the top of the RTL before `aaaf669`, on the partition views before `8ee7329`: seventeenth run, with main's slew stage (`1919da1`, main's flow since `b6f2064`) on the sixteenth run's database (runs/timing_recovery_seventeenth.rst) |
 
 No top of main's RTL has been signed off. The nineteenth run built one at
@@ -58,11 +58,29 @@ round had read +7.6 ps and more: the router laid 82 to 99% of the wire of
 three trunk nets on M2 to M5, outside the rule, and the global router took the
 rule off one of them. The second round's repair left that -38.7 ps, since it
 may not touch the tree's nets; the flavour and slew stages do not either. So
-main's tree misses timing on this top, and the next change to the tree is
-open. Sign-off's DRC deck, run alone on that round's GDS, found no marker on
+that tree misses timing on this top. Sign-off's DRC deck, run alone on that round's GDS, found no marker on
 the 259 windows that it draws (the nineteenth top's sign-off had found its 26
 on as many windows; whether they are the same windows was not read); that is
 no sign-off of the DRC.
+
+Main builds the tree in the clock tree stage since `526fe1a`, before that
+stage's repair, so that every later repair times it with wires and the
+routers route it with the whole design. The twenty-first run builds both
+levels from an empty folder with it (runs/timing_recovery_twenty_first.rst).
+Its partition read SIGNOFF PASS again (29 checks, setup +2.6 ps, hold
++16.3 ps). Its top reached the ECO stage of flavour swaps, and no further in
+this session: the global route had no overflow and took no rule off, the
+detailed router ended with no violation after 7,324 s, and sign-off's routing
+check on the routed database (`--only routing`, `-D top_odb` on the base
+variant's `6_final.odb`) read 0 rule violations, 0 shorts and 0 open nets of
+38,511, with no marker under the pending M6 row. The ECO read setup -68.7 ps
+before its swaps and +5.2 ps after, and hold -78.7 ps, which it leaves to the
+first repair round (25 ps margin). On sign-off's extraction of the ECO's
+database, `cd_valid` meets setup at SS into every partition, worst +10.4 ps
+into `u_slice_x0` and +31.4 ps into `u_slice_y0` (-35.6 and -38.7 ps on the
+twentieth run), with a 33.2 ps edge at the pin, and every trunk net has 67
+to 74 um on M6 under the rule (`make top-port-tree-report`). The repair
+rounds, the slew stage and the top's sign-off have not run on this top.
 
 A sign-off of `ef911db` built from a clean checkout with `make signoff` (on
 two machines; not run here, and its figures are those its report gives)
@@ -249,15 +267,21 @@ Open (each miss stands in `signoff/pending` with its figure):
   `timing_recovery:drc:rule/M*.W.3`). Its wide
   trunks had also crowded the wrap links into the west partitions, which read
   -434.7 ps before the second repair round and passed only after it and the
-  flavour ECO. Main's tree (`b1d17af`, three times the width) misses setup
-  on the twentieth top (pending row `timing_recovery:slack:setup/func/SS`;
-  see "Where main stands"), and its DRC has no sign-off. Partition contexts
-  on a top of main's RTL have not finished on any run.
+  flavour ECO. The tree of three times the width (`b1d17af`), built in the
+  first repair round, misses setup on the twentieth top (pending row
+  `timing_recovery:slack:setup/func/SS`; see "Where main stands"). Main
+  builds it in the clock tree stage (`526fe1a`); the twenty-first run's top
+  with it reached its ECO stage, and its repair rounds, slew stage,
+  sign-off and DRC have not run. Partition contexts on a top of main's RTL
+  have not finished on any run.
 - The routing check: 8 `Metal_Spacing` markers on M6 at the `cd_valid`
   tree in the sign-off of `ef911db` from a clean checkout (pending row
   `timing_recovery:routing:rules/Metal_Spacing/M6`), whose cause has not been
   traced; it needs that top's routed database, and a build of both levels
-  from an empty folder takes longer than one session here.
+  from an empty folder takes longer than one session here. On the
+  twenty-first run's routed top, with the tree built in the clock tree stage,
+  the routing check read no marker before the repair rounds, which route
+  nets again beside the tree and have not run.
 - The record: runs/signoff.csv holds the sixteenth run's figures, and three
   figures of main's constraints differ from them (pending rows
   `timing_recovery:record:exceptions`, `:max_delays_ns` and
@@ -283,8 +307,10 @@ Open (each miss stands in `signoff/pending` with its figure):
 - The weaknesses of the AXI reset hold named above.
 - Build time: on the twentieth run's machine the partition took 2 h 24 min,
   the top 2 h 35 min to its ECO stage and 4 h 29 min more for its first
-  repair round (two sessions, after a DRT-1231 stop), so both levels from an
-  empty folder take longer than one session of the machine.
+  repair round (two sessions, after a DRT-1231 stop); on the twenty-first
+  run's, 2 h 03 min and 2 h 51 min to the ECO stage (the top's detailed
+  route alone 2 h 02 min). Both levels from an empty folder take longer
+  than one session of the machine.
 
 Not run: `signoff run --release` at the top since release 1.0 (the
 partition's passed in the twentieth run); the view
@@ -292,7 +318,9 @@ accuracy, the clock report, the layout figures, the scan simulation and the
 hand-off on the seventeenth top; the view accuracy, the clock report, the
 hand-off and the partition contexts on the nineteenth top at `b416be1`; on
 the twentieth run's top (`b1d17af`), every stage after its first repair
-round, its sign-off and our own checks, since its tree misses timing;
+round, its sign-off and our own checks, since its tree misses timing; on
+the twenty-first run's top (`526fe1a`), every stage after its ECO stage, its
+sign-off and our own checks;
 `make signoff` as one command to its end on this project's machine (the
 sign-off of `ef911db` above ran elsewhere, and the shapes of its routing
 markers were not read); a whole top with `--record` since the sixteenth
