@@ -68,8 +68,8 @@ stage's repair, so that every later repair times it with wires and the
 routers route it with the whole design. The twenty-first run builds both
 levels from an empty folder with it (runs/timing_recovery_twenty_first.rst).
 Its partition read SIGNOFF PASS again (29 checks, setup +2.6 ps, hold
-+16.3 ps). Its top reached the ECO stage of flavour swaps, and no further in
-this session: the global route had no overflow and took no rule off, the
++16.3 ps). Its top reached the ECO stage of flavour swaps and no further:
+the global route had no overflow and took no rule off, the
 detailed router ended with no violation after 7,324 s, and sign-off's routing
 check on the routed database (`--only routing`, `-D top_odb` on the base
 variant's `6_final.odb`) read 0 rule violations, 0 shorts and 0 open nets of
