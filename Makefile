@@ -170,6 +170,10 @@ slice-picture: slice-final
 top-picture: top-final
 	$(call layout_picture,$(TOP_WORK)/results/final.odb,runs/timing_recovery.png)
 
+# The top at its ECO stage of flavour swaps, for a run that has not reached its final database.
+top-eco-picture: top-eco
+	$(call layout_picture,$(TOP_ECO)/6_final.odb,runs/timing_recovery_eco.png)
+
 # UNIT TABLES
 # The specification's tables of cells by unit, from a synthesis of each level that keeps every module.
 UNITS_WORK := $(CURDIR)/build/units

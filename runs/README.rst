@@ -747,6 +747,17 @@ Figures that rest on the SRAM abstracts are estimates.
      - 0 (router)
      - -
      - ndr_spacing_probe.rst
+   * - timing_recovery, trial: cd_valid's tree built after the clock tree, on placed partition views
+     - b73063b with the flow change of 526fe1a
+     - timing_recovery
+     - clock tree stage, stopped in its hold repair (RSZ-0060 after 7,331 buffers, hold -3,384 ps): a placed partition has no clock tree, so its views' clock latency is meaningless
+     - -
+     - -
+     - -3384.5
+     - -
+     - -
+     - -
+     - timing_recovery_tree_at_cts.rst
    * - timing_recovery, trial: cd_valid's tree built after the clock tree
      - b73063b with the flow change of 526fe1a
      - timing_recovery

@@ -19,7 +19,10 @@ routers route it with the whole design.
 What was run
 ------------
 
-A clone of main at ``b73063b`` with the change, built from its partition
+A clone of main at ``b73063b`` with the change (the same cts_post.tcl as
+``526fe1a``, and the same tree settings, exported from the top's config.mk
+there where main passes them on the clock tree stage's command line), built
+from its partition
 views through global route (``make top-grt TOP_THREADS=6``), with a session
 hook after global route (outside the repository) that printed the slack of
 every ``cd_valid`` endpoint on the global route's estimate and the guides of

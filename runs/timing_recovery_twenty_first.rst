@@ -64,11 +64,17 @@ on the routed database (its own ``--out``; the ECO's swaps move no wire)::
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
 with ``rules`` 0 violations, ``shorts`` 0 and ``opens`` 0 of 38,511 signal
-nets: no marker on M6 beside the tree after the main route. The pending row
-stays until a whole top is signed off, since the repair rounds and the slew
-stage route nets again beside the tree, and the markers of ``ef911db`` lay
-between the tree and nets that those stages route (one of them
-``eco_slew_net_9``, made by the slew stage).
+nets: no marker on M6 beside the tree after the main route, and the check
+itself asks for the pending row to go, so it was removed. The repair rounds
+and the slew stage route nets again beside the tree, and the markers of
+``ef911db`` lay between the tree and nets that those stages route (one of
+them ``eco_slew_net_9``, made by the slew stage), so the routing check after
+those stages is still to be read. The same check again with the row
+removed (``-j 12``, another ``--out``) read ``PASS  routing  6 of 6 items
+passed``.
+
+``make top-eco-picture`` draws the ECO's database as
+runs/timing_recovery_eco.png.
 
 The tree on the ECO's database
 ------------------------------

@@ -73,19 +73,20 @@ the global route had no overflow and took no rule off, the
 detailed router ended with no violation after 7,324 s, and sign-off's routing
 check on the routed database (`--only routing`, `-D top_odb` on the base
 variant's `6_final.odb`) read 0 rule violations, 0 shorts and 0 open nets of
-38,511, with no marker under the pending M6 row. The ECO read setup -68.7 ps
+38,511: no M6 marker, so the pending row of the `ef911db` markers is gone. The ECO read setup -68.7 ps
 before its swaps and +5.2 ps after, and hold -78.7 ps, which it leaves to the
 first repair round (25 ps margin). On sign-off's extraction of the ECO's
 database, `cd_valid` meets setup at SS into every partition, worst +10.4 ps
 into `u_slice_x0` and +31.4 ps into `u_slice_y0` (-35.6 and -38.7 ps on the
 twentieth run), with a 33.2 ps edge at the pin, and every trunk net has 67
 to 74 um on M6 under the rule (`make top-port-tree-report`). The repair
-rounds, the slew stage and the top's sign-off have not run on this top.
+rounds, the slew stage and the top's sign-off have not run on this top; its
+picture at the ECO stage is runs/timing_recovery_eco.png (`make
+top-eco-picture`).
 
 A sign-off of `ef911db` built from a clean checkout with `make signoff` (on
 two machines; not run here, and its figures are those its report gives)
-fails on two kinds of item, which stand in `signoff/pending` with these
-figures. The routing check read 8 `Metal_Spacing` markers
+fails on two kinds of item. The routing check read 8 `Metal_Spacing` markers
 on M6, each between a net of the `cd_valid` tree and a neighbour (for one,
 `port_tree_net_0` and `net1149` at 325.919, 75.136 um). Their cause is not
 established, since no database of that top was read here. The tree's rule
@@ -95,7 +96,9 @@ in a probe on the kit alone (`make ndr-spacing-probe`,
 runs/ndr_spacing_probe.rst) the router kept other nets' M6 wires 128 nm from
 such wires with 64 nm or 72 nm in the rule, both in the session that routes
 the wide nets among routed ones and in a later session that routes the
-others again, so the rule was left as it is. The record check read three
+others again, so the rule was left as it is. That top built the tree in its
+first repair round; main no longer does (below). The record check, whose
+three items stand in `signoff/pending`, read three
 figures of the constraints away from runs/signoff.csv, which holds the
 sixteenth run's figures: 15 exceptions against 14, 6.9 ns of maximum delays
 against 5.5, and 1,751 excepted endpoints against 1,722. The bound on the
@@ -159,7 +162,11 @@ Main differs from the signed-off top in these points:
   `cd_valid` missed setup by 38.7 ps on the twentieth. Built before global
   routing (`526fe1a`), the trunks' guides lie on M6 under the rule, 69 to
   75 um a net, with no rule taken off (trial at global route on early
-  partition views, runs/timing_recovery_tree_at_cts.rst). `make
+  partition views, runs/timing_recovery_tree_at_cts.rst), and on the
+  twenty-first run's routed top each trunk net has 67 to 74 um on M6 and at
+  most 3.5 um on M2 to M4. The repair stage can still build a tree
+  (`REPAIR_PORT_TREES` in flow/common/route_repair.tcl), as it did in the
+  build up to `b73063b`; the build no longer sets it. `make
   top-port-tree-report` and `make top-port-tree-trial` read a tree on a
   routed top and try one at global route.
 - The repair stage runs up to four sessions when the router stops at DRT-1231,
@@ -274,14 +281,14 @@ Open (each miss stands in `signoff/pending` with its figure):
   with it reached its ECO stage, and its repair rounds, slew stage,
   sign-off and DRC have not run. Partition contexts on a top of main's RTL
   have not finished on any run.
-- The routing check: 8 `Metal_Spacing` markers on M6 at the `cd_valid`
-  tree in the sign-off of `ef911db` from a clean checkout (pending row
-  `timing_recovery:routing:rules/Metal_Spacing/M6`), whose cause has not been
-  traced; it needs that top's routed database, and a build of both levels
-  from an empty folder takes longer than one session here. On the
-  twenty-first run's routed top, with the tree built in the clock tree stage,
-  the routing check read no marker before the repair rounds, which route
-  nets again beside the tree and have not run.
+- The routing check after the repair rounds and the slew stage. The
+  sign-off of `ef911db` from a clean checkout, whose first repair round built
+  the tree, read 8 `Metal_Spacing` markers on M6 between the tree and nets
+  that those stages route; their cause was not traced, since that top's
+  database was not at hand. On the twenty-first run's routed top, with the
+  tree built in the clock tree stage, the routing check read no marker, so
+  no pending row stands for it; the later stages, which route nets again
+  beside the tree, have not run on that top.
 - The record: runs/signoff.csv holds the sixteenth run's figures, and three
   figures of main's constraints differ from them (pending rows
   `timing_recovery:record:exceptions`, `:max_delays_ns` and
@@ -353,7 +360,7 @@ sessions.
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and the port budgets as JSON of both levels, with a manifest, into `build/handoff` (point `HANDOFF_TOP_SPEF` and `HANDOFF_SLICE_SPEF` at `build/signoff/LEVEL/parasitics` for sign-off's extraction) |
 | `make view-accuracy` | each level's views against its routed database at the ports, at SS and FF, on sign-off's outputs and the hand-off's views (fails beyond 10 ps) |
 | `make signoff` | both levels from RTL to GDS, the `signoff` command at each level, then our own checks |
-| `make slice-picture`, `make top-picture` | the layout pictures in `runs/` |
+| `make slice-picture`, `make top-picture`, `make top-eco-picture` | the layout pictures in `runs/` (the last: the top at its ECO stage) |
 | `python3 model/gen_cases.py` | rewrites the testbench's cases from the reference model |
 
 The project needs these tools as installed on the machine: the `signoff`
