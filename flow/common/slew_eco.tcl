@@ -15,10 +15,12 @@
 # if setup gets no worse than it was (or than zero) and hold stays at ECO_HOLD_FLOOR or its value before.
 # A net that no size mends is split.
 #
+# Last, the hold misses that the repair rounds leave get buffers at single input pins (see HOLD).
+#
 # ECO_ODB (routed database), ECO_SPEF_SLOW, ECO_SPEF_FAST (sign-off's parasitics of it), ECO_SDC (read
 # with the tree built), ECO_OUTPUT (database to write), ECO_DRC (the router's report), ECO_SLEW_MARGIN
 # (percent), ECO_HOLD_FLOOR (ps), ECO_SLEW_BUFFER (the cell that splits a net), ECO_SLEW_LIMIT (ps, see
-# LIMIT)
+# LIMIT), ECO_HOLD_TARGET and ECO_HOLD_SETUP_MARGIN (ps), ECO_HOLD_BUFFER and ECO_HOLD_CHAIN (see HOLD)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -426,6 +428,16 @@ dict for {pin entry} [slew_violators] {
   utl::info FLW 999 [format "slew_eco after the splits: %s %.1f ps against %.1f ps (old or no parasitics)" $pin {*}[lreverse $entry]]
 }
 
+# HOLD
+# The hold misses that the repair rounds leave get buffers at single input pins (flow/common/hold_pins.tcl),
+# up to ECO_HOLD_TARGET ps in this session's timing, with ECO_HOLD_SETUP_MARGIN ps of setup kept at each
+# such pin, at most ECO_HOLD_CHAIN cells of ECO_HOLD_BUFFER a pin. The new nets have no wires here, so
+# these figures are estimates; sign-off's extraction of the result judges them.
+source [file join [file dirname [file normalize [info script]]] hold_pins.tcl]
+set hold_added [hold_pins::repair $::env(ECO_HOLD_TARGET) $::env(ECO_HOLD_SETUP_MARGIN) $::env(ECO_HOLD_BUFFER) \
+  $::env(ECO_HOLD_CHAIN) eco_hold]
+report_state "after the hold buffers (new nets without wires)"
+
 # LEGALIZATION
 # Only the resized and new cells move.
 set changed {}
@@ -433,7 +445,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    if {![string match eco_slew_* $name]} {
+    if {![string match eco_slew_* $name] && $name ni $hold_added} {
       utl::error FLW 990 "slew_eco: the session added $name"
     }
     lappend changed $inst
@@ -444,7 +456,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-if {[dict size $before] + $split_count != [llength [$block getInsts]]} {
+if {[dict size $before] + $split_count + [llength $hold_added] != [llength [$block getInsts]]} {
   utl::error FLW 990 "slew_eco: the session removed cells"
 }
 detailed_placement

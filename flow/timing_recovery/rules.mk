@@ -286,13 +286,17 @@ top-eco2: top-repair2
 # brought them under the limit (runs/timing_recovery_sixteenth.rst). The session holds the output ports
 # and partition pins, which the libraries give no limit, to the libraries' 320 ps too (ECO_SLEW_LIMIT):
 # on the seventeenth run's top, scan_out[33] had 1,613 ps at the end of a 518 um net
-# (runs/timing_recovery_seventeenth.rst).
+# (runs/timing_recovery_seventeenth.rst). The same session gives the hold misses that the repair rounds
+# leave buffers at single input pins (flow/common/hold_pins.tcl): on the twenty-first top, the first
+# round's hold repair stopped at -35.6 ps on the window queue's registers (RSZ-0064), where the write
+# enable and the data of bw_valid and bw_data meet in one gate (runs/timing_recovery_twenty_first.rst).
 TOP_SLEW := $(TOP_WORK)/results/asap7/timing_recovery/slew
 TOP_SLEW_PARASITICS := $(TOP_WORK)/slew_parasitics
-TOP_SLEW_SETTINGS := ECO_SLEW_MARGIN=20 ECO_HOLD_FLOOR=5 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L ECO_SLEW_LIMIT=320
+TOP_SLEW_SETTINGS := ECO_SLEW_MARGIN=20 ECO_HOLD_FLOOR=5 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_L ECO_SLEW_LIMIT=320 \
+  ECO_HOLD_TARGET=5 ECO_HOLD_SETUP_MARGIN=10 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_CHAIN=6
 
 top-slew: top-eco2
-	$(call top_stage,slew,$(TOP_STAMPS)/eco2 $(TOP_ROOT)/flow/common/slew_eco.tcl \
+	$(call top_stage,slew,$(TOP_STAMPS)/eco2 $(TOP_ROOT)/flow/common/slew_eco.tcl $(TOP_ROOT)/flow/common/hold_pins.tcl \
 	  $(TOP_ROOT)/flow/common/signoff_parasitics.tcl $(TOP_SDC),\
 	  mkdir -p $(TOP_SLEW) && \
 	  cd $(TOP_ROOT) && signoff run signoff/timing_recovery.toml --only parasitics -j $(TOP_THREADS) \
