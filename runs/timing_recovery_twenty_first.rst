@@ -114,8 +114,94 @@ partition pins take about 20 um of M5, and the input buffer's net runs
 42.9 um on M5 from the pin to the spine. The repair rounds may not touch the
 trunks, so these figures change only by the routes around them.
 
-Not run in this session
------------------------
+Hold on the ECO's database
+--------------------------
+
+The same extraction of the ECO's database, read in a scratch session with
+the functional constraints (3 threads, not part of the build), gave hold at
+FF -49.7 ps, with 258 endpoints under 25 ps: 86 of them
+``u_window_queue.queue_start``, 50 ``queue_length``, 29 ``u_combine_ted``, 19
+``u_combine_energy``, 13 ``u_detector.im_square`` and the rest in the
+queue's and detector's other registers. The worst paths run from ``bw_valid``
+(``bw_valid -> u_window_queue.queue_start[73]``, -49.7 ps) and from the AXI
+registers into the queue (``u_axi_regs.arm_request -> armed``, -49.3 ps;
+``threshold[5] -> threshold_copy[5]``, -47.5 ps). The window's inputs count
+from the mean clock arrival, and the queue's registers sit on the west half
+of the register tree: at FF ``queue_start[74]`` is clocked at 581.5 ps and
+the reference register ``u_combine_line_b.column[16]`` at 474.8 ps, with
+``clkbuf_1_0_0_clk_regs`` at 54.3 ps against 35.3 ps for its east twin. The
+routed clock nets of that half leave their guides: ``clknet_0_clk_regs``
+has 94.5 of its 168.7 um on M2 to M4 and ``clknet_1_0_1_clk_regs`` 58.0 of
+72.7 um, where the global router's guides put their horizontal runs on M6
+(the base variant's routed database reads the same). The clock tree stage
+had already met this before any routing: its repair began at -74.0 ps
+(``threshold_copy[3]``) and stopped with RSZ-0064 at -49.4 ps after 257 hold
+buffers. Why those two nets left their guides was not read.
+
+For ``queue_start[46]`` (-32.6 ps at FF) the hold path runs from ``bw_valid``
+through the queue's write enable (``_39632_``, AND3x4, 15 loads) into pin A2
+of the AO21 ``_39806_`` of the register's data mux, whose setup slack at SS
+is +93.6 ps; the setup path of ``bw_data[22]``, with nine hold buffers of
+earlier stages, leaves the same AO21 at +31.8 ps, and the write enable's
+input pin at ``bw_valid`` has +4.5 ps. So a buffer at the gate's output or on
+the enable's shared net costs setup that is not there, while one at pin A2
+alone does not.
+
+First repair round
+------------------
+
+``make top-final`` resumed from the ECO's stamp. The first round
+(flow/common/route_repair.tcl on sign-off's extraction of the ECO's
+database), 6,407 s in all, the detailed route 1 h 23 min with 0 violations
+left and 671,658 um of wire::
+
+   [INFO FLW-0960] repair before: setup -28.2 ps, hold -49.7 ps, 20 slew and 0 load violations
+   [INFO FLW-0968] repair balance after: 31.5 ps at SS, -31.6 ps at FF with 5 cells added; ...
+   [INFO FLW-0960] repair after hold: setup -28.2 ps, hold -24.9 ps, 0 slew and 0 load violations
+   [INFO FLW-0960] repair after setup: setup -4.3 ps, hold -35.6 ps, 0 slew and 0 load violations
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO FLW-0960] repair after the second hold pass: setup -4.3 ps, hold -35.6 ps, 0 slew and 0 load violations
+
+The second hold pass stayed at -35.6 ps on ``queue_start[46]`` through 350
+iterations (5 buffers). The second round (margin 0) repeats the same repair.
+
+Hold buffers at single pins
+---------------------------
+
+flow/common/hold_pins.tcl, called from the slew stage (flow/common/slew_eco.tcl,
+settings ``ECO_HOLD_TARGET=5 ECO_HOLD_SETUP_MARGIN=10``, cells
+``BUFx2_ASAP7_75t_R``, ``_L`` and ``_SL`` in that order, at most 6 a pin),
+puts buffers at the one input pin on an endpoint's hold path whose setup
+slack pays for them. Trial sessions (3 threads, scratch, before any routing,
+not part of the build):
+
+- On the ECO's database with its sign-off extraction, RVT buffers only and
+  no wire delays added back: 1,118 buffers at 888 pins, and the timer still
+  read -49.8 ps, since the first buffer's input has no node in the old net's
+  extracted network and takes the driver's arrival. Read at ``_39806_/A2``,
+  one buffer put in and taken out again: the pin's arrival fell from the
+  wire's end (1,494.5 ps at SS) to the driver's (1,481.5 ps), 13.0 ps at SS
+  and 8.7 ps at FF, while the net's other loads moved by under 1 ps.
+- The same with the wire delays added back, RVT only: 919 buffers at 457
+  pins; ``_39806_/A2`` took 3 buffers, hold -32.6 to -0.5 ps and setup +93.6
+  to +19.0 ps, and ``_39806_/B`` 2 more; the timer's worst hold, without the
+  wires added back, -10.1 ps.
+- The form in the build, on the first round's database with the second
+  round's sign-off extraction (before: setup -100.9 ps, hold -30.6 ps):
+  339 buffers at 261 pins in three passes (143, 117 and 109 endpoints under
+  5 ps); ``_39806_/A2`` took 3 buffers, hold -30.6 to +3.7 ps, setup +89.8
+  to +13.5 ps. 77 pins took none, since even the SLVT buffer would have left
+  under 10 ps of setup. The timer's worst hold without the wires added back
+  was -15.0 ps at ``queue_length[46]``, whose pin ``_39601_/A2`` lies 38.9 ps
+  (SS) and 23.7 ps (FF) of wire from its driver, +9.0 ps with it added back;
+  the worst with the wire added back and no pin left was ``queue_start[39]``
+  near -4 ps.
+
+These are estimates before routing; sign-off's extraction of the slew
+stage's result judges them.
+
+Not run yet
+-----------
 
 The repair rounds, the flavour ECO on sign-off's extraction, the slew stage,
 the top's sign-off and the project's own checks on it; the whole design's

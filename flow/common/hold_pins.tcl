@@ -15,8 +15,8 @@
 # the delay that the pin needs (the hold shortfall times hold_pins::ratio, the slow corner's delay of a
 # buffer over the fast one's), or else the pin with the most setup slack. Buffers go in at that pin one
 # at a time, each between the pin and its net, at the pin's place, until the pin's hold slack reaches the
-# target; a buffer that takes the pin's setup slack under the setup margin is taken out again, and the
-# pin is not used again. Only paths through that one pin get slower, so no other endpoint loses hold,
+# target; a buffer that takes the pin's setup slack under the setup margin is taken out again and a
+# faster cell tried in its place, and once none fits the pin is not used again. Only paths through that one pin get slower, so no other endpoint loses hold,
 # and setup changes only on paths through the pin.
 #
 # The new nets have no wires in the session, and the first buffer's input has no node in the old net's
@@ -26,8 +26,9 @@
 # the first buffer, is added back: to the pin's hold slack and to that of the paths through it, and taken
 # from its setup slack. The figures stay estimates until the new nets are routed and extracted.
 #
-# Arguments: the target and the setup margin in ps, the buffer cell, the most buffers at one pin, and a
-# prefix for the names of the new cells and nets. Returns the new cells.
+# Arguments: the target and the setup margin in ps, the buffer cells from the slowest to the fastest
+# (where the slowest would take the pin under the setup margin, a faster one may still fit), the most
+# buffers at one pin, and a prefix for the names of the new cells and nets. Returns the new cells.
 
 namespace eval hold_pins {
   variable ratio 2.3
@@ -123,11 +124,15 @@ proc hold_pins::wire_delay {iterm name} {
   return [list $slow $fast]
 }
 
-proc hold_pins::repair {target setup_margin cell chain prefix} {
+proc hold_pins::repair {target setup_margin cells chain prefix} {
   variable ratio
-  set master [[ord::get_db] findMaster $cell]
-  if {$master eq "NULL"} {
-    utl::error FLW 912 "hold_pins: no cell $cell"
+  set masters {}
+  foreach cell $cells {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      utl::error FLW 912 "hold_pins: no cell $cell"
+    }
+    lappend masters $master
   }
   set added {}
   # Pins once chosen, and for each that took buffers its wire's delay {slow fast} (see above).
@@ -213,15 +218,23 @@ proc hold_pins::repair {target setup_margin cell chain prefix} {
       set buffers 0
       set setup $setup_before
       set hold $hold_before
+      # Each buffer is the first of the cells, slowest first, that keeps the setup margin.
       while {$buffers < $chain && $hold < $target} {
-        set buffer [insert $iterm $master ${prefix}_$count]
-        # Taken out again or not, the pin has lost its node in the old net's network.
-        dict set wires $chosen [list $wire_slow $wire_fast]
-        lassign [pin_slacks $chosen] setup_after hold_after
-        set setup_after [expr {$setup_after - $wire_slow}]
-        set hold_after [expr {$hold_after + $wire_fast + $upstream}]
-        if {$setup_after < $setup_margin || $hold_after <= $hold} {
+        set kept 0
+        foreach master $masters {
+          set buffer [insert $iterm $master ${prefix}_$count]
+          # Taken out again or not, the pin has lost its node in the old net's network.
+          dict set wires $chosen [list $wire_slow $wire_fast]
+          lassign [pin_slacks $chosen] setup_after hold_after
+          set setup_after [expr {$setup_after - $wire_slow}]
+          set hold_after [expr {$hold_after + $wire_fast + $upstream}]
+          if {$setup_after >= $setup_margin && $hold_after > $hold} {
+            set kept 1
+            break
+          }
           remove $iterm $buffer
+        }
+        if {!$kept} {
           break
         }
         lappend added ${prefix}_$count

@@ -20,7 +20,7 @@
 # ECO_ODB (routed database), ECO_SPEF_SLOW, ECO_SPEF_FAST (sign-off's parasitics of it), ECO_SDC (read
 # with the tree built), ECO_OUTPUT (database to write), ECO_DRC (the router's report), ECO_SLEW_MARGIN
 # (percent), ECO_HOLD_FLOOR (ps), ECO_SLEW_BUFFER (the cell that splits a net), ECO_SLEW_LIMIT (ps, see
-# LIMIT), ECO_HOLD_TARGET and ECO_HOLD_SETUP_MARGIN (ps), ECO_HOLD_BUFFER and ECO_HOLD_CHAIN (see HOLD)
+# LIMIT), ECO_HOLD_TARGET and ECO_HOLD_SETUP_MARGIN (ps), ECO_HOLD_BUFFERS and ECO_HOLD_CHAIN (see HOLD)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -431,10 +431,10 @@ dict for {pin entry} [slew_violators] {
 # HOLD
 # The hold misses that the repair rounds leave get buffers at single input pins (flow/common/hold_pins.tcl),
 # up to ECO_HOLD_TARGET ps in this session's timing, with ECO_HOLD_SETUP_MARGIN ps of setup kept at each
-# such pin, at most ECO_HOLD_CHAIN cells of ECO_HOLD_BUFFER a pin. The new nets have no wires here, so
+# such pin, at most ECO_HOLD_CHAIN cells a pin from ECO_HOLD_BUFFERS (slowest first). The new nets have no wires here, so
 # these figures are estimates; sign-off's extraction of the result judges them.
 source [file join [file dirname [file normalize [info script]]] hold_pins.tcl]
-set hold_added [hold_pins::repair $::env(ECO_HOLD_TARGET) $::env(ECO_HOLD_SETUP_MARGIN) $::env(ECO_HOLD_BUFFER) \
+set hold_added [hold_pins::repair $::env(ECO_HOLD_TARGET) $::env(ECO_HOLD_SETUP_MARGIN) $::env(ECO_HOLD_BUFFERS) \
   $::env(ECO_HOLD_CHAIN) eco_hold]
 report_state "after the hold buffers (new nets without wires)"
 
