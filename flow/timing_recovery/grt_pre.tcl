@@ -40,3 +40,21 @@ proc repair_timing_helper {args} {
   flow_repair_timing_helper {*}$args
   detailed_placement -max_displacement {60 100}
 }
+
+# The clock tree builder gives some of the register tree's nets a non-default rule of twice the spacing
+# (CTS_NDR_*). On the twenty-first top, whose cd_valid tree the routers route with the whole design, the
+# detailed router laid those nets through M2 to M7 in steps of a few microns beside the long signal runs
+# on their M6 guide rows (clknet_0_clk_regs: 94.5 of its 168.7 um on M2 to M4, where the guides had
+# 121 um of M6), while the tree's nets without the rule lay on M6. The west half of the register tree
+# then reached the window queue's registers 60.2 ps before the reference register at SS and 114.0 ps
+# after it at FF, and that top missed setup there by 41.1 ps (runs/timing_recovery_twenty_first.rst).
+# The rule is taken off the clock tree's nets before global routing; cd_valid's tree keeps its own.
+set freed {}
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+    $net setNonDefaultRule NULL
+    lappend freed [$net getName]
+  }
+}
+utl::info FLW 906 "grt_pre: the clock tree's rule taken off [llength $freed] nets: [lsort $freed]"
