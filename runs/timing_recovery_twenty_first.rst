@@ -200,11 +200,87 @@ not part of the build):
 These are estimates before routing; sign-off's extraction of the slew
 stage's result judges them.
 
+Second round, flavour ECO and slew stage
+----------------------------------------
+
+The second round (6,413 s; its detailed route 1 h 34 min, 0 violations,
+669,987 um), on sign-off's extraction of the first round's database::
+
+   [INFO FLW-0960] repair before: setup -100.9 ps, hold -30.6 ps, 13 slew and 0 load violations
+   [INFO FLW-0960] repair after hold: setup -74.3 ps, hold -2.3 ps, 1 slew and 0 load violations
+   [INFO FLW-0960] repair after setup: setup 4.9 ps, hold -12.8 ps, 1 slew and 0 load violations
+   [INFO FLW-0960] repair after the second hold pass: setup 2.2 ps, hold -2.3 ps, 1 slew and 0 load violations
+
+The setup repair began at ``u_slice_y0/halo_west_in[7]`` (-74.3 ps) and ended
+with ``u_slice_x0/samples_in_valid`` (``cd_valid``) as its worst endpoint at
++4.9 ps. The flavour ECO (506 s) on sign-off's extraction of that database
+read setup -41.1 ps and hold -2.9 ps; its setup swaps took hold to -8.1 ps
+and were undone (51 swaps), so it left setup at -41.1 ps, and one slew swap
+cleared the last slew violation.
+
+Read on the same extraction in a scratch session, the setup misses are the
+window queue's registers again, 22 of the 25 worst, and three partition pins:
+``queue_start[15]`` -41.1 ps, ``queue_start[16]`` -40.2 ps,
+``queue_start[18]`` -38.1 ps, ``u_slice_y0/halo_west_in[33]`` -35.6 ps,
+``queue_length[3]`` -34.1 ps, down to ``u_slice_x3/ctrl_coef[31]`` -10.9 ps and
+``ctrl_acquire`` -8.3 ps. The path into ``queue_start[15]`` runs from
+``bw_valid`` (550 ps after the reference register's clock) through the write
+enable and four hold buffers of the repair rounds (``hold23129``,
+``hold23172``, ``hold23124`` at 47.2, 33.4 and 43.1 ps at SS); its hold path
+from ``bw_data[15]`` carries nine hold buffers. The register is clocked
+741.9 ps after the edge at SS (early derate) against 802.1 ps at the
+reference register ``u_combine_line_b.column[14]`` (late derate), and
+591.5 ps at FF (late) against 477.5 ps (early): the window between the two
+checks is 174 ps narrower there than at a register clocked with the
+reference. The branch ``clkbuf_1_0_0`` to ``clkbuf_leaf_5`` takes 296 ps at
+SS and 255 ps at FF, the reference's ``clkbuf_1_1_0`` to ``clkbuf_leaf_72``
+297 ps and 181 ps: the queue's branch slows less from FF to SS, as a branch
+whose delay lies in its wires does. The queue stands at the west end of the
+spine (its write enable ``_39632_`` at x = 9 um), the tree's root
+``clkbuf_0_clk_regs`` at x = 333 um.
+
+In the base variant's routed database, the M6 tracks of the root net's
+guides (y = 83.2 to 83.8 and 87.2 to 87.8 um, x = 287 to 392 um) carry long
+signal runs (``net10763`` from x = 284.8 to 403.6 um at y = 83.3 to 83.7 um,
+``repeater_net_235`` from 247.9 to 396.3 um, ``net10214``), and the root net,
+whose rule asks for twice the spacing, weaves through M2 to M7 in steps of a
+few microns there. Whether the tree's wide trunks on M6, which the routers
+route with the whole design since ``526fe1a``, pushed those nets onto the
+clock's rows was not read; on the twentieth top, whose tree came after the
+main route, the ECO had left hold at -3.1 ps and the first round began at
++7.8 ps. The global router's guides for those nets lie on M6 (121 um of
+``clknet_0_clk_regs``'s guide), and a global-route trial on the clock tree
+stage's database with the clock nets allowed up to M8 (3 threads, scratch,
+no detailed route) put them on M6 again, with no overflow; so the weaving is
+the detailed router's, and keeping the root nets on their guides is the
+open question for the next top.
+
+The slew stage (flow/common/slew_eco.tcl with hold_pins.tcl) on sign-off's
+extraction of the flavour ECO's database::
+
+   [INFO FLW-0982] slew_eco before: setup -41.1 ps, hold -2.9 ps, 0 slew violations
+   [INFO FLW-0986] slew_eco: 7 pins over 320 ps; sizes and splits aim at 256.0 ps
+   [INFO FLW-0913] hold_pins round 1: 97 endpoints under 5.0 ps before the wires' delays are added back
+   [INFO FLW-0913] hold_pins round 2: 40 endpoints under 5.0 ps before the wires' delays are added back
+   [INFO FLW-0913] hold_pins round 3: 32 endpoints under 5.0 ps before the wires' delays are added back
+   [INFO FLW-0916] hold_pins: 87 buffers at 87 pins
+   [INFO FLW-0982] slew_eco after the hold buffers (new nets without wires): setup -41.1 ps, hold -10.6 ps, 0 slew violations
+
+The 7 pins over the limit are scan outputs (``scan_out[33]``, ``[32]``,
+``[11]``, ``[24]``, ``[12]``, ``[20]``, ``[13]``), split by 11 buffers. 73
+pins took no hold buffer, since even the SLVT one would have left less than
+10 ps of setup; -10.6 ps is the timer's figure without the wires' delays
+added back. 144 nets go to the router. The stage cannot mend the setup
+misses of the window queue, and this top will not pass sign-off's setup
+check as it stands.
+
 Not run yet
 -----------
 
-The repair rounds, the flavour ECO on sign-off's extraction, the slew stage,
-the top's sign-off and the project's own checks on it; the whole design's
-slack on sign-off's extraction of the ECO's database was not read. The build folder lies
-under /var/cache, outside the repository; the stages resume from their stamps
-only where that folder survives.
+The end of the slew stage, the final stage, the top's sign-off and the
+project's own checks on this top; since the flavour ECO leaves setup at
+-41.1 ps, this top cannot pass sign-off's setup check. Main's global route
+takes the clock tree builder's rule off the clock nets since ``1dc2e0f``,
+for the cause read above; no top has been built with that. The build folder
+lies under /var/cache, outside the repository; the stages resume from their
+stamps only where that folder survives.

@@ -79,10 +79,32 @@ first repair round (25 ps margin). On sign-off's extraction of the ECO's
 database, `cd_valid` meets setup at SS into every partition, worst +10.4 ps
 into `u_slice_x0` and +31.4 ps into `u_slice_y0` (-35.6 and -38.7 ps on the
 twentieth run), with a 33.2 ps edge at the pin, and every trunk net has 67
-to 74 um on M6 under the rule (`make top-port-tree-report`). The repair
-rounds, the slew stage and the top's sign-off have not run on this top; its
-picture at the ECO stage is runs/timing_recovery_eco.png (`make
-top-eco-picture`).
+to 74 um on M6 under the rule (`make top-port-tree-report`). Its picture at
+the ECO stage is runs/timing_recovery_eco.png (`make top-eco-picture`).
+
+Both repair rounds and the flavour ECO then ran on that top, each router
+ending with no violation, and it misses setup: on sign-off's extraction of
+the second round's database the flavour ECO read setup -41.1 ps at SS and
+hold -2.9 ps at FF, and could not mend setup without breaking hold. 22 of
+the 25 worst endpoints are the window queue's registers
+(`u_window_queue.queue_start[15]` from `bw_valid`), the rest partition pins
+(`u_slice_y0/halo_west_in[33]` -35.6 ps). The queue stands at the spine's west
+end, and its clock branch, whose delay lies more in its wires than the
+reference register's, reaches it 60.2 ps before that register at SS and
+114.0 ps after it at FF: its window between setup and hold is 174 ps
+narrower, and the repair rounds' hold buffers on `bw_valid`'s and `bw_data`'s
+paths take the rest. The root net of that tree weaves through M2 to M7 beside
+long signal runs on its M6 guides. On the twentieth top, whose tree came
+after the main route, the first round had begun with hold at +7.8 ps; here it
+began at -49.7 ps. Hold misses that the repair rounds leave (RSZ-0064) get
+buffers at single input pins in the slew stage since `ab0b03c`
+(flow/common/hold_pins.tcl); that stage cannot mend setup. So this top is not
+signed off, and the next top needs the queue's clock brought back to the
+reference's window (runs/timing_recovery_twenty_first.rst). The root nets
+that weave carry the clock tree builder's rule of twice the spacing, and the
+tree's nets without it lie on M6, so main takes that rule off the clock
+tree's 37 nets before global routing since `1dc2e0f`
+(flow/timing_recovery/grt_pre.tcl); no top has been built with it yet.
 
 A sign-off of `ef911db` built from a clean checkout with `make signoff` (on
 two machines; not run here, and its figures are those its report gives)
@@ -278,8 +300,10 @@ Open (each miss stands in `signoff/pending` with its figure):
   first repair round, misses setup on the twentieth top (pending row
   `timing_recovery:slack:setup/func/SS`; see "Where main stands"). Main
   builds it in the clock tree stage (`526fe1a`); the twenty-first run's top
-  with it reached its ECO stage, and its repair rounds, slew stage,
-  sign-off and DRC have not run. Partition contexts on a top of main's RTL
+  with it passed both repair rounds and the flavour ECO and misses setup by
+  41.1 ps on the window queue's registers, whose clock branch lies 174 ps off
+  the reference's window (see "Where main stands"); its sign-off and DRC have
+  not run. Partition contexts on a top of main's RTL
   have not finished on any run.
 - The routing check after the repair rounds and the slew stage. The
   sign-off of `ef911db` from a clean checkout, whose first repair round built
@@ -316,7 +340,8 @@ Open (each miss stands in `signoff/pending` with its figure):
   the top 2 h 35 min to its ECO stage and 4 h 29 min more for its first
   repair round (two sessions, after a DRT-1231 stop); on the twenty-first
   run's, 2 h 03 min and 2 h 51 min to the ECO stage (the top's detailed
-  route alone 2 h 02 min). Both levels from an empty folder take longer
+  route alone 2 h 02 min), then 1 h 47 min and 1 h 47 min for the two
+  repair rounds and 8 min for the flavour ECO. Both levels from an empty folder take longer
   than one session of the machine.
 
 Not run: `signoff run --release` at the top since release 1.0 (the
@@ -326,8 +351,8 @@ hand-off on the seventeenth top; the view accuracy, the clock report, the
 hand-off and the partition contexts on the nineteenth top at `b416be1`; on
 the twentieth run's top (`b1d17af`), every stage after its first repair
 round, its sign-off and our own checks, since its tree misses timing; on
-the twenty-first run's top (`526fe1a`), every stage after its ECO stage, its
-sign-off and our own checks;
+the twenty-first run's top (`526fe1a`), every stage after its flavour ECO,
+its sign-off and our own checks, since it misses setup;
 `make signoff` as one command to its end on this project's machine (the
 sign-off of `ef911db` above ran elsewhere, and the shapes of its routing
 markers were not read); a whole top with `--record` since the sixteenth
