@@ -3,11 +3,12 @@
 # repair_timing buffers a driver's net for the loads that miss hold, and keeps a buffer only if setup
 # at those loads allows it. Where a register's data input and a shared enable meet in one gate, the
 # worst hold path and a setup-critical path can pass the same pins, and the repair stops. On the
-# twenty-first top, after its first repair round, u_window_queue.queue_start[46] missed hold by 35.6 ps
-# through 350 iterations: its hold path runs from bw_valid through the queue's write enable into the
-# AO21 of its data mux (pin A2, setup slack +93.6 ps at SS), and the setup path of bw_data[22] leaves that
-# AO21 with +31.8 ps, so no buffer at the gate's output or at the enable's shared net was allowed. A
-# delay at the pin A2 alone fixes the first and leaves the second as it is
+# twenty-first top the first repair round's hold repair stayed at -35.6 ps on
+# u_window_queue.queue_start[46] through 350 iterations. On that top's ECO database with sign-off's
+# extraction, the register's hold path runs from bw_valid through the queue's write enable into the AO21
+# of its data mux (pin A2, setup slack +93.6 ps at SS), and the setup path of bw_data[22] leaves that AO21
+# with +31.8 ps, so a buffer at the gate's output or on the enable's shared net costs setup that is not
+# there. A delay at the pin A2 alone mends the first and leaves the second as it is
 # (runs/timing_recovery_twenty_first.rst).
 #
 # hold_pins::repair takes each endpoint under the target, walks its worst hold path back from the
