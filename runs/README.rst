@@ -792,9 +792,9 @@ Figures that rest on the SRAM abstracts are estimates.
      - -
      - timing_recovery_twenty_first.rst
    * - timing_recovery, twenty-first run: repair rounds and flavour ECO
-     - 526fe1a (the stages' inputs unchanged to b304f60)
+     - 526fe1a; slew stage at b304f60
      - timing_recovery
-     - first and second repair rounds (router 0 violations each), flavour ECO; figures from sign-off's extraction of the second round's database read by the flavour ECO; setup misses on the window queue's registers (queue_start[15] -41.1 ps), whose clock branch is 174 ps off the reference's window; no sign-off
+     - first and second repair rounds, flavour ECO, slew stage with hold buffers at single pins (b304f60) and final stage, each router 0 violations; figures from sign-off's extraction of the second round's database read by the flavour ECO; setup misses on the window queue's registers (queue_start[15] -41.1 ps), whose clock branch is 174 ps off the reference's window; no sign-off
      - -41.1
      - -
      - -2.9

@@ -270,16 +270,18 @@ The 7 pins over the limit are scan outputs (``scan_out[33]``, ``[32]``,
 ``[11]``, ``[24]``, ``[12]``, ``[20]``, ``[13]``), split by 11 buffers. 73
 pins took no hold buffer, since even the SLVT one would have left less than
 10 ps of setup; -10.6 ps is the timer's figure without the wires' delays
-added back. 144 nets go to the router. The stage cannot mend the setup
+added back. 144 nets go to the router. The stage took 5,561 s, its detailed
+route 1 h 20 min with 0 violations left and 670,423 um of wire, and the final
+stage (14 s) merged the partition's GDS. The stage cannot mend the setup
 misses of the window queue, and this top will not pass sign-off's setup
 check as it stands.
 
 Not run yet
 -----------
 
-The end of the slew stage, the final stage, the top's sign-off and the
-project's own checks on this top; since the flavour ECO leaves setup at
--41.1 ps, this top cannot pass sign-off's setup check. Main's global route
+The top's sign-off and the project's own checks on this top's final
+database; since the flavour ECO leaves setup at -41.1 ps and the slew stage
+does not mend setup, this top cannot pass sign-off's setup check. Main's global route
 takes the clock tree builder's rule off the clock nets since ``1dc2e0f``,
 for the cause read above; no top has been built with that. The build folder
 lies under /var/cache, outside the repository; the stages resume from their

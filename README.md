@@ -82,8 +82,8 @@ twentieth run), with a 33.2 ps edge at the pin, and every trunk net has 67
 to 74 um on M6 under the rule (`make top-port-tree-report`). Its picture at
 the ECO stage is runs/timing_recovery_eco.png (`make top-eco-picture`).
 
-Both repair rounds and the flavour ECO then ran on that top, each router
-ending with no violation, and it misses setup: on sign-off's extraction of
+Both repair rounds, the flavour ECO and the slew stage then ran on that top,
+each router ending with no violation, and it misses setup: on sign-off's extraction of
 the second round's database the flavour ECO read setup -41.1 ps at SS and
 hold -2.9 ps at FF, and could not mend setup without breaking hold. 22 of
 the 25 worst endpoints are the window queue's registers
@@ -341,7 +341,8 @@ Open (each miss stands in `signoff/pending` with its figure):
   repair round (two sessions, after a DRT-1231 stop); on the twenty-first
   run's, 2 h 03 min and 2 h 51 min to the ECO stage (the top's detailed
   route alone 2 h 02 min), then 1 h 47 min and 1 h 47 min for the two
-  repair rounds and 8 min for the flavour ECO. Both levels from an empty folder take longer
+  repair rounds, 8 min for the flavour ECO and 1 h 33 min for the slew
+  stage. Both levels from an empty folder take longer
   than one session of the machine.
 
 Not run: `signoff run --release` at the top since release 1.0 (the
@@ -351,8 +352,8 @@ hand-off on the seventeenth top; the view accuracy, the clock report, the
 hand-off and the partition contexts on the nineteenth top at `b416be1`; on
 the twentieth run's top (`b1d17af`), every stage after its first repair
 round, its sign-off and our own checks, since its tree misses timing; on
-the twenty-first run's top (`526fe1a`), every stage after its flavour ECO,
-its sign-off and our own checks, since it misses setup;
+the twenty-first run's top (`526fe1a`, slew stage at `b304f60`), its
+sign-off and our own checks, since it misses setup;
 `make signoff` as one command to its end on this project's machine (the
 sign-off of `ef911db` above ran elsewhere, and the shapes of its routing
 markers were not read); a whole top with `--record` since the sixteenth
