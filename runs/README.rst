@@ -802,3 +802,25 @@ Figures that rest on the SRAM abstracts are estimates.
      - 0 (router)
      - -
      - timing_recovery_twenty_first.rst
+   * - timing_recovery, trials: hold buffers at single pins (scratch sessions, 3 threads)
+     - ab0b03c and b304f60
+     - timing_recovery
+     - before routing, on the twenty-first top's ECO database (919 buffers at 457 pins with the wire delays added back; 1,118 and still -49.8 ps without) and its first round's database (339 at 261); these decided the wire correction and the LVT and SLVT fallbacks
+     - -
+     - -
+     - -10.1 (ECO db, timer without the wires)
+     - -
+     - -
+     - -
+     - timing_recovery_twenty_first.rst
+   * - timing_recovery, trial: clock nets allowed up to M8 at global route (scratch, 3 threads)
+     - 526fe1a
+     - timing_recovery
+     - global route on the clock tree stage's database; the root nets' guides stayed on M6, so the weaving is the detailed router's (led to 1dc2e0f)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - timing_recovery_twenty_first.rst
