@@ -272,7 +272,12 @@ pins took no hold buffer, since even the SLVT one would have left less than
 10 ps of setup; -10.6 ps is the timer's figure without the wires' delays
 added back. 144 nets go to the router. The stage took 5,561 s, its detailed
 route 1 h 20 min with 0 violations left and 670,423 um of wire, and the final
-stage (14 s) merged the partition's GDS. The stage cannot mend the setup
+stage (14 s) merged the partition's GDS. runs/timing_recovery_twenty_first.png
+is the final database drawn by the generator of ``make top-picture``
+(scripts/layout_picture.py, run as ``make -o top-final top-picture`` and the
+output renamed, so that runs/timing_recovery.png stays the nineteenth top's);
+the cells at the die's west edge beside the first partition are the window
+queue and the AXI registers. The stage cannot mend the setup
 misses of the window queue, and this top will not pass sign-off's setup
 check as it stands.
 
